@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements
+alone, in three independent passes: ordinary operation, limits and mode
+changes, and the budgets. Each finding below came with a worked failing case.
+The plan was fixed before the RTL was written, and the specification holds
+the fixes. The last column names the testbench run (``+test=NAME``) or the
+layout run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 33 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Roads across a partition boundary are lost. Partition 1, anchor at
+       local 30, middle offset +3, outer offset +6: slots 32 to 37 lay
+       outside 0 to 31, the count was 2 against a threshold of 5, and no
+       other partition held the anchor.
+     - Serious
+     - Each partition exchanges the nine edge positions of its superlayer 1
+       to 5 masks with its neighbours through one top register, so slots run
+       from -9 to 40.
+     - ``boundary``: tracks across each internal boundary in both directions
+       and at wires 0 and 127.
+   * - A busy bin takes the next bin's queue entries (16 anchors of 8
+       matches left 15 entries, and 7 of the next bin's 8 matches were
+       lost), and late anchors got no attribute reads (2 of 6 scored while
+       14 reads went unused).
+     - Serious
+     - Two queue banks by bin parity, admission only while a bin holds fewer
+       unread entries than its window has reads left, every refused match
+       counted, and the window moved to end four cycles after the last
+       anchor's matches.
+     - ``overload``: an overloaded bin then a light one (light bin
+       unchanged, ``MATCHES_REFUSED`` equal to the refused matches), and a
+       bin with matches only on its last anchors.
+   * - Table access collides with bins still in the pipeline. An APB write
+       13 to 22 cycles after run enable was cleared reached the attribute
+       SRAM while a bin was still reading it.
+     - Serious
+     - An idle status (run enable clear and 64 cycles without an accepted
+       beat). Tables and thresholds are accessible only when idle, the
+       wrappers switch only then, and any other table access ends with
+       ``pslverr`` and no effect.
+     - ``idle``: clear run enable mid-traffic and write at once (error, no
+       change, bins in flight unchanged), then write after idle (success).
+   * - The west strip cannot carry four central slices: at least 440
+       vertical wires through one cut of a 120 um strip with about 375
+       usable tracks, and 2,530 flip-flops in it.
+     - Serious
+     - Slice at the pins: each partition's 96 ``hit_data`` pins and its
+       slice unit sit beside it, and only the overlap bits and two control
+       bits run along the strip.
+     - The top's global-route congestion map and the pin-side check in CI
+       (``scripts/check_floorplan.py``).
+   * - A planned SRAM clock advance of 0.5 ns left 0.1 ns of the 0.6 ns flat
+       skew target for 20,000 flip-flops in five trees.
+     - Serious
+     - No planned advance. SRAM input hold is met by delay cells, about 4%
+       of cell area.
+     - The flat skew and hold-buffer-area scripts, and sign-off slack at both
+       corners on the routed levels.
+   * - Run enable mid-bin and stale history. Enabling between beats 5 and 6
+       put superlayer 3 to 5 wires into superlayer 0 to 2, and a restart
+       fired layers on hits from before the hold-off.
+     - Moderate
+     - Run enable acts at bin boundaries, and a start clears the history,
+       the assembly and the mask ring.
+     - ``runenable``: run enable toggled mid-bin, and a restart after a bin
+       with tracks.
+   * - A short core reset re-performs an APB write that was reported as
+       failed: after an 8 ns reset the request was still high, so the core
+       performed the write again.
+     - Moderate
+     - A core-ready level that falls at reset and rises only after the core
+       has seen the request low. Transfers start only while it is high and
+       end with ``pslverr`` if it falls first.
+     - ``corereset``: a one-cycle core reset at each phase of a write and a
+       read.
+   * - SRAM timing was quoted at a sharp clock edge. At a 0.45 ns edge the
+       slow-corner hold is 1.18 to 1.25 ns and the derated clock-to-output
+       5.85 ns.
+     - Moderate
+     - The specification quotes the figures at a 0.25 ns edge, and hold
+       fixing is sized from the tree's real edge.
+     - Sign-off slack at both corners on the routed partition.
+
+Points left open by the plan and settled in the specification: the packing
+of the candidate and road records, the outcome of a transfer cut by an APB
+reset, the mask input's arrival window, and the top's 15 core-clock chains,
+which are close to 450 flip-flops each.

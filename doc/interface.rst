@@ -1,0 +1,440 @@
+Semois-TRF interface
+====================
+
+This is what is seen at the ports and registers of Semois-TRF, given fully
+enough to verify the block from. The function and the formats are in the
+*Semois-TRF specification*, whose cycle numbering (cycle 0 is the last hit
+beat of a bin at the pins) is used here.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - Core clock, 7.14 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low
+   * - ``hit_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Hit beat present
+   * - ``hit_sob``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Beat 0 of a bin
+   * - ``hit_data``
+     - in
+     - 384
+     - ``clk``
+     - west
+     - Three layers of 128 wires
+   * - ``mask_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Mask word present
+   * - ``mask_data``
+     - in
+     - 96
+     - ``clk``
+     - east
+     - Hodoscope [31:0], inner calorimeter [63:32], outer calorimeter [95:64]
+   * - ``road_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Road beat present
+   * - ``road_first``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - First of the two beats of a bin
+   * - ``road_data``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - Road word, bits 127:0 then 255:128
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 20 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - south
+     - APB4 control
+   * - ``paddr``
+     - in
+     - 16
+     - ``pclk``
+     - south
+     - Byte address, bits 1:0 ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - Write data
+   * - ``pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - south
+     - Write strobes, must be 1111 on a write
+   * - ``pprot``
+     - in
+     - 3
+     - ``pclk``
+     - south
+     - Not used
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - Read data, 0 on an error or a write
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer complete
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - Transfer failed, no effect
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - north
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - north
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 80
+     - 
+     - north
+     - Chain inputs: 0 to 63 the partitions' (16 each, partition ``p`` at
+       ``16p``), 64 to 79 the top's
+   * - ``scan_out``
+     - out
+     - 80
+     - 
+     - north
+     - Chain outputs, numbered as ``scan_in``
+
+Input and output budgets, counted from the mean clock arrival at the block's
+registers: hit inputs 3.2 ns, mask input and road output 4.65 ns, APB 8 ns in
+and out, scan ports 40% of the period.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - west
+     - Core clock, core reset from the top's synchronizer
+   * - ``sl_valid``, ``sl_index``, ``sl_data``
+     - in
+     - 1, 3, 216
+     - west
+     - Slice bus
+   * - ``edge_lo_out``, ``edge_hi_out``
+     - out
+     - 45 each
+     - west
+     - Own mask edges, positions 0 to 8 and 23 to 31
+   * - ``edge_lo_in``, ``edge_hi_in``
+     - in
+     - 45 each
+     - west
+     - Neighbours' mask edges, positions -9 to -1 and 32 to 40
+   * - ``hodo_valid``, ``hodo_mask``
+     - in
+     - 1, 32
+     - east
+     - Hodoscope mask of the latest bin, in its cycle 4
+   * - ``cand_valid``, ``cand_data``
+     - out
+     - 1, 160
+     - east
+     - Best four candidates, in cycle 34
+   * - ``cfg_idle``
+     - in
+     - 1
+     - east
+     - Block idle: SRAMs on the configuration port
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 10, 32
+     - east
+     - Configuration access, one cycle
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - east
+     - Configuration answer, one cycle
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 16, 16
+     - west
+     - Test
+
+Every partition input is registered in its first flip-flop, and every output
+comes straight from a flip-flop. ``edge_*_out`` are stable from cycle 5 of a
+bin until cycle 4 of the next. The top sends ``cfg_req`` only when the
+previous access has been acknowledged, and sends table and threshold accesses
+only while ``cfg_idle`` is high. A partition answers every request exactly
+once, with ``cfg_rdata`` 0 for a write.
+
+Address map
+-----------
+
+``paddr[15:12]`` selects a region and ``paddr[11:2]`` a 32-bit word in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bytes
+     - Contents
+   * - 0
+     - 0x0000 to 0x0FFF
+     - Top registers
+   * - 1 to 4
+     - 0x1000 to 0x4FFF
+     - Partition ``region - 1``, word ``paddr[11:2]`` is its local address
+   * - 5
+     - 0x5000 to 0x53FF
+     - Inner calorimeter-region table, entry ``paddr[9:2]``
+   * - 6
+     - 0x6000 to 0x63FF
+     - Outer calorimeter-region table, entry ``paddr[9:2]``
+   * - others
+     - 
+     - Unmapped
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Byte address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x54524601
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``RUN``, run enable
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 1
+     - [0] ``IDLE``, [1] ``ACTIVE`` (a bin is in progress or in the pipeline)
+   * - 0x00C
+     - ``MASK_SKEW``
+     - RW, idle
+     - 0
+     - [1:0] ``HODO``, [5:4] ``CALO``, in bins
+   * - 0x010
+     - ``BINS``
+     - R
+     - 0
+     - Accepted bins
+   * - 0x014
+     - ``MASK_MISSING``
+     - R
+     - 0
+     - Mask fields taken as empty
+   * - 0x018
+     - ``BEATS_IGNORED``
+     - R
+     - 0
+     - Hit beats that belonged to no bin
+   * - 0x040 + 4j
+     - ``TRIGGER[j]``
+     - RW, idle
+     - 0
+     - [4:0] ``MOM_MIN``, [9:5] ``MOM_MAX``, [10] ``CHARGE0``, [11]
+       ``CHARGE1``, [12] ``NEED_HODO``, [13] ``NEED_INNER``, [14]
+       ``NEED_OUTER``, [19:16] ``MULT``
+
+.. list-table:: Partition registers (local word address)
+   :header-rows: 1
+
+   * - Local address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000 to 0x07F
+     - ``DICT0``
+     - RW, idle
+     - 
+     - Dictionary bank 0. Address bits [6:1] select the word, bit [0] the
+       half (0: bits 31:0, 1: bits 63:32)
+   * - 0x080 to 0x0FF
+     - ``DICT1``
+     - RW, idle
+     - 
+     - Dictionary bank 1, as bank 0
+   * - 0x100 to 0x1FF
+     - ``ATTR``
+     - RW, idle
+     - 
+     - Attribute table, entry = address bits [7:0]
+   * - 0x200
+     - ``MATCH_THRESHOLD``
+     - RW, idle
+     - 5
+     - [2:0] superlayers needed for a match
+   * - 0x201
+     - ``HODO_WINDOW``
+     - RW, idle
+     - 0
+     - [1:0] paddles on each side
+   * - 0x280
+     - ``ROADS_TESTED``
+     - R
+     - 0
+     - Roads tested, 8 for each issued anchor
+   * - 0x281
+     - ``ANCHORS_DROPPED``
+     - R
+     - 0
+     - Anchors beyond 16 in a bin
+   * - 0x282
+     - ``MATCHES``
+     - R
+     - 0
+     - Matches admitted to the queue
+   * - 0x283
+     - ``MATCHES_REFUSED``
+     - R
+     - 0
+     - Matches refused (candidate-queue overflow)
+   * - 0x284
+     - ``PART_BINS``
+     - R
+     - 0
+     - Bins whose superlayer 5 slice arrived
+
+Unlisted bits read 0 and are not stored. SRAM contents are not reset. The
+top byte address of a partition register is ``0x1000 * (p + 1) + 4 *
+local``. Counters are 32 bits, count up from 0 after a core reset and wrap.
+
+Transfers
+---------
+
+A transfer takes at least four ``pclk`` cycles for the handshake. It ends
+with ``pslverr`` high, ``prdata`` 0 and no effect when any of these holds:
+
+- the address is unmapped, or names a word of a region that holds no register;
+- it is a write to a read-only register (``ID``, ``STATUS``, a counter);
+- it is a write with ``pstrb`` other than 1111;
+- it reads or writes a table (``DICT0``, ``DICT1``, ``ATTR``, the calorimeter
+  tables) or a threshold (``MASK_SKEW``, ``TRIGGER``, ``MATCH_THRESHOLD``,
+  ``HODO_WINDOW``) while the block is not idle;
+- core ready is low when the transfer starts, or falls before the
+  acknowledge.
+
+Otherwise a write takes effect and a read returns the value. Counters, ``ID``,
+``STATUS`` and ``CONTROL`` can be accessed at any time.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Table or threshold access against bins in flight
+     - The access fails with ``pslverr`` unless the block is idle (run enable
+       clear and 64 cycles since the last accepted beat). Bins in flight are
+       never disturbed.
+   * - Run enable set or cleared against a bin in progress
+     - The bin in progress completes and gives its road output. A set takes
+       effect at the next ``hit_sob``. A clear stops any later bin.
+   * - Run enable cleared and set again between two bins
+     - The next accepted bin is a start: history, assembly and mask ring are
+       cleared, and bit 31 of its road word is set.
+   * - Counter read against a counter update in the same cycle
+     - The read returns the value before or after the update. Either is
+       correct.
+   * - Core reset against an APB transfer in flight
+     - The transfer ends with ``pslverr`` and is not performed, before or
+       after the reset, unless it had already been acknowledged.
+   * - Core reset against bins in flight
+     - The bins give no road output. SRAM contents are kept.
+   * - APB reset against a transfer in flight
+     - No response is given. The access is performed if the core had
+       already seen the request, and not otherwise (the order is free).
+   * - First transfer after a core reset
+     - Ends with ``pslverr`` while core ready is not yet seen high, which
+       takes at most 4 core cycles plus 3 ``pclk`` cycles after ``rst_n``
+       rises. Transfers started later complete normally.
+   * - First transfer after an APB reset
+     - Completes normally. ``pready`` stays low until any acknowledge left
+       up by the cut transfer has dropped.
+   * - First hit beat after a core reset
+     - Ignored and counted, because run enable is clear.
+   * - Mask word and copy in the same cycle
+     - A word at the pins in cycle 2 of bin ``n`` belongs to window ``n``, and
+       one in cycle 3 to window ``n+1``.
