@@ -1,0 +1,46 @@
+// Attribute or calorimeter table: 256 x 32 single-port SRAM with a functional read port and a configuration port.
+module trf_sram_256x32 (
+  input  logic        clk,
+  input  logic        cfg_select,   // block idle: configuration port owns the macro
+  input  logic        read_enable,
+  input  logic [7:0]  read_addr,
+  input  logic        cfg_enable,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  input  logic [31:0] cfg_mask,
+  output logic [31:0] rdata
+);
+
+  logic        mem_enable;
+  logic        mem_write;
+  logic        mem_read;
+  logic [7:0]  mem_addr;
+
+  assign mem_enable = cfg_select ? cfg_enable : read_enable;
+  assign mem_write = cfg_select & cfg_enable & cfg_write;
+  assign mem_read = cfg_select ? (cfg_enable & ~cfg_write) : read_enable;
+  assign mem_addr = cfg_select ? cfg_addr : read_addr;
+
+  // A_DLY high as the macro's datasheet asks; BIST port unused
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (mem_enable),
+    .A_WEN       (mem_write),
+    .A_REN       (mem_read),
+    .A_ADDR      (mem_addr),
+    .A_DIN       (cfg_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (cfg_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
