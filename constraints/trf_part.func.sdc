@@ -1,0 +1,45 @@
+set clk_period 7.14
+source [file join [file dirname [info script]] trf_part.clocks.sdc]
+
+# TEST CONTROLS
+# Sign-off holds scan and test mode off in this mode; the flow leaves them free so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# DRIVERS AND LOADS
+# Timing views are written without drivers, because the clock port's driver would be counted into every arc.
+if {![info exists ::env(TRF_ABSTRACT)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# slice, edge and hodoscope inputs
+set data_in [get_ports {sl_valid sl_index* sl_data* edge_lo_in* edge_hi_in* hodo_valid hodo_mask*}]
+set_input_delay {*}$outside -max 3.0 $data_in
+set_input_delay {*}$outside -min 0.0 $data_in
+
+# configuration port
+set cfg_in [get_ports {cfg_idle cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -max 3.0 $cfg_in
+set_input_delay {*}$outside -min 0.0 $cfg_in
+
+# reset and test controls
+# The top's scan_en and test_mode arrive at 40% of the period and cross the die before they reach a
+# partition, and test_mode selects its reset, so these three leave the partition 2.14 ns inside.
+set controls [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 4.8 $controls
+set_input_delay {*}$outside -min 0.0 $controls
+
+# scan chains
+set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+
+# outputs
+set data_out [get_ports {edge_lo_out* edge_hi_out* cand_valid cand_data* cfg_ack cfg_rdata* scan_out*}]
+set_output_delay {*}$outside -max 3.0 $data_out
+set_output_delay {*}$outside -min 0.0 $data_out

@@ -1,0 +1,11 @@
+source flow/stages/start.tcl
+
+load_stage 2_2_floorplan
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -routability_driven -density $place_density
+check_unconstrained
+check_macros
+check_supplies 0
+save_stage 3_1_place
+report_stage_timing 3_1_place

@@ -1,0 +1,73 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+GOOD = (CASES / "part_good.def").read_text()
+
+
+def run_check(tmp_path, text, targets="part_targets.json"):
+    design = tmp_path / "case.def"
+    design.write_text(text)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "trf_part",
+         "--def", str(design), "--lef", str(CASES / "part_cells.lef"), "--targets", str(CASES / targets)],
+        cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_good_case_passes(tmp_path):
+    code, out = run_check(tmp_path, GOOD)
+    assert code == 0, out
+    assert "chains clk: 1" in out
+
+
+def test_moved_pin_fails(tmp_path):
+    moved = GOOD.replace("- cand_valid + NET cand_valid + DIRECTION OUTPUT + USE SIGNAL\n      + PORT\n"
+                         "        + LAYER Metal3 ( -100 -100 ) ( 100 100 )\n        + PLACED ( 200000 50000 )",
+                         "- cand_valid + NET cand_valid + DIRECTION OUTPUT + USE SIGNAL\n      + PORT\n"
+                         "        + LAYER Metal3 ( -100 -100 ) ( 100 100 )\n        + PLACED ( 0 58000 )")
+    assert moved != GOOD
+    code, out = run_check(tmp_path, moved)
+    assert code == 1
+    assert "pin cand_valid is on the west edge, not east" in out
+
+
+def test_pin_outside_band_fails(tmp_path):
+    moved = GOOD.replace("+ PLACED ( 0 54000 )", "+ PLACED ( 0 85000 )")
+    assert moved != GOOD
+    code, out = run_check(tmp_path, moved)
+    assert code == 1
+    assert "pin sl_valid lies outside the logic band" in out
+
+
+def test_unmirrored_bank_fails(tmp_path):
+    flipped = GOOD.replace("u_dict1.u_mem case_ram_wide + FIXED ( 10000 10000 ) FS", "u_dict1.u_mem case_ram_wide + FIXED ( 10000 10000 ) N")
+    assert flipped != GOOD
+    code, out = run_check(tmp_path, flipped)
+    assert code == 1
+    assert "macro u_dict1.u_mem is N, not FS" in out
+
+
+def test_long_chain_fails(tmp_path):
+    targets = tmp_path / "short.json"
+    targets.write_text((CASES / "part_targets.json").read_text().replace('"flow_settings": false',
+                                                                        '"flow_settings": false, "chain_limit": 1'))
+    code, out = run_check(tmp_path, GOOD, targets=targets)
+    assert code == 1
+    assert "chain [0] holds 2 flops, over 1" in out
+
+
+def test_cell_in_keepout_fails(tmp_path):
+    moved = GOOD.replace("chain_second case_flop + PLACED ( 60000 40000 )", "chain_second case_flop + PLACED ( 30000 18000 )")
+    code, out = run_check(tmp_path, moved)
+    assert code == 1
+    assert "cell chain_second lies inside a macro's keep-out" in out
+
+
+def test_wrong_utilization_fails(tmp_path):
+    grown = GOOD.replace("u_attr.u_mem case_ram_narrow", "u_attr.u_mem case_ram_wide")
+    code, out = run_check(tmp_path, grown)
+    assert code == 1
+    assert "utilization" in out and "is not within" in out
