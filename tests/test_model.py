@@ -1,0 +1,101 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import trf_model as m  # noqa: E402
+
+
+def slice_with(points):
+    # points: (layer, slice index)
+    data = 0
+    for l, i in points:
+        data |= 1 << (36 * l + i)
+    return data
+
+
+def test_rising_segment_by_hand():
+    # class 1 at w = 5: layers 0 and 1 on wire 5, 2 and 3 on wire 6, 4 and 5 on wire 7 (slice index w + d + 2)
+    fired = slice_with([(0, 7), (1, 7), (2, 8), (3, 8), (4, 9), (5, 9)])
+    anchors, mask = m.find_segments(fired)
+    assert anchors == 1 << (4 * 5 + 1)
+    assert mask == 1 << 5
+
+
+def test_three_layers_are_no_segment():
+    fired = slice_with([(0, 12), (1, 12), (2, 12)])
+    assert m.find_segments(fired) == (0, 0)
+
+
+def test_four_of_six_make_a_segment():
+    # straight at w = 0 with layers 1 and 4 missing, and a staggered one at w = 31 (layers 1, 3, 5 on wire 32)
+    fired = slice_with([(0, 2), (2, 2), (3, 2), (5, 2), (0, 33), (2, 33), (1, 34), (3, 34)])
+    anchors, mask = m.find_segments(fired)
+    assert anchors == (1 << 0) | (1 << (4 * 31 + 3))
+    assert mask == (1 << 0) | (1 << 31)
+
+
+def test_crossing_road_by_hand():
+    # partition 1, anchor at local 30, middle +3, outer +6: slots 33 and 36 lie in partition 2
+    tables = m.Tables()
+    regs = m.Registers()
+    word = m.road_field(3, 6, 9)
+    address = (0 << 4) | (30 >> 1)
+    tables.dict_halves[1][0][address] = [word, 0]
+    tables.dict_halves[1][1][address] = [0, 0]
+    tables.attr[1][9] = m.attr_word(7, 1, 4, 20)
+    own = [1 << 30, 0, 0, 0, 0]
+    neighbour = [0, 1 << 1, 1 << 1, 1 << 4, 1 << 4]       # partition 2 local 1 and 4 are global 65 and 68
+    hi_in = m.edge_lo(neighbour)
+    masks = m.extended_masks(own, 0, hi_in)
+    part = m.partition_bin(1, 1 << (4 * 30), masks, tables, regs, 1 << 4)
+    assert [(c.road_class, c.anchor, c.count, c.hodo) for c in part.best] == [(9, 30, 6, 1)]
+    # without the edge exchange only the anchor and superlayer 1 confirm, and threshold 5 refuses it
+    part = m.partition_bin(1, 1 << (4 * 30), m.extended_masks(own, 0, 0), tables, regs, 0)
+    assert part.best == [] and part.matches == [[]]
+
+
+def test_admission_limit_by_hand():
+    match = m.Match(1, 0, 0, 6, 0, 0)
+    # 16 anchors of 8 matches: 8 in cycle 10, 8 in cycle 11, then the window has no room
+    admitted, refused = m.admit([[match] * 8 for _ in range(16)])
+    assert (len(admitted), refused) == (16, 112)
+    # anchor 13 (cycle 23) 3 matches: 6 reads left, all taken. Anchor 14 (cycle 24): the read of cycle 24 leaves
+    # 2 unread against 5 reads after it, so 3 more are admitted and 5 refused.
+    late = [[] for _ in range(13)] + [[match] * 3, [match] * 8, []]
+    admitted, refused = m.admit(late)
+    assert (len(admitted), refused) == (6, 5)
+    # only the last anchor: cycle 25 leaves 4 reads
+    admitted, refused = m.admit([[] for _ in range(15)] + [[match] * 8])
+    assert (len(admitted), refused) == (4, 4)
+
+
+def test_mask_window_by_hand():
+    # bins end at cycles 100 and 140; a word in cycle 142 belongs to window 1, one in cycle 143 to window 2
+    beats = []
+    for last in (100, 140):
+        for b in range(12):
+            beats.append(m.Beat(last - 11 + b, int(b == 0), 0))
+    run = m.Access(20, 1, m.CONTROL, 1)
+    masks = [m.MaskWord(95, 0x5), m.MaskWord(102, 0x7), m.MaskWord(142, 0x30), m.MaskWord(143, 0xC00)]
+    result, _ = m.simulate(beats, masks, (), [run], depth=2)
+    first, second = result.bins
+    # the word in cycle 102 (bin 0 cycle 2) replaced the one in cycle 95
+    assert (first.hodo_mask, first.hodo_missing, first.first) == (0x7, 0, 1)
+    assert (second.hodo_mask, second.hodo_missing, second.first) == (0x30, 0, 0)
+    assert [b[0] for b in result.road_beats] == [148, 149, 188, 189]
+    assert result.road_beats[0][2] & 0xFFFFFFFF == 0x80000000
+    assert result.road_beats[2][2] & 0xFFFFFFFF == 0x00000001
+
+
+def test_skew_takes_an_older_window():
+    beats = []
+    for last in (100, 140, 180):
+        for b in range(12):
+            beats.append(m.Beat(last - 11 + b, int(b == 0), 0))
+    accesses = [m.Access(10, 1, m.MASK_SKEW, 0x10 | 0x1), m.Access(20, 1, m.CONTROL, 1)]
+    masks = [m.MaskWord(100, 0xA | (0xB << 32)), m.MaskWord(120, 0xC | (0xD << 32)), m.MaskWord(160, 0xE)]
+    result, _ = m.simulate(beats, masks, (), accesses, depth=2)
+    assert [(r.hodo_missing, r.calo_missing) for r in result.bins] == [(1, 1), (0, 0), (0, 0)]
+    assert (result.bins[1].hodo_mask, result.bins[1].calo_inner) == (0xA, 0xB)
+    assert (result.bins[2].hodo_mask, result.bins[2].calo_inner) == (0xC, 0xD)
