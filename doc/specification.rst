@@ -86,8 +86,9 @@ boundaries:
 - A ``hit_sob`` before the twelfth beat of the current bin abandons that bin.
   The superlayers already sent to the partitions are overwritten by the next
   bin, and the abandoned bin gives no road output.
-- Accepted bins are numbered from 0 after a core reset. The low 8 bits of
-  that number are the bin tag in the road output.
+- Accepted bins, abandoned ones included, are numbered from 0 after a core
+  reset and counted in ``BINS``. The low 8 bits of that number are the bin
+  tag in the road output.
 
 A start is the first accepted bin after run enable has been clear (or after
 a core reset). A start clears the hit history in the partitions, the
@@ -347,7 +348,10 @@ bins) in a four-entry ring.
   the same window replaces it.
 - Copy. In cycle 3 of bin ``n`` the top takes the hodoscope field from entry
   ``(n - HODO) mod 4`` and the calorimeter fields from entry
-  ``(n - CALO) mod 4``, counted from the start of the run. A field whose entry
+  ``(n - CALO) mod 4``. Here ``n`` counts the completed bins of the run from
+  0, so an abandoned bin neither opens a window nor takes a copy. A word at the
+  pins in the cycle of the starting beat belongs to window 0, and words before
+  it are cleared by the start. A field whose entry
   holds no word of its window is taken as 0 and counted
   (``MASK_MISSING``, once for the hodoscope field and once for the
   calorimeter fields) and flagged in the road output.
@@ -355,7 +359,8 @@ bins) in a four-entry ring.
   ``hodo_mask`` in cycle 4. The calorimeter fields travel with the bin to the
   calorimeter check.
 - Entry ``n+1 mod 4`` is emptied when window ``n+1`` begins, after the copy of
-  bin ``n``. The ring is held empty while run enable is clear.
+  bin ``n``. The ring is held empty while run enable is clear, so a bin
+  that completes after run enable was cleared finds its fields missing.
 
 Merge, calorimeter check and trigger bits
 -----------------------------------------
@@ -542,8 +547,10 @@ two-flop synchronizers. Address, data and direction are held stable while the
 request is up. ``pready`` is low until the acknowledge returns.
 
 The core sends a ready level to the APB side. It falls when the core reset
-asserts and rises again only after the core reset has been released and the
-core has seen the request low. A transfer starts its request only while ready
+asserts and rises again only after the core reset has been released, the core
+has seen the request low and the APB side has seen ready low. The last
+condition matters for a core reset shorter than the synchronizer delay, which
+the APB side could otherwise miss and launch a request on a stale ready. A transfer starts its request only while ready
 is high and the acknowledge is low. It ends with ``pslverr`` if ready is low
 at its start or falls before the acknowledge, so a request that was pending
 at a core reset is never performed after it.
