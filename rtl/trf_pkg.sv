@@ -2,7 +2,7 @@
 package trf_pkg;
 
   // SIZING
-  parameter int HISTORY_DEPTH = 2;  // bins of hit history, current bin included (1 to 3)
+  parameter int HISTORY_DEPTH = 3;  // bins of hit history, current bin included (1 to 3)
 
   // HIT INPUT
   parameter int WIRES = 128;
