@@ -33,9 +33,9 @@ constraints, before scan insertion and hold repair.
      - +714
 
 We set ``HISTORY_DEPTH`` to 3. Each extra bin of history costs 1,230
-flip-flops (six superlayer slices of 216 bits) and about 2,900 cells with
+flip-flops (six superlayer slices of 216 bits) and 2,800 to 3,400 cells with
 the OR into the segment finder. The test cases were regenerated for depth 3
 and all twelve bench runs pass.
 
-The flip-flop counts come from the RTL's own tally of its registers and the
-cell counts from the synthesis report (``results.rpt``) of each run.
+Cells and area are from each run's result report, and flip-flops are the
+``sg13g2_dfrbpq_*`` instances of its cell-usage report.
