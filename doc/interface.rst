@@ -164,6 +164,13 @@ Top ports
      - north
      - Chain outputs, numbered as ``scan_in``
 
+Outputs hold between transfers. ``road_data`` keeps the second beat of the
+last bin until the next bin's first beat (0 after a core reset), and
+``road_first`` is low whenever ``road_valid`` is low. ``prdata`` keeps the
+value of the last completed transfer (0 after a write, an error or an APB
+reset), and ``pready`` and ``pslverr`` are high for one ``pclk`` cycle at the
+end of a transfer.
+
 Input and output budgets, counted from the mean clock arrival at the block's
 registers: hit inputs 3.2 ns, mask input and road output 4.65 ns, APB 8 ns in
 and out, scan ports 40% of the period.
@@ -235,7 +242,7 @@ comes straight from a flip-flop. ``edge_*_out`` are stable from cycle 5 of a
 bin until cycle 4 of the next. The top sends ``cfg_req`` only when the
 previous access has been acknowledged, and sends table and threshold accesses
 only while ``cfg_idle`` is high. A partition answers every request exactly
-once, with ``cfg_rdata`` 0 for a write.
+once, five cycles after ``cfg_req``, with ``cfg_rdata`` 0 for a write.
 
 Address map
 -----------

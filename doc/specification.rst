@@ -270,8 +270,11 @@ read once per cycle in a fixed 16-cycle window per bin (cycles 14 to 29).
 Each read takes the oldest unread entry of the bin's bank, if there is one.
 
 A match is admitted only while its bin holds fewer unread entries than its
-window has reads left after the cycle of admission, counting earlier matches
-of the same cycle. Every match that is not admitted is counted
+window has reads left after the cycle of admission. Unread entries are
+counted after the read of the same cycle and include the earlier matches
+admitted in that cycle. For a match admitted in cycle ``t`` the reads left
+are ``min(16, 29 - t)``. This is the largest admission for which every
+admitted match is still read. Every match that is not admitted is counted
 (``MATCHES_REFUSED``, the candidate-queue overflow) and sets the bin's
 overflow flag. With matches admitted in cycles 10 to 25, the window ends four
 cycles after the last anchor's matches, and every admitted match is read.

@@ -1,0 +1,88 @@
+Floorplan derivation
+====================
+
+The top must be 1.5 times as tall as wide, and its own area must start at 52% utilization while the
+partition starts at 50%. With the channels and the strips fixed by the logic they hold, both rules
+hold for one partition shape only. We derive that shape from the synthesized areas, and both
+floorplans read the result, so a change of the RTL moves both outlines together.
+
+``scripts/outline.py`` does the derivation and writes ``build/outline/outline.tcl``, which the
+partition's and the top's floorplan scripts source. It reruns whenever either synthesized netlist
+changes.
+
+Inputs
+------
+
+- Areas are taken from the synthesized netlists with the LEF sizes, every plain flip-flop counted as
+  its scan twin, because the flops are swapped after the floorplan.
+- The partition's area A\ :sub:`p` covers its cells and its three SRAMs. Its core is
+  A\ :sub:`p` / 0.50.
+- The top's own area is split by module into three strips:
+
+  ==========  ===========================================================================
+  Strip       Modules
+  ==========  ===========================================================================
+  West        the four slice units and the mask-edge registers (``u_slice*``, ``u_edges``)
+  East        mask ring, capture, merge, bin data, calorimeter tables, trigger, road
+  South       APB slave, configuration registers and both reset synchronizers
+  ==========  ===========================================================================
+
+  Cells that synthesis left outside any module (about 10% of the top) are shared out in
+  proportion.
+- Channels are 37.8 um (ten rows). That is the widest channel under the 40 um limit that keeps
+  every partition on the row grid, so the partitions can be placed without snapping.
+- Core margins are 4.8 um at the sides and 7.56 um at the bottom and top, at both levels.
+
+Equations
+---------
+
+With a partition core of width w, the partition die is P\ :sub:`w` = w + 9.6 by
+P\ :sub:`h` = A\ :sub:`p` / (0.5 w) + 15.12. The column of four partitions with its channels is
+
+- C\ :sub:`w` = P\ :sub:`w` + 2c
+- C\ :sub:`h` = 4 P\ :sub:`h` + 5c
+
+The west and east strips run beside the column, so their widths are their areas at 52% over
+C\ :sub:`h`. The south strip spans the whole core width W = west + C\ :sub:`w` + east, so its
+height is its area at 52% over W. The core height is H = south + C\ :sub:`h`. The only free
+value left is w, and we solve
+
+  (H + 15.12) = 1.5 (W + 9.6)
+
+for it by bisection. The partition is then snapped to the site grid (0.48 um) and the rows
+(3.78 um). Because the top's own area is a small difference of two large areas, the south strip is
+sized once more after snapping so that the own area stays at 52%, and the core width follows from
+the ratio.
+
+Result
+------
+
+From the synthesis of the current RTL (the run ``part-r1``, see the run records):
+
+=================================  ==================
+Figure                             Value
+=================================  ==================
+Partition area (cells and SRAMs)   604,424 um2
+Partition core                     1728.00 x 699.30 um
+Partition die                      1737.60 x 714.42 um
+Partition utilization at start     50.0%
+Top own area                       433,476 um2
+Top core                           2059.20 x 3088.26 um
+Top die                            2068.80 x 3103.38 um
+Height over width                  1.5001
+West, east strip                   86.40, 159.60 um
+South strip                        41.58 um
+Top own utilization at start       51.9%
+=================================  ==================
+
+The partition came out wider than the specification's 1.6 mm because its area grew from about
+505,600 um2 to 604,400 um2 with the latest RTL. The east strip must hold the calorimeter tables
+turned on their side (118.8 um wide with a 10 um halo), which leaves about 31 um of logic beside
+them.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed layout to these rules. At the top it checks that
+the die is 1.5 times as tall as wide within 1%, that every channel between partitions is at most
+40 um, and that the own area starts at 52% within two points.

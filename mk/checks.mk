@@ -1,0 +1,111 @@
+# OWN CHECKS
+# Targets that sign-off does not judge. Each check prints one line "CHECK name PASS|FAIL figure target"
+# and fails when it misses its target or cannot run. The simulator runner comes from tools/tools.mk.
+
+CHECKS := $(BUILD)/checks
+PART_FINAL := $(PART)/final
+TOP_FINAL := $(TOP)/final
+SIGNOFF_OUT := $(BUILD)/signoff
+FAST_CORNER_CELLS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MEMORIES := $(SRAM_DIR)/lib/$(SRAM_64)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+PART_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_64).lef --lef $(SRAM_DIR)/lef/$(SRAM_256).lef
+TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256).lef --lef $(PART_VIEWS)/trf_part.lef
+need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
+
+.PHONY: own-checks own-checks-fast check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
+  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final
+
+OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \
+  check-chains-final
+FAST_CHECKS := check-scan-placed check-xprop
+
+# -k runs every check, and the call fails if any of them failed.
+own-checks:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+own-checks-fast:
+	@$(MAKE) --no-print-directory -k $(FAST_CHECKS)
+
+# FLAT TIMING
+# Both levels' final netlists, linked at the top, with sign-off's parasitics of each level. One session
+# a corner, since several loaded corners mix their clock latencies.
+flat_libs = $(if $(filter slow,$1),$(SLOW_CELLS) $(SLOW_MEMORIES),$(FAST_CORNER_CELLS) $(FAST_MEMORIES))
+flat_spef = $(SIGNOFF_OUT)/$1/parasitics/$(if $(filter slow,$2),slow_1p08V_125C,fast_1p32V_m40C).spef
+flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1 FLAT_CORNER=$1 FLAT_TOP=trf_top \
+  FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef" \
+  FLAT_LIBS="$(call flat_libs,$1)" FLAT_NETLISTS="$(TOP_FINAL)/trf_top.v $(PART_FINAL)/trf_part.v" \
+  FLAT_SDC=$(TOP_SDC) FLAT_LONGLIFE=$(LONGLIFE) \
+  FLAT_TOP_SPEF=$(call flat_spef,trf_top,$1) FLAT_BLOCK_SPEF=$(call flat_spef,trf_part,$1) \
+  FLAT_BLOCK_INSTANCES="u_part0 u_part1 u_part2 u_part3" FLAT_MACRO_CLOCK_PINS="RM_IHPSG13_* A_CLK" \
+  $(PNR_RUN) -log $(CHECKS)/flat_timing_$1.log scripts/flat_timing.tcl > /dev/null; \
+  status=$$?; grep -E '^(CHECK|FAIL:|clock |setup |hold |flat_timing:)' $(CHECKS)/flat_timing_$1.log \
+  || echo "CHECK flat_timing_$1 FAIL no_result see_$(CHECKS)/flat_timing_$1.log"; exit $$status
+
+check-flat-timing: check-flat-slow check-flat-fast
+check-flat-slow: $(LONGLIFE)
+	@$(call flat_timing,slow)
+check-flat-fast: $(LONGLIFE)
+	@$(call flat_timing,fast)
+
+# HOLD BUFFERS
+check-hold:
+	@$(PYTHON) scripts/hold_share.py --name hold_share_part --def $(PART_FINAL)/trf_part.def $(PART_LEFS); \
+	part=$$?; $(PYTHON) scripts/hold_share.py --name hold_share_top --def $(TOP_FINAL)/trf_top.def $(TOP_LEFS); \
+	exit $$(( part || $$? ))
+
+# STATIC IR DROP
+# 2% a rail, shared as 1% for each level, read from each level's last sign-off run.
+check-ir:
+	@$(PYTHON) scripts/ir_share.py --name ir_drop_shared --level trf_part=$(SIGNOFF_OUT)/trf_part/report.json \
+	  --level trf_top=$(SIGNOFF_OUT)/trf_top/report.json --level-limit 1.0 --total-limit 2.0
+
+# CLOCK TRUNKS
+check-trunks: $(LONGLIFE)
+	@$(PYTHON) scripts/clock_trunks.py --name clock_trunk_part --def $(PART_FINAL)/trf_part.def $(PART_LEFS) \
+	  --clock clk --rule $(LONGLIFE); part=$$?; \
+	$(PYTHON) scripts/clock_trunks.py --name clock_trunk_top --def $(TOP_FINAL)/trf_top.def $(TOP_LEFS) \
+	  --clock clk --clock pclk --rule $(LONGLIFE); exit $$(( part || $$? ))
+
+# SCAN SHIFT
+# The partition alone on its 16 chains, then the top with the partitions' netlists inside on all 80.
+scan_shift = $(PYTHON) scripts/scan_shift.py --run "$(SIM_BENCH)" --limit 450 --name scan_shift_$1_part \
+  --top trf_part --netlist $3 --chains 0-15 --work $(CHECKS)/scan_$1_part; part=$$?; \
+  $(PYTHON) scripts/scan_shift.py --run "$(SIM_BENCH)" --limit 450 --name scan_shift_$1_top \
+  --top trf_top --netlist $2 --netlist $3 --chains 0-79 --work $(CHECKS)/scan_$1_top; exit $$(( part || $$? ))
+
+check-scan-placed: $(PART)/3_3_dplace.odb $(TOP)/3_3_dplace.odb
+	$(need_sim)
+	@$(call scan_shift,placed,$(TOP)/3_3_dplace.v,$(PART)/3_3_dplace.v)
+
+check-scan-final:
+	$(need_sim)
+	@$(call scan_shift,final,$(TOP_FINAL)/trf_top.v,$(PART_FINAL)/trf_part.v)
+
+# FOUR-STATE RESET
+# From unknown state, both resets, then no unknown control output: the RTL and each level's synthesized netlist.
+TOP_CONTROLS := road_valid,road_first,pready,pslverr
+PART_CONTROLS := cand_valid,cfg_ack
+xprop = $(PYTHON) scripts/xprop_reset.py --run "$(SIM_BENCH)" --name xprop_$1 --work $(CHECKS)/xprop_$1 $2
+
+check-xprop: $(PART)/synth/trf_part.v $(TOP)/synth/trf_top.v
+	$(need_sim)
+	@status=0; \
+	$(call xprop,rtl_part,--top trf_part $(addprefix --source ,$(RTL_FILES)) --clock clk=7.14 --reset rst_n \
+	  --watch $(PART_CONTROLS)) || status=1; \
+	$(call xprop,rtl_top,--top trf_top $(addprefix --source ,$(RTL_FILES)) --clock clk=7.14 --clock pclk=20 \
+	  --reset rst_n --reset presetn --watch $(TOP_CONTROLS)) || status=1; \
+	$(call xprop,synth_part,--top trf_part --source $(PART)/synth/trf_part.v --clock clk=7.14 --reset rst_n \
+	  --watch $(PART_CONTROLS)) || status=1; \
+	$(call xprop,synth_top,--top trf_top --source $(TOP)/synth/trf_top.v --source $(PART)/synth/trf_part.v \
+	  --clock clk=7.14 --clock pclk=20 --reset rst_n --reset presetn --watch $(TOP_CONTROLS)) || status=1; \
+	exit $$status
+
+# SCAN CHAINS PER CLOCK
+check-chains-final:
+	@$(PYTHON) scripts/chain_count.py --name scan_chains_part --level trf_part --def $(PART_FINAL)/trf_part.def \
+	  $(PART_LEFS); part=$$?; \
+	$(PYTHON) scripts/chain_count.py --name scan_chains_top --level trf_top --def $(TOP_FINAL)/trf_top.def \
+	  $(TOP_LEFS); exit $$(( part || $$? ))
+
+test-checks:
+	$(PYTHON) -m pytest -q tests/test_own_checks.py

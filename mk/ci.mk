@@ -1,0 +1,22 @@
+# CONTINUOUS INTEGRATION
+# The test command of the README. Sign-off runs each get their own folder, since a run empties it.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-tests ci-function ci-equivalence ci-early
+
+ci: ci-tests ci-function ci-flow ci-equivalence ci-early
+
+ci-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+ci-function:
+	signoff run signoff/trf_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/trf_part-function
+	signoff run signoff/trf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/trf_top-function
+
+# The last netlist of the CI flow (global placement, scan flops in) against the RTL.
+ci-equivalence: $(PART)/3_1_place.odb
+	$(EQUIV_RUN) trf_part $(PART)/3_1_place.v $(CI_OUT)/equivalence "$(SLOW_CELLS) $(SLOW_MEMORIES)" "$(RTL_FILES)"
+
+ci-early: $(PART)/3_1_place.odb $(PART)/views/trf_part.lef $(TOP)/synth/trf_top.v
+	signoff run signoff/trf_part.toml --early $(PART)/3_1_place.def --out $(CI_OUT)/trf_part-early
+	signoff run signoff/trf_top.toml --early $(TOP)/synth/trf_top.v --out $(CI_OUT)/trf_top-early
