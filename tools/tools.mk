@@ -4,3 +4,4 @@ EQUIV_RUN = tools/eqcheck/run.sh
 SIM_RUN = poppy sim
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+SIM_BENCH = tools/sim/bench.sh
