@@ -1,6 +1,5 @@
 # OWN CHECKS
-# Targets that sign-off does not judge. Each check prints one line "CHECK name PASS|FAIL figure target"
-# and fails when it misses its target or cannot run. The simulator runner comes from tools/tools.mk.
+# Each prints "CHECK name PASS|FAIL figure target" and fails on a miss or when it cannot run.
 
 CHECKS := $(BUILD)/checks
 PART_FINAL := $(PART)/final
@@ -12,7 +11,7 @@ PART_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_64
 TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256).lef --lef $(PART_VIEWS)/trf_part.lef
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
-.PHONY: own-checks own-checks-fast check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
+.PHONY: own-checks own-checks-fast test-checks check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
   check-trunks check-scan-final check-scan-placed check-xprop check-chains-final
 
 OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \

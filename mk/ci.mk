@@ -7,7 +7,7 @@ CI_OUT := $(BUILD)/ci
 ci: ci-tests ci-function ci-flow ci-equivalence ci-early
 
 ci-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 ci-function:
 	signoff run signoff/trf_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/trf_part-function

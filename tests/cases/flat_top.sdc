@@ -1,0 +1,7 @@
+create_clock -name clk -period 7.14 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_input_delay -clock clk -max 1.0 [get_ports din]
+set_input_delay -clock clk -min 0.3 [get_ports din]
+set_output_delay -clock clk -max 1.0 [get_ports dout]
+set_output_delay -clock clk -min 0.0 [get_ports dout]

@@ -1,0 +1,197 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SCRIPTS = ROOT / "scripts"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
+CELL_LEF = PLATFORM / "lef" / "sg13g2_stdcell.lef"
+SLOW_CELLS = PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
+
+
+def tool_command(variable):
+    """A runner command as the make include of the tools defines it; the environment may override it."""
+    if os.environ.get(variable):
+        return os.environ[variable]
+    printer = f"print:\n\t@echo $({variable})\n"
+    threads = os.environ.get("THREADS", "4")
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "-", "print", f"THREADS={threads}"],
+                            input=printer, cwd=ROOT, capture_output=True, text=True)
+    command = result.stdout.strip()
+    if not command:
+        pytest.fail(f"{variable} is not defined in tools/tools.mk")
+    return command
+
+
+def run(arguments, env=None):
+    result = subprocess.run(arguments, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **(env or {})})
+    lines = [line for line in result.stdout.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, result.stdout + result.stderr
+    return result.returncode, lines[0].split()[2], result.stdout
+
+
+def python(script, *arguments):
+    return run([sys.executable, str(SCRIPTS / script), *map(str, arguments)])
+
+
+# FLAT TIMING
+def flat_timing(tmp_path, part="flat_part", part_spef=None):
+    log = tmp_path / "flat.log"
+    env = {"FLAT_NAME": "flat_case", "FLAT_CORNER": "slow", "FLAT_TOP": "case_top",
+           "FLAT_LEFS": f"{TECH_LEF} {CELL_LEF}", "FLAT_LIBS": str(SLOW_CELLS),
+           "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(CASES / "flat_top.sdc"),
+           "FLAT_LONGLIFE": str(CASES / "flat_longlife.tcl"), "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
+           "FLAT_BLOCK_SPEF": str(part_spef or CASES / (part + ".spef")), "FLAT_BLOCK_INSTANCES": "u_part0",
+           "FLAT_MACRO_CLOCK_PINS": "RM_IHPSG13_* A_CLK"}
+    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "flat_timing.tcl")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
+    text = log.read_text() if log.exists() else result.stdout
+    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, text
+    return result.returncode, lines[0].split()[2], text
+
+
+def test_flat_timing_passes_on_balanced_case(tmp_path):
+    code, verdict, text = flat_timing(tmp_path)
+    assert (code, verdict) == (0, "PASS"), text
+
+
+def test_flat_timing_fails_on_skewed_partition(tmp_path):
+    code, verdict, text = flat_timing(tmp_path, part="flat_part_skewed")
+    assert (code, verdict) == (1, "FAIL")
+    assert "FAIL: clock clk skew" in text
+    assert "FAIL: hold WNS" in text
+
+
+def test_flat_timing_fails_without_parasitics(tmp_path):
+    code, verdict, text = flat_timing(tmp_path, part_spef=tmp_path / "missing.spef")
+    assert (code, verdict) == (1, "FAIL")
+    assert "no parasitics" in text
+
+
+# HOLD BUFFERS
+def test_hold_share_passes_under_limit():
+    code, verdict, out = python("hold_share.py", "--name", "hold_case", "--def", CASES / "trunk_good.def",
+                                "--lef", TECH_LEF, "--lef", CELL_LEF)
+    assert (code, verdict) == (0, "PASS"), out
+    assert "1 hold cells" in out
+
+
+def test_hold_share_fails_over_limit():
+    code, verdict, out = python("hold_share.py", "--name", "hold_case", "--def", CASES / "hold_bad.def",
+                                "--lef", TECH_LEF, "--lef", CELL_LEF)
+    assert (code, verdict) == (1, "FAIL")
+    assert "19.44%" in out
+
+
+# STATIC IR DROP
+def ir_share(top_report):
+    return python("ir_share.py", "--name", "ir_case", "--level", f"trf_part={CASES / 'ir_part.json'}",
+                  "--level", f"trf_top={CASES / top_report}")
+
+
+def test_ir_share_passes_within_shares():
+    code, verdict, out = ir_share("ir_top.json")
+    assert (code, verdict) == (0, "PASS"), out
+    assert "VDD: trf_part 0.610%, trf_top 0.820%, sum 1.430%" in out
+
+
+def test_ir_share_fails_on_level_over_share():
+    code, verdict, out = ir_share("ir_top_over.json")
+    assert (code, verdict) == (1, "FAIL")
+    assert "trf_top drops 1.120% on VDD, over 1%" in out
+
+
+def test_ir_share_fails_on_missing_figure():
+    code, verdict, out = ir_share("ir_top_unrun.json")
+    assert (code, verdict) == (1, "FAIL")
+    assert "has no ir check" in out
+
+
+# CLOCK TRUNKS
+def clock_trunks(case):
+    return python("clock_trunks.py", "--name", "trunk_case", "--def", CASES / case, "--lef", TECH_LEF, "--lef", CELL_LEF)
+
+
+def test_clock_trunks_pass_on_wide_upper_layers():
+    code, verdict, out = clock_trunks("trunk_good.def")
+    assert (code, verdict) == (0, "PASS"), out
+    assert "99.4%" in out
+
+
+def test_clock_trunks_fail_at_default_width():
+    code, verdict, out = clock_trunks("trunk_bad.def")
+    assert (code, verdict) == (1, "FAIL")
+    assert "49.1%" in out
+
+
+def test_clock_trunks_fail_without_routing():
+    code, verdict, out = clock_trunks("hold_bad.def")
+    assert (code, verdict) == (1, "FAIL")
+    assert "no_routed_clock_trunk" in out
+
+
+# SCAN SHIFT
+def scan_shift(tmp_path, top, limit=4):
+    return python("scan_shift.py", "--name", "scan_case", "--top", top, "--netlist", CASES / "scan_case.v",
+                  "--chains", "0-1", "--limit", limit, "--work", tmp_path / "scan", "--run", tool_command("SIM_BENCH"))
+
+
+def test_scan_shift_passes_on_intact_chains(tmp_path):
+    code, verdict, out = scan_shift(tmp_path, "scan_good")
+    assert (code, verdict) == (0, "PASS"), out
+    assert "chain 0: 2 flops" in out and "chain 1: 1 flops" in out
+
+
+def test_scan_shift_fails_on_broken_and_inverted_chains(tmp_path):
+    code, verdict, out = scan_shift(tmp_path, "scan_bad")
+    assert (code, verdict) == (1, "FAIL")
+    assert "chain 0 does not return the pattern" in out
+    assert "chain 1 returns the pattern inverted" in out
+
+
+def test_scan_shift_fails_on_long_chain(tmp_path):
+    code, verdict, out = scan_shift(tmp_path, "scan_good", limit=1)
+    assert (code, verdict) == (1, "FAIL")
+    assert "chain 0 holds 2 flops, over 1" in out
+
+
+# FOUR-STATE RESET
+def xprop(tmp_path, top):
+    return python("xprop_reset.py", "--name", "xprop_case", "--top", top, "--source", CASES / "xprop_case.sv",
+                  "--clock", "clk=7.14", "--reset", "rst_n", "--watch", "road_valid", "--work", tmp_path / "xprop",
+                  "--run", tool_command("SIM_BENCH"))
+
+
+def test_xprop_passes_on_reset_output(tmp_path):
+    code, verdict, out = xprop(tmp_path, "xprop_good")
+    assert (code, verdict) == (0, "PASS"), out
+
+
+def test_xprop_fails_on_unreset_output(tmp_path):
+    code, verdict, out = xprop(tmp_path, "xprop_bad")
+    assert (code, verdict) == (1, "FAIL")
+    assert "road_valid is unknown in 200 cycles" in out
+
+
+# SCAN CHAINS PER CLOCK
+def chain_count(targets):
+    return python("chain_count.py", "--name", "chains_case", "--level", "trf_part", "--def", CASES / "part_good.def",
+                  "--lef", CASES / "part_cells.lef", "--targets", CASES / targets)
+
+
+def test_chain_count_passes_on_planned_chains():
+    code, verdict, out = chain_count("part_targets.json")
+    assert (code, verdict) == (0, "PASS"), out
+    assert "clk:1" in out
+
+
+def test_chain_count_fails_on_missing_chain():
+    code, verdict, out = chain_count("chain_targets_two.json")
+    assert (code, verdict) == (1, "FAIL")
+    assert "1 chains on clk, target 2" in out
