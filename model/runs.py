@@ -398,6 +398,125 @@ def overload(scn):
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
 
+    queue_entries(scn)
+
+
+# QUEUE ENTRIES: every column of the queue, and the admission cut at every entry of both banks
+
+FIRST_WORD = 28          # local anchors of the two words of eight roads
+SECOND_WORD = 31
+FILLER_FIRST = 4         # clear of the neighbours' overlap wires and mask edges
+FILLER_LAST = 24
+SPARE_PADDLE = 31
+
+
+def anchors_of(hits, p):
+    beats = m_beats(hits)
+    return m.find_segments(m.slice_data(beats[0], beats[1], p))[0]
+
+
+def add_fillers(hits, p, count, stop):
+    # superlayer 0 segments until exactly count anchors are issued before position stop
+    def below(h):
+        return popcount(anchors_of(h, p) & ((1 << stop) - 1))
+
+    above = anchors_of(hits, p) >> stop
+    for w in range(FILLER_FIRST, FILLER_LAST + 1):
+        for k in range(4):
+            if below(hits) == count:
+                return
+            trial = [row[:] for row in hits]
+            segment(trial, 0, 32 * p + w, k)
+            if below(trial) <= count and anchors_of(trial, p) >> stop == above:
+                hits[:] = trial
+    if below(hits) != count:
+        raise m.ModelError(f"overload: no filler for {count} anchors in partition {p}")
+
+
+def repeated(hits, depth):
+    # the history repeats a bin's hits in the next depth - 1 bins, so each pattern meets both bank parities
+    return [hits] + [empty_hits() for _ in range(depth - 1)] if depth > 1 else [hits, hits]
+
+
+def queue_entries(scn):
+    rng = scn.rng
+    plan = m.Tables()
+    # Used classes have an even number of set bits, so a single corrupted class bit reads a spare entry whose
+    # paddle is always in the hodoscope mask, and the raised score brings the entry into the best four.
+    classes = [c for c in range(1, 256) if popcount(c) % 2 == 0]
+    for p in range(m.PARTS):
+        pool = rng.sample(classes, len(classes))
+        for r in range(8):
+            for n, w in enumerate((FIRST_WORD, SECOND_WORD)):
+                road_class = pool.pop()
+                set_road(plan, p, w, 0, r, 0, 0, road_class)
+                plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), 8 * n + r,
+                                                       rng.randint(0, 255), rng.getrandbits(13))
+        for count in range(1, 8):
+            w = 3 * count
+            for r in range(count):
+                road_class = pool.pop()
+                set_road(plan, p, w, 0, r, 0, 0, road_class)
+                plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), 16 + r,
+                                                       rng.randint(0, 255), rng.getrandbits(13))
+        for road_class in range(1, 256):
+            if popcount(road_class) % 2:
+                plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), SPARE_PADDLE,
+                                                       rng.randint(0, 255), rng.getrandbits(13))
+    scn.load(plan)
+    for p in range(m.PARTS):
+        scn.write(m.part_address(p, m.HODO_WINDOW), 0, asap=True)
+        scn.write(m.part_address(p, m.MATCH_THRESHOLD), 5, asap=True)
+
+    # columns: a word of 0 to 7 roads ahead of a word of eight, so road r of the second lands in column count + r
+    sequence = []
+    hodo = []
+    for n in range(8):
+        hits = empty_hits()
+        for p in range(m.PARTS):
+            count = (n + p) % 8
+            if count:
+                road_track(hits, 32 * p + 3 * count, 0, 0, 0)
+            road_track(hits, 32 * p + FIRST_WORD, 0, 0, 0)
+        for bin_hits in repeated(hits, scn.depth):
+            sequence.append(bin_hits)
+            hodo.append(1 << SPARE_PADDLE)
+
+    # limits: the first eight roads issued as anchor i0 put the last admitted entry at 18 - i0 (at most 15).
+    # A bin of sixteen other roads goes first, so an entry that is not written holds another class.
+    scrub = empty_hits()
+    for p in range(m.PARTS):
+        for count in (3, 6, 7):
+            road_track(scrub, 32 * p + 3 * count, 0, 0, 0)
+    scn.limit_bins = []
+    for first in range(3, 16):
+        for bin_hits in repeated(scrub, scn.depth):
+            sequence.append(bin_hits)
+            hodo.append(1 << SPARE_PADDLE)
+        hits = empty_hits()
+        for p in range(m.PARTS):
+            road_track(hits, 32 * p + FIRST_WORD, 0, 0, 0)
+            road_track(hits, 32 * p + SECOND_WORD, 0, 0, 0)
+            add_fillers(hits, p, first, 4 * FIRST_WORD)
+        for p in range(m.PARTS):
+            if anchors_of(hits, p) >> (4 * FIRST_WORD) != 1 | (1 << (4 * (SECOND_WORD - FIRST_WORD))):
+                raise m.ModelError(f"overload: fillers of partition {p} moved the matched anchors")
+        last = min(15, 18 - first)
+        for bin_hits in repeated(hits, scn.depth):
+            scn.limit_bins.append((len(sequence), last))
+            sequence.append(bin_hits)
+            hodo.append((1 << last) | (1 << SPARE_PADDLE))
+
+    scn.queue_first = sum(beat.sob for beat in scn.beats)
+    t0 = start_run(scn)
+    sobs = [t0 + 16 * n for n in range(len(sequence))]
+    lasts = [scn.bin(sob, hits) for sob, hits in zip(sobs, sequence)]
+    for (begin, end), field in zip(windows(sobs, lasts), hodo):
+        scn.mask(rng.randint(begin, end), field, rng.getrandbits(32), rng.getrandbits(32))
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
 
 def check_overload(scn):
     bins = scn.result.bins
@@ -412,6 +531,15 @@ def check_overload(scn):
         raise m.ModelError("overload: late-anchor bin not as planned")
     if not late.parts[0].dropped or late.parts[0].admitted:
         raise m.ModelError("overload: partition 0 should only drop anchors")
+    columns = bins[scn.queue_first:scn.queue_first + 8 * len(repeated(None, scn.depth))]
+    if any(part.refused or part.dropped for r in columns for part in r.parts):
+        raise m.ModelError("overload: a column bin refused matches")
+    for n, last in scn.limit_bins:
+        result = bins[scn.queue_first + n]
+        for p, part in enumerate(result.parts):
+            shown = part.best[0]
+            if len(part.admitted) != last + 1 or shown.paddle != last or shown not in result.merged:
+                raise m.ModelError(f"overload: bin {result.number} partition {p} does not show entry {last}")
 
 
 # RICH BINS: a few matching roads in every partition, with planned attributes
@@ -460,6 +588,8 @@ def sparse_masks(scn, sobs, lasts, skip=()):
 
 
 # IDLE
+
+PAUSE = 400             # cycles between beats 3 and 4 of a bin, well over the idle delay
 
 def idle(scn):
     rng = scn.rng
@@ -540,8 +670,25 @@ def idle(scn):
     scn.read(m.STATUS)
     read_counters(scn)
 
+    # run enable cleared in a bin whose beats then pause for long: the block is idle in the pause
+    t2 = start_run(scn)
+    paused = [t2 + 20 * b for b in range(4)] + [t2 + PAUSE + 20 * b for b in range(8)]
+    scn.bin(paused, draw_roads(rng, roads, 8))
+    stop_run(scn, t2 + 70)
+    scn.at(t2 + PAUSE // 2)
+    scn.read(m.STATUS)
+    scn.read(m.attr_address(0, targets[0][1]))
+    scn.write(m.part_address(2, m.HODO_WINDOW), 2)
+    scn.read(m.part_address(2, m.HODO_WINDOW))
+    scn.at(paused[-1] + DRAIN)
+    scn.read(m.STATUS)
+    read_counters(scn)
+
 
 def check_idle(scn):
+    paused = [op for op in scn.ops if op.address == m.STATUS][-2]
+    if paused.low != 3:
+        raise m.ModelError(f"idle: status in the pause of the last bin reads {paused.low}")
     refused = [op for op in scn.ops if op.err]
     if len(refused) < 9:
         raise m.ModelError(f"idle: only {len(refused)} refused transfers")
@@ -621,10 +768,56 @@ def runenable(scn):
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
 
+    restart_history(scn)
+
+
+def restart_history(scn):
+    # The last bin before a hold-off holds three layers of a segment and the first bin after the restart the
+    # other three, so any layer that the start fails to clear completes a segment. Each road has two split
+    # superlayers and counts 4, one short of the threshold, and every split layer of every superlayer is covered.
+    rng = scn.rng
+    plan = m.Tables()
+    halves = ((0, 1, 2), (3, 4, 5))
+    before, after = empty_hits(), empty_hits()
+    for p in range(m.PARTS):
+        seen = {s: 0 for s in range(m.SUPERLAYERS)}
+        for n in range(5):
+            w = 2 + 6 * n
+            g = 32 * p + w
+            road_class = 200 + 10 * p + n
+            set_road(plan, p, w, 0, 0, 0, 0, road_class)
+            plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), rng.randint(0, 31),
+                                                   rng.randint(0, 255), rng.getrandbits(13))
+            split = (1 + (2 * n) % 5, 1 + (2 * n + 1) % 5)
+            for s in range(m.SUPERLAYERS):
+                if s in split:
+                    old, new = halves[seen[s] % 2], halves[1 - seen[s] % 2]
+                    seen[s] += 1
+                    segment(before, s, g, 0, old)
+                    segment(after, s, g, 0, new)
+                else:
+                    segment(after, s, g, 0)
+        for n, w in enumerate((5, 17)):
+            segment(before, 0, 32 * p + w, 0, halves[n])
+            segment(after, 0, 32 * p + w, 0, halves[1 - n])
+    scn.load(plan)
+    t0 = start_run(scn)
+    last = scn.bin(t0, before)
+    sparse_masks(scn, [t0], [last])
+    stop_run(scn, last + 60)
+    scn.at(last + DRAIN)
+    t1 = start_run(scn)
+    sobs = [t1 + 16 * n for n in range(scn.depth)]
+    lasts = [scn.bin(sobs[0], after)] + [scn.bin(sob, empty_hits()) for sob in sobs[1:]]
+    sparse_masks(scn, sobs, lasts)
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
 
 def check_runenable(scn):
     firsts = [r.number for r in scn.result.bins if r.first]
-    if firsts != [0, 4, 8, 12, 17]:
+    if firsts[:5] != [0, 4, 8, 12, 17]:
         raise m.ModelError(f"runenable: starts at bins {firsts}")
 
 
@@ -732,6 +925,27 @@ def corereset(scn):
         scn.op(0, m.ID, gap=12)
     for address, old, _ in targets:
         scn.read(address)
+
+    # a core reset while a bin streams in and the bins before it are scored: beats in reset are not seen
+    configure(scn, rng)
+    t2 = start_run(scn)
+    sobs = [t2 + 16 * n for n in range(4)]
+    lasts = [scn.bin(sob, draw_roads(rng, roads, 6)) for sob in sobs]
+    sparse_masks(scn, sobs, lasts)
+    cut = lasts[-1] + 22
+    scn.bin(list(range(cut - 6, cut + 6)), draw_roads(rng, roads, 6))
+    scn.core_reset(cut, 6)
+    scn.at(cut + 20)
+    reset_values(scn)
+    scn.read(m.BEATS_IGNORED)
+    configure(scn, rng)
+    t3 = start_run(scn)
+    sobs = [t3 + 16 * n for n in range(4)]
+    lasts = [scn.bin(sob, draw_roads(rng, roads, 6)) for sob in sobs]
+    sparse_masks(scn, sobs, lasts)
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
 
 
 def check_corereset(scn):
@@ -953,9 +1167,59 @@ def masks(scn):
         scn.read(m.MASK_MISSING)
         scn.read(m.BINS)
 
+    multiplicities(scn)
+
+
+# MULTIPLICITIES: 0 to 8 candidates that meet every condition, against MULT 1 to 8
+
+COUNT_WIRES = (4, 11, 18, 25)
+COUNT_PADDLE = 12
+
+
+def multiplicities(scn):
+    rng = scn.rng
+    plan = m.Tables()
+    region = rng.randint(0, 255)
+    plan.calo[0][region] = plan.calo[1][region] = 0xFFFFFFFF
+    tracks = []
+    for p in range(m.PARTS):
+        for n, w in enumerate(COUNT_WIRES):
+            road_class = 16 * p + n + 1
+            set_road(plan, p, w, 0, 0, 0, 0, road_class)
+            plan.attr[p][road_class] = m.attr_word(9, (p + n) & 1, COUNT_PADDLE, region, rng.getrandbits(13))
+            tracks.append(32 * p + w)
+    scn.load(plan)
+    scn.write(m.MASK_SKEW, 0)
+    conditions = []
+    for j in range(m.TRIGGERS):
+        strict = j >= 8
+        conditions.append(m.trigger_word(mom_min=9 if strict else 0, mom_max=9 if strict else 31, need_hodo=int(strict),
+                                         need_inner=int(strict), need_outer=int(strict), mult=j % 8 + 1))
+    write_triggers(scn, conditions)
+    counts = [8, 7, 0, 1, 2, 3, 4, 5, 6, 8]
+    sequence = []
+    for count in counts:
+        hits = empty_hits()
+        for g in rng.sample(tracks, count + (count == 8) * rng.randint(0, 4)):
+            road_track(hits, g, 0, 0, 0)
+        sequence += repeated(hits, scn.depth)
+    t0 = start_run(scn)
+    sobs = [t0 + 20 * n for n in range(len(sequence))]
+    lasts = [scn.bin(sob, hits) for sob, hits in zip(sobs, sequence)]
+    for begin, end in windows(sobs, lasts):
+        scn.mask(rng.randint(begin, end), 1 << COUNT_PADDLE, 0xFFFFFFFF, 0xFFFFFFFF)
+    scn.count_first = sum(beat.sob for beat in scn.beats) - len(sequence)
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
 
 def check_masks(scn):
     bins = scn.result.bins
+    seen = {len(r.merged) for r in bins[scn.count_first:]}
+    if seen != set(range(9)) or any(r.triggers != (1 << len(r.merged)) - 1 | ((1 << len(r.merged)) - 1) << 8
+                                    for r in bins[scn.count_first:]):
+        raise m.ModelError(f"masks: multiplicity bins show {sorted(seen)} candidates")
     if not any(r.hodo_missing and not r.calo_missing for r in bins) or not any(r.calo_missing and not r.hodo_missing for r in bins):
         raise m.ModelError("masks: missing fields not separated")
     fired = 0

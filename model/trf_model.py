@@ -521,6 +521,7 @@ class Block:
         self.ring_kept = [None] * 4
         self.window = 0
         self.in_reset_until = -10**9
+        self.held_until = -10**9
         if cycle is not None:
             self.run_changes.append((cycle, 0))
 
@@ -546,6 +547,7 @@ class Block:
         heapq.heapify(self.pending)
         self.reset_state(t)
         self.in_reset_until = t + event.length + RESET_SETTLE
+        self.held_until = t + event.length
 
     def set_run(self, cycle, value):
         if value == self.regs.run:
@@ -570,8 +572,10 @@ class Block:
 
     def beat(self, beat):
         t = beat.cycle
+        if t < self.held_until:
+            return  # rst_n is low: the beat is not seen and not counted
         if t <= self.in_reset_until:
-            self.hazard(t, "hit beat during or right after a core reset")
+            self.hazard(t, "hit beat right after a core reset")
             return
         current = self.current
         if beat.sob:

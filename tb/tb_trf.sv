@@ -25,6 +25,7 @@ module tb_trf;
   localparam int F_BINS = 9;
 
   localparam int RELEASE_CYCLE = 12;
+  localparam int PRESET_CYCLES = 4;     // core reset high before it is first asserted
   localparam int SLIP_CYCLES = 30;
   localparam int PROMPT_CYCLES = 4;
   localparam int APB_TIMEOUT = 400;
@@ -186,8 +187,11 @@ module tb_trf;
     return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
   endfunction
 
+  // Both resets start high and then fall, so that every asynchronous clear
+  // sees an edge even from a random start state in which the synchronizer
+  // already reads 0.
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     hit_valid = 1'b0;
     hit_sob = 1'b0;
     hit_data = '0;
@@ -206,7 +210,7 @@ module tb_trf;
         reset_low_until = cycle + 1;
         pulse_cycle = -1;
       end
-      rst_n <= (cycle >= reset_low_until);
+      rst_n <= (cycle < PRESET_CYCLES) || (cycle >= reset_low_until);
 
       // hit beats
       lfsr = churn(lfsr);
@@ -245,10 +249,18 @@ module tb_trf;
   int latency_min = 1 << 30;
   int spacing_max = -1;
   int last_first_cycle = -1;
+  logic [127:0] road_hold = '0;   // second beat of the last bin, 0 after a core reset
 
   always @(negedge clk) begin
     if (loaded && cycle > RELEASE_CYCLE + 4) begin
       if ($isunknown(road_valid)) fail("road_valid is unknown");
+      if (rst_n === 1'b0) road_hold = '0;
+      if (road_valid !== 1'b1) begin
+        if (road_first !== 1'b0) fail($sformatf("road_first %b while road_valid is low", road_first));
+        if (road_data !== road_hold) fail($sformatf("road_data %h between bins, expected %h", road_data, road_hold));
+      end else if (road_first === 1'b0) begin
+        road_hold = road_data;
+      end
       while (road_next < road_list.size() && rec_cycle(road_list[road_next]) < cycle) begin
         fail($sformatf("missing road beat of bin %0d (first=%0d)",
                        int'(records[road_list[road_next]][159:136]), records[road_list[road_next]][128]));
@@ -294,7 +306,7 @@ module tb_trf;
   longint bins_read = 0;
 
   initial begin
-    presetn = 1'b0;
+    presetn = 1'b1;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -302,6 +314,8 @@ module tb_trf;
     pwdata = '0;
     pstrb = '0;
     pprot = '0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b0;
     wait (loaded);
     repeat (5) @(negedge pclk);
     presetn = 1'b1;
@@ -398,6 +412,30 @@ module tb_trf;
       fail($sformatf("read of %h returned %h, expected %h%s (mask %h)", r[31:16], data, r[127:96],
                      r[159:128] != r[127:96] ? $sformatf(" to %h", r[159:128]) : "", mask));
   endtask
+
+  // APB OUTPUTS BETWEEN TRANSFERS
+  // Sampled 2 ns after the rising edge, away from the master's falling-edge drive.
+  logic [31:0] apb_hold = '0;     // prdata of the last completed transfer
+  bit ready_before = 1'b0;
+
+  always @(posedge pclk) begin
+    #2;
+    if (loaded) begin
+      if (presetn !== 1'b1) begin
+        apb_hold = '0;
+        ready_before = 1'b0;
+      end else if (pready === 1'b1) begin
+        if (ready_before) fail("pready high for more than one pclk cycle");
+        apb_hold = (pslverr === 1'b1) ? '0 : prdata;
+        ready_before = 1'b1;
+      end else begin
+        if (pready !== 1'b0) fail($sformatf("pready is %b", pready));
+        if (pslverr !== 1'b0) fail($sformatf("pslverr %b without pready", pslverr));
+        if (prdata !== apb_hold) fail($sformatf("prdata %h between transfers, expected %h", prdata, apb_hold));
+        ready_before = 1'b0;
+      end
+    end
+  end
 
   // END OF RUN AND WATCHDOG
   initial begin

@@ -99,3 +99,13 @@ def test_skew_takes_an_older_window():
     assert [(r.hodo_missing, r.calo_missing) for r in result.bins] == [(1, 1), (0, 0), (0, 0)]
     assert (result.bins[1].hodo_mask, result.bins[1].calo_inner) == (0xA, 0xB)
     assert (result.bins[2].hodo_mask, result.bins[2].calo_inner) == (0xC, 0xD)
+
+
+def test_beats_in_reset_are_not_seen():
+    # a bin streams in across a core reset: the beats while rst_n is low are neither accepted nor counted
+    beats = [m.Beat(40 + b, int(b == 0), 0) for b in range(12)]
+    run = m.Access(20, 1, m.CONTROL, 1)
+    result, block = m.simulate(beats, (), [m.CoreReset(44, 8)], [run], depth=2)
+    assert result.bins == [] and result.hazards == []
+    assert not any(beat.ignored for beat in beats[4:])
+    assert [c for c in result.counters if c[1] == "beats_ignored"] == []
