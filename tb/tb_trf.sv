@@ -417,12 +417,16 @@ module tb_trf;
   // Sampled 2 ns after the rising edge, away from the master's falling-edge drive.
   logic [31:0] apb_hold = '0;     // prdata of the last completed transfer
   bit ready_before = 1'b0;
+  bit apb_reset_seen = 1'b0;      // nothing is judged before the first APB reset
 
   always @(posedge pclk) begin
     #2;
     if (loaded) begin
       if (presetn !== 1'b1) begin
         apb_hold = '0;
+        ready_before = 1'b0;
+        apb_reset_seen = 1'b1;
+      end else if (!apb_reset_seen) begin
         ready_before = 1'b0;
       end else if (pready === 1'b1) begin
         if (ready_before) fail("pready high for more than one pclk cycle");
