@@ -1,10 +1,14 @@
 include = "signoff/trf_part.limits.toml"
 design = "designs/trf_part.json"
 
+[vars]
+final = "build/trf_part/final"
+synth = "build/trf_part/synth"
+
 [files]
-synth = "build/trf_part/synth/trf_part.v"
-def = "build/trf_part/final/trf_part.def"
-gds = "build/trf_part/final/trf_part.gds"
+synth = "$synth/trf_part.v"
+def = "$final/trf_part.def"
+gds = "$final/trf_part.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -41,3 +45,18 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["sl_data[0]", "sl_data[1]", "sl_data[34]", "sl_data[35]", "sl_data[36]", "sl_data[37]", "sl_data[71]", "sl_data[72]", "sl_data[107]", "sl_data[108]", "sl_data[143]"]
+reason = "overlap wires that no slope pattern reaches: layer 0 looks at offset 0 only, layer 1 at 0 and +1, and layers 2 and 3 at -1 to +1"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_lo_in[0]", "edge_lo_in[1]", "edge_lo_in[2]", "edge_lo_in[3]", "edge_lo_in[4]", "edge_lo_in[5]", "edge_lo_in[6]", "edge_lo_in[7]", "edge_hi_in[1]", "edge_hi_in[2]", "edge_hi_in[3]", "edge_hi_in[4]", "edge_hi_in[5]", "edge_hi_in[6]", "edge_hi_in[7]", "edge_hi_in[8]", "edge_hi_in[17]", "edge_hi_in[26]", "edge_hi_in[35]", "edge_hi_in[44]"]
+reason = "edge positions that no slot reaches: superlayer 1 is checked at the anchor only (-1 to 32), and no slot goes past position 39"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass; its reset comes already synchronized from the top"

@@ -1,10 +1,14 @@
 include = "signoff/trf_top.limits.toml"
 design = "design.json"
 
+[vars]
+final = "build/trf_top/final"
+synth = "build/trf_top/synth"
+
 [files]
-synth = "build/trf_top/synth/trf_top.v"
-def = "build/trf_top/final/trf_top.def"
-gds = "build/trf_top/final/trf_top.gds"
+synth = "$synth/trf_top.v"
+def = "$final/trf_top.def"
+gds = "$final/trf_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
