@@ -40,3 +40,37 @@ reason = "scan flip-flops are swapped in after the floorplan and chained after g
 what = "unread_input"
 names = ["pprot"]
 reason = "the block grants every APB4 protection level alike, so pprot is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.u_ready_sync.data_out", "u_cfg.acknowledge", "u_cfg.core_ready"]
+reason = "levels of the four-phase APB handshake (request, acknowledge, core ready and its echo), each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_strobe", "u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+reason = "request fields, held stable while the request is up and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.response_error", "u_cfg.response_rdata"]
+reason = "response fields, held stable while the acknowledge is up and taken on the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
