@@ -28,7 +28,7 @@ RTL_FILES = $(RTL_DIR)/trf_pkg.sv $(filter-out $(RTL_DIR)/trf_pkg.sv,$(sort $(wi
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* \
   sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill*
 
-FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/stages/start.tcl tools/tools.mk
+FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/stages/start.tcl tools/tools.mk tools/hooks.tcl
 
 # A new version of a tool redoes its stages too.
 TOOLS_SEEN := $(shell $(TOOL_VERSIONS) 2>&1)
@@ -41,12 +41,48 @@ define hash_inputs
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 endef
 
-# $(call pnr_stage,level,stage,sdc,netlist)
-pnr_stage = mkdir -p $(BUILD)/$1/logs && FLOW_BLOCK=$1 FLOW_DIR=$(BUILD)/$1 FLOW_SDC=$3 FLOW_NETLIST=$4 \
+# $(call pnr_stage,level,stage,netlist)
+pnr_stage = mkdir -p $(BUILD)/$1/logs && FLOW_BLOCK=$1 FLOW_DIR=$(BUILD)/$1 FLOW_SDC=constraints/$1.func.sdc \
+  FLOW_SHIFT_SDC=constraints/$1.shift.sdc FLOW_OUTLINE=$(OUTLINE) FLOW_NETLIST=$3 \
   $(PNR_RUN) -log $(BUILD)/$1/logs/$2.log flow/stages/$2.tcl > /dev/null || { tail -20 $(BUILD)/$1/logs/$2.log; exit 1; }
 
-.PHONY: all part top synth floorplan place stitch dplace views ci-flow check-floorplan equivalence early test tool-versions \
-  clean-part clean-top FORCE
+# $(call stage_rules,level,stage,input,output): one stage of the layout, from one saved database to the next
+define stage_rules
+$(BUILD)/$1/stamps/$2.inputs: $(BUILD)/$1/$3.odb FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$1/$3.odb $$(LONGLIFE) $$($1_SDC_FILES) $$(FLOW_SCRIPTS) $$($1_BLOCK) flow/stages/$2.tcl,$$(TOOLS_SEEN))
+
+$(BUILD)/$1/$4.odb: $(BUILD)/$1/stamps/$2.inputs
+	$$(call pnr_stage,$1,$2)
+endef
+
+# $(call layout_rules,level): every stage after the floorplan, the final files and the picture
+define layout_rules
+$(call stage_rules,$1,place,2_2_floorplan,3_1_place)
+$(call stage_rules,$1,stitch,3_1_place,3_2_stitch)
+$(call stage_rules,$1,dplace,3_2_stitch,3_3_dplace)
+$(call stage_rules,$1,cts,3_3_dplace,4_2_shift)
+$(call stage_rules,$1,route,4_2_shift,5_2_route)
+$(call stage_rules,$1,eco,5_2_route,6_1_eco)
+
+$(BUILD)/$1/stamps/final.inputs: $(BUILD)/$1/6_1_eco.odb $$($1_GDS_INPUTS) FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$1/6_1_eco.odb $$(FLOW_SCRIPTS) flow/stages/final.tcl scripts/merge_gds.py $$($1_GDS_INPUTS),$$(TOOLS_SEEN))
+
+$(BUILD)/$1/final/$1.gds: $(BUILD)/$1/stamps/final.inputs
+	$$(call pnr_stage,$1,final)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/$1/final/$1.def \
+	  -rd lefs="$$(TECH_LEF) $$(CELL_LEF) $$($1_LEFS)" -rd gds="$$(CELL_GDS) $$($1_GDS_INPUTS)" \
+	  -rd map=$$(PLATFORM_DIR)/sg13g2.map -rd out=$$@ > $(BUILD)/$1/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/logs/gds.log; exit 1; }
+
+doc/images/$1.png: $(BUILD)/$1/final/$1.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/$1/final/$1.def FLOW_LEFS="$$(TECH_LEF) $$(CELL_LEF) $$($1_LEFS)" \
+	  FLOW_IMAGE=$$@ openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$1/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/logs/picture.log; exit 1; }
+endef
+
+.PHONY: all part top synth floorplan place stitch dplace cts route eco final views pictures signoff ci-flow \
+  check-floorplan equivalence early test tool-versions clean-part clean-top FORCE
 all: part top
 
 # LONG-LIFE SET-UP
@@ -56,100 +92,85 @@ $(KIT_DIR)/longlife.inputs: FORCE
 $(LONGLIFE): $(KIT_DIR)/longlife.inputs
 	$(PYTHON) scripts/longlife.py --tech-lef $(TECH_LEF) --liberty $(SLOW_CELLS) --liberty $(FAST_CELLS) --output $@
 
+# OUTLINES
+# Both levels take their outlines from one derivation over the synthesized areas of both.
+OUTLINE := $(BUILD)/outline/outline.tcl
+SRAM_LEFS := $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef
+
+$(BUILD)/outline/outline.inputs: $(BUILD)/trf_part/synth/trf_part.v $(BUILD)/trf_top/synth/trf_top.v FORCE
+	$(call hash_inputs,$@,$(BUILD)/trf_part/synth/trf_part.v $(BUILD)/trf_top/synth/trf_top.v scripts/outline.py $(CELL_LEF) $(SRAM_LEFS),)
+
+$(OUTLINE): $(BUILD)/outline/outline.inputs
+	$(PYTHON) scripts/outline.py --part-netlist $(BUILD)/trf_part/synth/trf_part.v --top-netlist $(BUILD)/trf_top/synth/trf_top.v \
+	  --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --output $@
+
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_64).gds $(SRAM_DIR)/gds/$(SRAM_256).gds
+
 # PARTITION
 PART := $(BUILD)/trf_part
-PART_SDC := constraints/trf_part.func.sdc
-PART_SDC_FILES := $(PART_SDC) constraints/trf_part.clocks.sdc
-PART_BLOCK := $(wildcard flow/trf_part/*.tcl)
+trf_part_SDC_FILES := constraints/trf_part.func.sdc constraints/trf_part.shift.sdc constraints/trf_part.clocks.sdc
+trf_part_BLOCK := $(wildcard flow/trf_part/*.tcl)
+trf_part_LEFS := $(SRAM_LEFS)
+trf_part_GDS_INPUTS := $(SRAM_GDS)
 
 $(PART)/stamps/synth.inputs: FORCE
-	$(call hash_inputs,$@,$(RTL_FILES) $(PART_SDC_FILES) tools/synth.tcl $(SLOW_CELLS) $(SLOW_MEMORIES),$(SYNTH_DONT_USE) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$(RTL_FILES) $(trf_part_SDC_FILES) tools/synth.tcl $(SLOW_CELLS) $(SLOW_MEMORIES),$(SYNTH_DONT_USE) $(TOOLS_SEEN))
 
 $(PART)/synth/trf_part.v: $(PART)/stamps/synth.inputs
 	mkdir -p $(PART)/logs
-	SYNTH_TOP=trf_part SYNTH_OUT=$(PART)/synth SYNTH_SDC=$(PART_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_TOP=trf_part SYNTH_OUT=$(PART)/synth SYNTH_SDC=constraints/trf_part.func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SLOW_CELLS) $(SLOW_MEMORIES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="" \
 	SYNTH_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(PART)/logs/1_synth.log 2>&1 || { tail -20 $(PART)/logs/1_synth.log; exit 1; }
 
-$(PART)/stamps/floorplan.inputs: $(PART)/synth/trf_part.v $(LONGLIFE) FORCE
-	$(call hash_inputs,$@,$(PART)/synth/trf_part.v $(LONGLIFE) $(PART_SDC_FILES) $(FLOW_SCRIPTS) $(PART_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
+$(PART)/stamps/floorplan.inputs: $(PART)/synth/trf_part.v $(LONGLIFE) $(OUTLINE) FORCE
+	$(call hash_inputs,$@,$(PART)/synth/trf_part.v $(LONGLIFE) $(OUTLINE) $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
 
 $(PART)/2_2_floorplan.odb: $(PART)/stamps/floorplan.inputs
-	$(call pnr_stage,trf_part,floorplan,$(PART_SDC),$(PART)/synth/trf_part.v)
+	$(call pnr_stage,trf_part,floorplan,$(PART)/synth/trf_part.v)
 
-$(PART)/stamps/place.inputs: $(PART)/2_2_floorplan.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(PART_SDC_FILES) $(FLOW_SCRIPTS) $(PART_BLOCK) flow/stages/place.tcl,$(TOOLS_SEEN))
+$(eval $(call layout_rules,trf_part))
 
-$(PART)/3_1_place.odb: $(PART)/stamps/place.inputs
-	$(call pnr_stage,trf_part,place,$(PART_SDC))
-
-$(PART)/stamps/stitch.inputs: $(PART)/3_1_place.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(PART_SDC_FILES) $(FLOW_SCRIPTS) $(PART_BLOCK) flow/stages/stitch.tcl,$(TOOLS_SEEN))
-
-$(PART)/3_2_stitch.odb: $(PART)/stamps/stitch.inputs
-	$(call pnr_stage,trf_part,stitch,$(PART_SDC))
-
-$(PART)/stamps/dplace.inputs: $(PART)/3_2_stitch.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(PART_SDC_FILES) $(FLOW_SCRIPTS) $(PART_BLOCK) flow/stages/dplace.tcl,$(TOOLS_SEEN))
-
-$(PART)/3_3_dplace.odb: $(PART)/stamps/dplace.inputs
-	$(call pnr_stage,trf_part,dplace,$(PART_SDC))
-
-# Abstract of the placed partition for the top: one session a corner, from an SDC without drivers.
+# Views of the routed partition for the top: one session a corner, from constraints without drivers.
 VIEW_CORNERS := slow fast typ
 
-$(PART)/stamps/views.inputs: $(PART)/3_3_dplace.odb FORCE
-	$(call hash_inputs,$@,$< $(PART_SDC_FILES) $(FLOW_SCRIPTS) $(PART_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
+$(PART)/stamps/views.inputs: $(PART)/6_1_eco.odb FORCE
+	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(PART)/views/trf_part.lef: $(PART)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
-	  TRF_CORNER=$$corner FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=$(PART_SDC) \
+	  TRF_CORNER=$$corner FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=constraints/trf_part.func.sdc \
 	  $(PNR_RUN) -log $(PART)/logs/abstract_$$corner.log flow/stages/abstract.tcl > /dev/null \
 	  || { tail -20 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
-part: $(PART)/3_3_dplace.odb $(PART)/views/trf_part.lef
+part: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef
 
 # TOP
 TOP := $(BUILD)/trf_top
-TOP_SDC := constraints/trf_top.func.sdc
-TOP_SDC_FILES := $(TOP_SDC) constraints/trf_top.clocks.sdc
-TOP_BLOCK := $(wildcard flow/trf_top/*.tcl)
+trf_top_SDC_FILES := constraints/trf_top.func.sdc constraints/trf_top.shift.sdc constraints/trf_top.clocks.sdc
+trf_top_BLOCK := $(wildcard flow/trf_top/*.tcl)
+trf_top_LEFS := $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART)/views/trf_part.lef
+trf_top_GDS_INPUTS := $(SRAM_DIR)/gds/$(SRAM_256).gds $(PART)/final/trf_part.gds
 
 $(TOP)/stamps/synth.inputs: FORCE
-	$(call hash_inputs,$@,$(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(SLOW_CELLS) $(SLOW_MEMORIES),$(SYNTH_DONT_USE) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$(RTL_FILES) $(trf_top_SDC_FILES) tools/synth.tcl $(SLOW_CELLS) $(SLOW_MEMORIES),$(SYNTH_DONT_USE) $(TOOLS_SEEN))
 
 $(TOP)/synth/trf_top.v: $(TOP)/stamps/synth.inputs
 	mkdir -p $(TOP)/logs
-	SYNTH_TOP=trf_top SYNTH_OUT=$(TOP)/synth SYNTH_SDC=$(TOP_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_TOP=trf_top SYNTH_OUT=$(TOP)/synth SYNTH_SDC=constraints/trf_top.func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SLOW_CELLS) $(SLOW_MEMORIES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES=trf_part \
 	SYNTH_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 
-$(TOP)/stamps/floorplan.inputs: $(TOP)/synth/trf_top.v $(LONGLIFE) $(PART)/views/trf_part.lef FORCE
-	$(call hash_inputs,$@,$(TOP)/synth/trf_top.v $(LONGLIFE) $(PART)/views/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/trf_part_$(corner).lib) $(TOP_SDC_FILES) $(FLOW_SCRIPTS) $(TOP_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
+$(TOP)/stamps/floorplan.inputs: $(TOP)/synth/trf_top.v $(LONGLIFE) $(OUTLINE) $(PART)/views/trf_part.lef FORCE
+	$(call hash_inputs,$@,$(TOP)/synth/trf_top.v $(LONGLIFE) $(OUTLINE) $(PART)/views/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/trf_part_$(corner).lib) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
 
 $(TOP)/2_2_floorplan.odb: $(TOP)/stamps/floorplan.inputs
-	$(call pnr_stage,trf_top,floorplan,$(TOP_SDC),$(TOP)/synth/trf_top.v)
+	$(call pnr_stage,trf_top,floorplan,$(TOP)/synth/trf_top.v)
 
-$(TOP)/stamps/place.inputs: $(TOP)/2_2_floorplan.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(TOP_SDC_FILES) $(FLOW_SCRIPTS) $(TOP_BLOCK) flow/stages/place.tcl,$(TOOLS_SEEN))
+$(eval $(call layout_rules,trf_top))
 
-$(TOP)/3_1_place.odb: $(TOP)/stamps/place.inputs
-	$(call pnr_stage,trf_top,place,$(TOP_SDC))
-
-$(TOP)/stamps/stitch.inputs: $(TOP)/3_1_place.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(TOP_SDC_FILES) $(FLOW_SCRIPTS) $(TOP_BLOCK) flow/stages/stitch.tcl,$(TOOLS_SEEN))
-
-$(TOP)/3_2_stitch.odb: $(TOP)/stamps/stitch.inputs
-	$(call pnr_stage,trf_top,stitch,$(TOP_SDC))
-
-$(TOP)/stamps/dplace.inputs: $(TOP)/3_2_stitch.odb FORCE
-	$(call hash_inputs,$@,$< $(LONGLIFE) $(TOP_SDC_FILES) $(FLOW_SCRIPTS) $(TOP_BLOCK) flow/stages/dplace.tcl,$(TOOLS_SEEN))
-
-$(TOP)/3_3_dplace.odb: $(TOP)/stamps/dplace.inputs
-	$(call pnr_stage,trf_top,dplace,$(TOP_SDC))
-
-top: $(TOP)/3_3_dplace.odb
+top: $(TOP)/final/trf_top.gds
 
 # STAGE TARGETS
 synth: $(PART)/synth/trf_part.v $(TOP)/synth/trf_top.v
@@ -157,17 +178,35 @@ floorplan: $(PART)/2_2_floorplan.odb $(TOP)/2_2_floorplan.odb
 place: $(PART)/3_1_place.odb $(TOP)/3_1_place.odb
 stitch: $(PART)/3_2_stitch.odb $(TOP)/3_2_stitch.odb
 dplace: $(PART)/3_3_dplace.odb $(TOP)/3_3_dplace.odb
+cts: $(PART)/4_2_shift.odb $(TOP)/4_2_shift.odb
+route: $(PART)/5_2_route.odb $(TOP)/5_2_route.odb
+eco: $(PART)/6_1_eco.odb $(TOP)/6_1_eco.odb
+final: $(PART)/final/trf_part.gds $(TOP)/final/trf_top.gds
 views: $(PART)/views/trf_part.lef
+pictures: doc/images/trf_part.png doc/images/trf_top.png
 part-synth: $(PART)/synth/trf_part.v
 part-floorplan: $(PART)/2_2_floorplan.odb
 part-place: $(PART)/3_1_place.odb
 part-stitch: $(PART)/3_2_stitch.odb
 part-dplace: $(PART)/3_3_dplace.odb
+part-cts: $(PART)/4_2_shift.odb
+part-route: $(PART)/5_2_route.odb
+part-eco: $(PART)/6_1_eco.odb
+part-final: $(PART)/final/trf_part.gds
 top-synth: $(TOP)/synth/trf_top.v
 top-floorplan: $(TOP)/2_2_floorplan.odb
 top-place: $(TOP)/3_1_place.odb
 top-stitch: $(TOP)/3_2_stitch.odb
 top-dplace: $(TOP)/3_3_dplace.odb
+top-cts: $(TOP)/4_2_shift.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/6_1_eco.odb
+top-final: $(TOP)/final/trf_top.gds
+
+# Every level from the committed files to GDS, then sign-off, one level after the other.
+signoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds
+	signoff run signoff/trf_part.toml
+	signoff run signoff/trf_top.toml
 
 # CHECKS
 # The partition through global placement. The stages stop on an unconstrained endpoint, a constraint
@@ -203,3 +242,6 @@ clean-part:
 	rm -rf $(PART)
 clean-top:
 	rm -rf $(TOP)
+
+include mk/checks.mk
+include mk/ci.mk

@@ -2,8 +2,9 @@ set clk_period 7.14
 source [file join [file dirname [info script]] trf_part.clocks.sdc]
 
 # TEST CONTROLS
-# Sign-off holds scan and test mode off in this mode; the flow leaves them free so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# scan_en and test_mode are static in functional operation, so this mode holds them at 0. Timing views
+# leave them free, so that the shift mode at the next level still sees their arcs.
+if {![info exists ::env(TRF_ABSTRACT)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

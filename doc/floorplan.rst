@@ -23,8 +23,9 @@ Inputs
   Strip       Modules
   ==========  ===========================================================================
   West        the four slice units and the mask-edge registers (``u_slice*``, ``u_edges``)
-  East        mask ring, capture, merge, bin data, calorimeter tables, trigger, road
-  South       APB slave, configuration registers and both reset synchronizers
+  East        mask ring, capture, merge, bin data, trigger, road
+  South       APB slave, configuration registers, both reset synchronizers, and the
+              calorimeter tables with their logic (``u_calo*``)
   ==========  ===========================================================================
 
   Cells that synthesis left outside any module (about 10% of the top) are shared out in
@@ -44,7 +45,8 @@ P\ :sub:`h` = A\ :sub:`p` / (0.5 w) + 15.12. The column of four partitions with 
 
 The west and east strips run beside the column, so their widths are their areas at 52% over
 C\ :sub:`h`. The south strip spans the whole core width W = west + C\ :sub:`w` + east, so its
-height is its area at 52% over W. The core height is H = south + C\ :sub:`h`. The only free
+height is its area at 52% over W, and at least one calorimeter table and its 10 um halo
+(128.78 um). The core height is H = south + C\ :sub:`h`. The only free
 value left is w, and we solve
 
   (H + 15.12) = 1.5 (W + 9.6)
@@ -57,28 +59,52 @@ the ratio.
 Result
 ------
 
-From the synthesis of the current RTL (the run ``part-r1``, see the run records):
+From the synthesis of the current RTL (the runs ``part-3`` and ``top-3`` onwards, see the run
+records):
 
-=================================  ==================
+=================================  ===================
 Figure                             Value
-=================================  ==================
+=================================  ===================
 Partition area (cells and SRAMs)   604,424 um2
-Partition core                     1728.00 x 699.30 um
-Partition die                      1737.60 x 714.42 um
-Partition utilization at start     50.0%
+Partition core                     1799.04 x 672.84 um
+Partition die                      1808.64 x 687.96 um
+Partition utilization at start     49.9%
 Top own area                       433,476 um2
-Top core                           2059.20 x 3088.26 um
-Top die                            2068.80 x 3103.38 um
-Height over width                  1.5001
-West, east strip                   86.40, 159.60 um
-South strip                        41.58 um
-Top own utilization at start       51.9%
-=================================  ==================
+Top core                           2061.60 x 3092.04 um
+Top die                            2071.20 x 3107.16 um
+Height over width                  1.5002
+West, east strip                   89.76, 87.60 um
+South strip                        151.20 um
+Top own utilization at start       52.0%
+=================================  ===================
 
 The partition came out wider than the specification's 1.6 mm because its area grew from about
-505,600 um2 to 604,400 um2 with the latest RTL. The east strip must hold the calorimeter tables
-turned on their side (118.8 um wide with a 10 um halo), which leaves about 31 um of logic beside
-them.
+505,600 um2 to 604,400 um2 with the latest RTL.
+
+Departure from the specification
+--------------------------------
+
+The specification puts the two calorimeter tables in the east strip, turned on their side. The
+derivation gives that strip about 160 um, and a table with its halo takes 128.8 um of it, which
+left about 31 um beside the tables for logic and for every wire along the strip. Global routing did
+not converge there (run ``top-2``). The tables now stand side by side at the east end of the south
+strip, mirrored so that their pins face north, and the south strip is sized to hold them. The APB
+pins keep to the bottom edge west of the tables.
+
+The strips are narrow for the traffic they carry. The top therefore keeps back only Metal1 from
+global routing, where the partition keeps back 0.3 of every layer (run ``top-3``).
+
+Layouts
+-------
+
+``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
+``part-6`` and ``top-7``.
+
+.. image:: images/trf_part.png
+   :width: 800
+
+.. image:: images/trf_top.png
+   :width: 533
 
 Checks
 ------

@@ -10,8 +10,8 @@ ci-tests:
 	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 ci-function:
-	signoff run signoff/trf_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/trf_part-function
-	signoff run signoff/trf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/trf_top-function
+	signoff run signoff/trf_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part-function
+	signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top-function
 
 # The last netlist of the CI flow (global placement, scan flops in) against the RTL.
 ci-equivalence: $(PART)/3_1_place.odb

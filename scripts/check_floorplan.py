@@ -32,6 +32,8 @@ TARGETS = {
         "utilization": 0.52,
         "utilization_tolerance": 0.02,
         "own_area": True,
+        "height_ratio": 1.5,
+        "height_ratio_tolerance": 0.01,
         "channel_um": 40.0,
         "halo_um": 10.0,
         "sides": {
@@ -47,8 +49,8 @@ TARGETS = {
             "u_part1": {"orient": "N"},
             "u_part2": {"orient": "N"},
             "u_part3": {"orient": "N"},
-            "u_calo_inner*": {"edge": "east", "orient": "E"},
-            "u_calo_outer*": {"edge": "east", "orient": "E"},
+            "u_calo_inner*": {"edge": "south", "orient": "FS"},
+            "u_calo_outer*": {"edge": "south", "orient": "FS"},
         },
         "column": ["u_part0", "u_part1", "u_part2", "u_part3"],
         "hit_bits_beside": True,
@@ -239,10 +241,26 @@ class Checker:
             xs = {macros[name]["x"] for name in column if name in macros}
             if ys != sorted(ys) or len(xs) != 1:
                 self.fail("partitions do not stand in one column from u_part0 south to u_part3 north")
+
+    def check_outline(self):
+        ratio = self.targets.get("height_ratio")
+        if ratio:
+            dx0, dy0, dx1, dy1 = self.design["die"]
+            measured = (dy1 - dy0) / (dx1 - dx0)
+            tolerance = self.targets["height_ratio_tolerance"]
+            self.notes.append(f"outline {dx1 - dx0:.2f} x {dy1 - dy0:.2f} um, height {measured:.4f} times the width")
+            if abs(measured / ratio - 1) > tolerance:
+                self.fail(f"outline is {measured:.4f} times as tall as wide, not {ratio} within {tolerance:.0%}")
+        column = self.targets.get("column")
+        if column:
+            macros = self.macros()
             boxes = [box(macros[n], self.masters[macros[n]["master"]]) for n in column if n in macros]
-            for lower, upper in zip(boxes, boxes[1:]):
-                if upper[1] - lower[3] > self.targets["channel_um"] + 1e-6:
-                    self.fail(f"channel of {upper[1] - lower[3]:.2f} um between partitions is wider than {self.targets['channel_um']}")
+            gaps = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
+            if gaps:
+                self.notes.append(f"channels between partitions {min(gaps):.2f} to {max(gaps):.2f} um")
+            for gap in gaps:
+                if gap > self.targets["channel_um"] + 1e-6:
+                    self.fail(f"channel of {gap:.2f} um between partitions is wider than {self.targets['channel_um']}")
 
     def check_keepouts(self):
         halo = self.targets["halo_um"]
@@ -431,7 +449,7 @@ def main():
     masters = read_lef(args.lef)
     checker = Checker(args.level, read_def(args.def_file), masters, targets)
     start = Checker(args.level, read_def(args.start_def), masters, targets) if args.start_def else checker
-    for name in ("utilization", "macros", "keepouts", "pins", "layers", "chains"):
+    for name in ("utilization", "outline", "macros", "keepouts", "pins", "layers", "chains"):
         if name in args.skip:
             print(f"skipped: {name}")
             continue

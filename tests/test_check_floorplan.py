@@ -71,3 +71,28 @@ def test_wrong_utilization_fails(tmp_path):
     code, out = run_check(tmp_path, grown)
     assert code == 1
     assert "utilization" in out and "is not within" in out
+
+
+def test_outline_ratio_fails(tmp_path):
+    targets = tmp_path / "tall.json"
+    base = (CASES / "part_targets.json").read_text()
+    targets.write_text(base.replace('"flow_settings": false', '"flow_settings": false, "height_ratio": 0.505, "height_ratio_tolerance": 0.01'))
+    code, out = run_check(tmp_path, GOOD, targets=targets)
+    assert code == 0, out
+    targets.write_text(base.replace('"flow_settings": false', '"flow_settings": false, "height_ratio": 1.5, "height_ratio_tolerance": 0.01'))
+    code, out = run_check(tmp_path, GOOD, targets=targets)
+    assert code == 1
+    assert "outline is 0.5000 times as tall as wide, not 1.5 within 1%" in out
+
+
+def test_wide_channel_fails(tmp_path):
+    targets = tmp_path / "column.json"
+    base = (CASES / "part_targets.json").read_text()
+    column = '"column": ["u_dict1.u_mem", "u_dict0.u_mem"], "channel_um": %s'
+    targets.write_text(base.replace('"flow_settings": false', '"flow_settings": false, ' + column % "60.0"))
+    code, out = run_check(tmp_path, GOOD, targets=targets)
+    assert code == 0, out
+    targets.write_text(base.replace('"flow_settings": false', '"flow_settings": false, ' + column % "50.0"))
+    code, out = run_check(tmp_path, GOOD, targets=targets)
+    assert code == 1
+    assert "channel of 60.00 um between partitions is wider than 50.0" in out

@@ -27,11 +27,24 @@ proc read_checked_sdc {file} {
   }
 }
 
+# An input port that drives nothing (an unread bit such as pprot) is listed too, and is no fault.
 proc check_unconstrained {} {
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-  if {[string trim $text] ne ""} {
+  set faults {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+        && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      puts "note: input $name drives nothing"
+      continue
+    }
+    lappend faults $name
+  }
+  if {[llength $faults]} {
     puts $text
-    error "unconstrained endpoints"
+    error "[llength $faults] unconstrained endpoints"
   }
 }
 
@@ -96,4 +109,15 @@ proc check_supplies {{legal 1}} {
   if {$faults} {
     error "$faults supply faults"
   }
+}
+
+# Markers in a report of the router's checker; a missing report is an error, not a clean route.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
 }

@@ -77,3 +77,49 @@ proc block_macro_halo {inst halo} {
     [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
     [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
+
+# The abstract of a partition carries no antenna values, so a net across its edge can break the rule in
+# the GDS while the router's check passes. A diode goes beside each input of each partition and beside
+# each gate that a partition drives. Returns the count.
+proc protect_partition_pins {master diode} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set cell [$db findMaster $diode]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_centre $iterm] x y
+        set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [ord::microns_to_dbu 12] : [$box xMax] + [ord::microns_to_dbu 12]}]
+        add_diode $block $cell $net $x $y [incr count]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} continue
+          lassign [[$load getInst] getLocation] x y
+          add_diode $block $cell $net $x $y [incr count]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A reset tree's nets are kept as built, and take the diode with the flag lifted for the moment.
+proc add_diode {block cell net x y number} {
+  set inst [odb::dbInst_create $block $cell "partition_diode_$number"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}

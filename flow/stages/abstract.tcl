@@ -2,8 +2,9 @@ source flow/stages/start.tcl
 
 # Views are written from constraints without port drivers, one corner a session.
 set ::env(TRF_ABSTRACT) 1
-load_stage 3_3_dplace
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage 6_1_eco
+tool_extract_for_timing [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
 
 set views [file join $::env(FLOW_DIR) views]
 file mkdir $views

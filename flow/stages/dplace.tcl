@@ -3,10 +3,14 @@ source flow/stages/start.tcl
 load_stage 3_2_stitch
 set_dont_use $dont_use_cells
 
+# RESET TREES
+estimate_parasitics -placement
+build_reset_trees
+
 # PORTS AND ELECTRICAL REPAIR
 buffer_ports -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
-repair_design -pre_placement
+repair_design -pre_placement {*}[tool_case_port_options]
 
 # LEGAL PLACEMENT
 detailed_placement

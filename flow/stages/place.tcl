@@ -8,4 +8,5 @@ check_unconstrained
 check_macros
 check_supplies 0
 save_stage 3_1_place
+write_verilog [file join $::env(FLOW_DIR) 3_1_place.v]
 report_stage_timing 3_1_place

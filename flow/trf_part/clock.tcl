@@ -4,8 +4,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
-set clock_max_skew 0.6
+# The skew bound is half the target, so that the SRAMs are clocked with the registers and not ahead.
+set clock_max_skew 0.3
 set clock_max_latency 5.1
+set clock_ports {clk}
 
 # Trunks take the long-life rule on Metal4 and Metal5.
 set clock_trunk_layers {Metal4 Metal5}

@@ -1,30 +1,28 @@
 # OUTLINE
-# The core holds cells, scan twins included, and macros at the starting utilization, 16 wide by 7 tall.
-set utilization 0.50
-set aspect [expr {700.0 / 1600.0}]
-set margin_x 4.8
-set margin_y 7.56
+# The core's width and height come from the derivation that also shapes the top, at 50% utilization.
+source $::env(FLOW_OUTLINE)
 set macro_halo 10.0
+set margin_x $outline_margin_x
+set margin_y $outline_margin_y
+set core_width $outline_part_core_width
+set core_height $outline_part_core_height
+set utilization 0.50
 
 set block [ord::get_db_block]
 set site [find_site CoreSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-set area [expr {[placed_area_with_scan] / $utilization}]
-set core_width [expr {sqrt($area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-
 # the north strip must hold bank 0 and the attribute table side by side
 set dict0 [find_macro u_dict0]
 set dict1 [find_macro u_dict1]
 set attr [find_macro u_attr]
-set north_width [expr {[macro_width $dict0] + [macro_width $attr] + 2 * $macro_halo}]
-set core_width [expr {max($core_width, $north_width)}]
-set core_height [expr {max($core_height, $area / $core_width)}]
+if {$core_width < [macro_width $dict0] + [macro_width $attr] + 2 * $macro_halo} {
+  error "floorplan: the core of $core_width um is too narrow for the north strip"
+}
+puts [format "floorplan: core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+  [expr {[placed_area_with_scan] / ($core_width * $core_height)}]]
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

@@ -25,3 +25,29 @@ set signal_layers Metal1-Metal5
 # Sixteen chains on clk, on scan ports 0 to 15.
 set scan_chains [list clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}]
 set scan_limit 450
+
+# PLACEMENT
+set place_density 0.60
+
+# REPAIR
+# Setup slack that repair before the tree aims for.
+set setup_margin 0.0
+set hold_margin 0.03
+# The ECO stage mends hold below 0.06 ns and setup below 0, because sign-off read hold up to 28 ps
+# worse than the flow at the fast corner.
+set eco_hold_margin 0.06
+set eco_setup_margin 0.0
+# SRAM inputs keep 0.1 ns more hold, because the SRAMs' hold time grows with the clock edge (up to 1.25 ns at 0.45 ns).
+set sram_hold_margin 0.1
+set hold_buffer_share_limit 0.10
+
+# Cells the placement steps must not choose.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ROUTING
+# A third of each signal layer is kept back from global routing, which speeds detailed routing on
+# tracks that the kit lays off the cells' grid.
+set route_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set antenna_margin 10
+# No decap cells, which break rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

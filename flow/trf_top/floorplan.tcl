@@ -1,16 +1,16 @@
 # OUTLINE
-# The partitions stand in one column, u_part0 south to u_part3 north, with channels around them.
-# West, east and south strips hold the top's own logic at its utilization, and the die is 1.5 times
-# as tall as wide. Where the column is too tall for that, the south strip keeps its least height
-# and the die grows wider instead, so that the utilization holds. The west and east strips keep the
-# ratio of 120 to 230 between their widths.
+# The partitions stand in one column, u_part0 south to u_part3 north, with channels around them. West,
+# east and south strips hold the top's own logic at 52%, and the die is 1.5 times as tall as wide. The
+# sizes come from the derivation that also shapes the partition.
+source $::env(FLOW_OUTLINE)
 set utilization 0.52
-set height_ratio 1.5
-set channel 30.24
-set south_least 60.48
-set west_share [expr {120.0 / 350.0}]
-set margin_x 4.8
-set margin_y 7.56
+set channel $outline_channel
+set margin_x $outline_margin_x
+set margin_y $outline_margin_y
+set core_width $outline_top_core_width
+set core_height $outline_top_core_height
+set west_width $outline_west_width
+set south_height $outline_south_height
 set macro_halo 10.0
 
 set block [ord::get_db_block]
@@ -23,23 +23,13 @@ set calo_inner [find_macro u_calo_inner]
 set calo_outer [find_macro u_calo_outer]
 set part_width [macro_width [lindex $partitions 0]]
 set part_height [macro_height [lindex $partitions 0]]
-
 set column_width [expr {$part_width + 2 * $channel}]
 set column_height [expr {4 * $part_height + 5 * $channel}]
-set own_area [expr {([placed_area_with_scan] - 4 * $part_width * $part_height) / $utilization}]
-set core_width [expr {sqrt(($own_area + $column_width * $column_height) / $height_ratio)}]
-set south_height [expr {$height_ratio * $core_width - $column_height}]
-if {$south_height < $south_least} {
-  set south_height $south_least
-  set core_width [expr {($own_area + $column_width * $column_height) / ($column_height + $south_height)}]
+if {$south_height + $column_height > $core_height + 0.01 || $west_width + $column_width > $core_width + 0.01} {
+  error "floorplan: the partition of $part_width x $part_height um does not fit the derived outline"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set south_height [expr {ceil($south_height / $row_height) * $row_height}]
-set west_width [snap_down [expr {$west_share * ($core_width - $column_width)}] $site_width 0]
-set core_height [expr {$south_height + $column_height}]
-puts [format "floorplan: core %.1f x %.1f um, height %.2f times the width, west strip %.1f um, east strip %.1f um, south strip %.1f um" \
-  $core_width $core_height [expr {$core_height / $core_width}] $west_width \
-  [expr {$core_width - $column_width - $west_width}] $south_height]
+puts [format "floorplan: core %.1f x %.1f um, west strip %.1f um, east strip %.1f um, south strip %.1f um" \
+  $core_width $core_height $west_width [expr {$core_width - $column_width - $west_width}] $south_height]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -61,14 +51,13 @@ foreach partition $partitions p {0 1 2 3} {
   place_macro -macro_name [$partition getName] -orientation R0 -exact -location [list $column_x $y]
 }
 
-# The calorimeter tables stand on the east edge beside the middle partitions, turned so that their
-# pins face west towards the logic.
-set table_x [snap_down [expr {$right - [macro_height $calo_inner]}] $site_width $left]
-set middle [expr {$column_y + 2 * $part_height + 1.5 * $channel}]
-place_macro -macro_name [$calo_inner getName] -orientation R270 -exact \
-  -location [list $table_x [snap_down [expr {$middle - [macro_width $calo_inner] - $macro_halo}] $row_height $bottom]]
-place_macro -macro_name [$calo_outer getName] -orientation R270 -exact \
-  -location [list $table_x [snap_down [expr {$middle + $macro_halo}] $row_height $bottom]]
+# The calorimeter tables stand side by side at the east end of the south strip, mirrored so that their
+# pins face north towards the logic.
+set table_width [macro_width $calo_inner]
+set outer_x [snap_down [expr {$right - $table_width}] $site_width $left]
+set inner_x [snap_down [expr {$outer_x - $macro_halo - $table_width}] $site_width $left]
+place_macro -macro_name [$calo_inner getName] -orientation MX -exact -location [list $inner_x $bottom]
+place_macro -macro_name [$calo_outer getName] -orientation MX -exact -location [list $outer_x $bottom]
 
 foreach macro [concat $partitions [list $calo_inner $calo_outer]] {
   $macro setPlacementStatus FIRM
@@ -92,9 +81,9 @@ foreach partition $partitions p {0 1 2 3} {
 set middle_y [expr {($bottom + $top) / 2}]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n hit_valid hit_sob}] \
   -region left:[expr {$middle_y - 20}]-[expr {$middle_y + 20}]
-set_io_pin_constraint -pin_names [get_ports {mask_* road_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {mask_* road_*}] -region right:[expr {$bottom + $south_height}]-$top
 set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr* pwdata* pstrb* pprot* prdata* pready pslverr}] \
-  -region bottom:*
+  -region bottom:[expr {$left + 10}]-[expr {$inner_x - 2 * $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}] -region top:*
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 0.84
 

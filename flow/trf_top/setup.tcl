@@ -28,3 +28,30 @@ set signal_layers Metal1-Metal5
 # Fifteen chains on clk and one on pclk, on scan ports 64 to 79; ports 0 to 63 belong to the partitions.
 set scan_chains [list clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78} pclk {79}]
 set scan_limit 450
+
+# PLACEMENT
+# The strips hold their logic at 52%, and a low density spreads it evenly along them.
+set place_density 0.55
+
+# REPAIR
+# Setup slack that repair before the tree aims for.
+set setup_margin 0.0
+set hold_margin 0.03
+# The ECO stage mends hold below 0.03 ns, since more margin here cost hold cells beyond 10% of the
+# area, and setup below 0.3 ns, because sign-off read the top's long routes 0.42 ns slower.
+set eco_hold_margin 0.03
+set eco_setup_margin 0.3
+# SRAM inputs keep 0.1 ns more hold, because the SRAMs' hold time grows with the clock edge (up to 1.25 ns at 0.45 ns).
+set sram_hold_margin 0.1
+set hold_buffer_share_limit 0.10
+
+# Cells the placement steps must not choose.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ROUTING
+# The strips beside the partitions are narrow, so only Metal1 keeps a share back from global routing.
+# With 0.3 on every layer the east strip overflowed by a third.
+set route_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_margin 10
+# No decap cells, which break rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

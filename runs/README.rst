@@ -1,0 +1,47 @@
+Layout runs
+===========
+
+Each run is named by level and number. A run that decided something has a record in this folder;
+the others are listed here only. Timing is the flow's own at the last stage reached: setup WNS and
+TNS at the slow corner, hold WNS at the fast corner, on extracted wires where the run reached the
+ECO stage and on global routes otherwise. Overflow is the global router's count of tracks over
+capacity at the end (at the first routes in brackets). DRC is the router's marker count after
+detailed routing. Cell area excludes fill and macros.
+
+=======  =====  ================  =========  ==========  =========  ================  =====  ===========
+Run      Level  Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow          DRC    Cell area
+=======  =====  ================  =========  ==========  =========  ================  =====  ===========
+part-1   part   GDS               +0.226     0           +0.043     0 (3,177)         0      531,167
+top-1    top    clock tree        -1.830     -23.841     +0.035     not reached       --     411,780
+part-2   part   GDS               +0.592     0           +0.013     0                 0      543,906
+top-2    top    global route      +0.323     0           +0.040     stopped (95,911)  --     411,221
+part-3   part   GDS               +0.561     0           +0.050     0 (4,021)         0      542,482
+top-3    top    global route      --         --          --         stopped (118,318) --     --
+top-4    top    ECO (GDS failed)  +0.058     0           +0.064     0 (44,785)        0      488,917
+part-4   part   GDS               +0.618     0           +0.002     0 (4,169)         0      544,654
+top-5    top    GDS               -0.000     -0.000      +0.071     0 (46,555)        0      491,663
+part-5   part   GDS               +0.288     0           +0.094     0 (3,907)         0      548,070
+top-6    top    GDS               +0.007     0           +0.094     0                 0      519,368
+part-6   part   GDS               +0.269     0           +0.081     0                 0      547,951
+top-7    top    GDS               -0.026     -0.084      +0.069     0 (45,298)        0      526,416
+top-8    top    GDS               +0.017     0           +0.050     0 (45,613)        0      517,786
+=======  =====  ================  =========  ==========  =========  ================  =====  ===========
+
+After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
+of the stages came out the same, so the build in place is ``top-7``.
+
+``top-1`` is at the clock tree stage, on placement estimates. ``top-2`` is after the clock tree
+stage; its routing was stopped. ``top-3`` was stopped in global routing before any timing was
+reported on its routes.
+
+Records
+-------
+
+- ``part-1-reset-chains.rst``: part-1, slew at the resets, and the reset trees.
+- ``top-1-reset-chain.rst``: top-1, recovery through a 55-stage chain, unread inputs.
+- ``top-2-east-strip.rst``: top-2, overflow beside the calorimeter tables, tables moved south.
+- ``top-3-route-adjustment.rst``: top-3, overflow along the east strip, layer adjustments.
+- ``part-2-outline-and-skew.rst``: part-2 to part-4, the new outlines and the skew bound.
+- ``top-4-gds-and-hold.rst``: top-4 and top-5, the GDS merge and the hold cells.
+- ``signoff-timing.rst``: part-4 to top-6 against sign-off's timing, via resistance, tie buffers.
+- ``top-7-signoff.rst``: part-6 and top-7 at sign-off, the last misses.
