@@ -78,13 +78,13 @@ South strip                        151.20 um
 Top own utilization at start       52.0%
 =================================  ===================
 
-The partition came out wider than the specification's 1.6 mm because its area grew from about
+The partition came out wider than the first plan's 1.6 mm because its area grew from about
 505,600 um2 to 604,400 um2 with the latest RTL.
 
-Departure from the specification
---------------------------------
+Calorimeter tables
+------------------
 
-The specification puts the two calorimeter tables in the east strip, turned on their side. The
+The first plan put the two calorimeter tables in the east strip, turned on their side. The
 derivation gives that strip about 160 um, and a table with its halo takes 128.8 um of it, which
 left about 31 um beside the tables for logic and for every wire along the strip. Global routing did
 not converge there (run ``top-2``). The tables now stand side by side at the east end of the south

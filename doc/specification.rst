@@ -628,8 +628,10 @@ Floorplan
 The outline is 1.5 times as tall as it is wide. Signals route on Metal1 to
 Metal5.
 
-- Partition, about 1.6 mm by 0.7 mm at 50% starting utilization (cells and
-  macros over the core). Dictionary bank 0 and the attribute table lie along
+- Partition, 1.81 mm by 0.69 mm at 50% starting utilization (cells and
+  macros over the core). Its shape is derived from the synthesized areas so
+  that the top comes out 1.5 times as tall as wide at 52% of its own area
+  (*Floorplan derivation*). Dictionary bank 0 and the attribute table lie along
   the north edge with their pins facing south. Bank 1 lies along the south
   edge, mirrored, with its pins facing north. The logic band between them
   holds the history and segment finder near the west edge, the slot check
@@ -639,15 +641,17 @@ Metal5.
   between the SRAM strips, which block Metal1 to Metal4. The partition grid
   is Metal5 and TopMetal1, with Metal5 straps crossing the SRAMs' Metal4
   supply pins, and its pins on TopMetal1.
-- Top, about 2.0 mm by 3.0 mm. The partitions stand in one column with
-  channels of at most 40 um. A west strip (about 120 um) holds the four slice
-  units, each beside its own partition and its own 96 ``hit_data`` pins, and
-  the mask-edge registers. Only the overlap bits and ``hit_valid``,
-  ``hit_sob`` run along it. An east strip (about 230 um) holds the mask ring,
-  the capture registers beside each partition, the merge, the two
-  calorimeter tables (rotated, pins facing the logic), the trigger logic and
-  the road registers. A south strip holds the APB slave, the synchronizers
-  and the registers. Top utilization is 52% of the area outside the
+- Top, 2.07 mm by 3.11 mm. The partitions stand in one column with
+  channels of 37.8 um (ten rows, the widest under 40 um that keeps them on the
+  row grid). A west strip (about 90 um) holds the four slice units, each
+  beside its own partition and its own 96 ``hit_data`` pins, and the
+  mask-edge registers. Only the overlap bits and ``hit_valid``, ``hit_sob``
+  run along it. An east strip (about 88 um) holds the mask ring, the capture
+  registers beside each partition, the merge, the trigger logic and the road
+  registers. A south strip (about 151 um) holds the APB slave, the
+  synchronizers and the registers, and at its east end the two calorimeter
+  tables, mirrored so that their pins face north. The tables left the east
+  strip because the derived strip was too narrow to route beside them. Top utilization is 52% of the area outside the
   partitions and channels. The top grid is TopMetal1 and TopMetal2, with only
   TopMetal2 over the partitions.
 - The static IR-drop limit of 2% is shared as 1% for each level, because the
@@ -667,7 +671,7 @@ Sizes and margins
 - SRAM read: 7.14 - 0.2 (uncertainty) - 5.8 (derated clock-to-output) - 0.3
   (setup and skew) leaves about 0.85 ns from the SRAM pins to the read
   register.
-- Floorplan estimates: scan flip-flops about 65 um2, logic cells about
-  12 um2. Partition: 2 x (784.5 x 64.4) + 416.6 x 118.8 = 150,500 um2 of
-  macros. The first synthesis fixes the outline, and the figures stand in the
-  run records.
+- Floorplan: the partition holds 2 x (784.5 x 64.4) + 416.6 x 118.8 =
+  150,500 um2 of macros. The synthesized areas (604,400 um2 for the
+  partition's cells and macros, 433,500 um2 for the top's own) fix the
+  outline, as *Floorplan derivation* shows.
