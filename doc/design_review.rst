@@ -93,3 +93,46 @@ Points left open by the plan and settled in the specification: the packing
 of the candidate and road records, the outcome of a transfer cut by an APB
 reset, the mask input's arrival window, and the top's 15 core-clock chains,
 which are close to 450 flip-flops each.
+
+Review of the floorplan change
+------------------------------
+
+Moving the calorimeter tables to the south strip, with the outline derived
+from the synthesized areas, changed the plan, so it was reviewed once more
+in the same way, by a pass that had no part in it. The pass worked the
+cross-die paths, the strips' routing capacity and the outline arithmetic
+against the top's routed layout (run ``top-7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 33 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The calorimeter read registers are not at the table pins. The placer
+       pulls them toward the configuration read-back, up to 864 um from
+       ``A_DOUT``: 0.349 ns of wire plus 0.567 ns of late table clock
+       against 0.876 ns available gave -0.040 ns at the slow corner on nine
+       endpoints.
+     - Serious
+     - Place the 64 read registers in the rows beside each table's output
+       pins before global placement.
+     - Sign-off slack at the top. Open until a run shows it (see the open
+       items).
+   * - The pipeline table still placed the calorimeter steps in the east
+       strip.
+     - Minor
+     - The table now names the south strip for the reads and read
+       registers.
+     - This document and the specification.
+
+Every other case worked passed: merge to table address (+1.74 ns), match and
+trigger counts (+0.61 ns), road outputs (+0.75 ns), mask inputs (+0.46 ns),
+hodoscope broadcast (+1.11 ns), configuration data to partition 3
+(+0.45 ns), the partition interfaces (+3.8 ns and more), the east strip's
+routing (about 92% of its raw track capacity, no overflow from ``top-4``
+on) and the outline (1.5002, 52.0%, 37.8 um channels). The top's own clock
+skew of 0.801 ns, from the mask-ring registers to a gated branch, is over
+the 0.6 ns target and stands in the open items.

@@ -512,13 +512,13 @@ Pipeline and latency
      - east strip
    * - 36 to 43
      - Calorimeter reads (address at the SRAM pins)
-     - east strip
+     - south strip
    * - 37 to 44
-     - Calorimeter read registers
-     - east strip
+     - Calorimeter read registers, at the table pins
+     - south strip
    * - 38 to 45
      - Calorimeter match
-     - east strip
+     - south and east strips
    * - 39 to 46
      - Trigger condition counts
      - east strip

@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+Semois-TRF is handed to chip integration as one hard block, ``trf_top``,
+with the four ``trf_part`` partitions already placed inside it. These notes
+say what the block needs from the chip and what comes with it.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels from a full build into
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``trf_top.gds``, ``trf_part.gds``
+   * - Abstract
+     - ``trf_top.lef``, ``trf_part.lef``
+   * - Timing at end of life
+     - ``trf_top_{slow,typ,fast}.lib``, ``trf_part_{slow,typ,fast}.lib``
+   * - Netlist
+     - ``trf_top.v``, ``trf_part.v``
+   * - Parasitics
+     - ``trf_top_{slow,fast}.spef``, ``trf_part_{slow,fast}.spef``
+   * - Constraints
+     - ``trf_top.func.sdc``, ``trf_top.shift.sdc`` and the clock file they read
+   * - Clock-trunk report
+     - ``clock_trunks.txt``
+
+The Liberty views carry the long-life derates, so the block's arcs are its
+end-of-life delays. Each corner is written in its own session, because
+several loaded corners give every view the slow clock-to-output.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (7.14 ns) enters at the middle of the west edge. The chip's clock
+  must arrive there with the block's own insertion delay, since every port
+  budget counts from the mean clock arrival at the block's registers.
+- ``pclk`` (20 ns) enters on the south edge and is asynchronous to ``clk``.
+- ``rst_n`` and ``presetn`` are asserted asynchronously and released inside
+  the block through its own synchronizers. Either can be asserted alone (the
+  specification, Resets).
+- In scan shift both clocks run at 50 ns, with ``test_mode`` and ``scan_en``
+  high.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Budget outside the block
+   * - ``hit_*``
+     - west, each partition's 96 ``hit_data`` bits beside it
+     - 3.2 ns input delay
+   * - ``mask_*``
+     - east
+     - 4.65 ns input delay
+   * - ``road_*``
+     - east
+     - 4.65 ns output delay
+   * - APB
+     - south
+     - 8 ns input and output delay
+   * - ``scan_*``, ``test_mode``
+     - north
+     - 40% of the period
+
+Outputs come straight from flip-flops and inputs go straight into them, so
+the chip sees one register stage at every port.
+
+Power
+-----
+
+The top's grid is on TopMetal1 and TopMetal2, and the chip feeds ``VDD`` and
+``VSS`` on the top's TopMetal2 straps. The static IR-drop budget is 2% per
+rail, of which 1% is the top's and 1% the partitions'. Signals route on
+Metal1 to Metal5 only, so the chip may route over the block on TopMetal1
+and TopMetal2 where it leaves the straps free.
+
+Test
+----
+
+There are 80 scan chains of at most 450 flip-flops, none crossing a
+partition boundary: ``scan_in[16p+15:16p]`` and ``scan_out[16p+15:16p]`` for
+partition ``p``, and 64 to 79 for the top (79 on ``pclk``, the others on
+``clk``). Every clock gate is enabled by ``scan_en``.
