@@ -1,0 +1,20 @@
+name,figure,value
+trf_part,bench_cycles,48414
+trf_part,bench_cycles_per_bin,16
+trf_part,bench_road_latency_cycles,49
+trf_part,bench_road_latency_spread_cycles,0
+trf_part,bench_roads_tested_per_bin,512
+trf_part,bench_traffic_end_ns,335794
+trf_part,bench_traffic_start_ns,332738
+trf_part,cell_area_um2,547951
+trf_part,core_area_um2,1.21047e+06
+trf_part,die_area_um2,1.24427e+06
+trf_part,excepted_endpoints,0
+trf_part,exceptions,2
+trf_part,hold_slack_ns,0.08796
+trf_part,period_ns,7.14
+trf_part,power_mw,5.16632
+trf_part,setup_slack_ns,0.190178
+trf_part,synth_cells,17711
+trf_part,timed_endpoints,28326
+trf_part,wire_length_um,1.67151e+06
