@@ -245,3 +245,4 @@ clean-top:
 
 include mk/checks.mk
 include mk/ci.mk
+include mk/handoff.mk

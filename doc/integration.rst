@@ -8,8 +8,13 @@ say what the block needs from the chip and what comes with it.
 Views
 -----
 
-``make handoff`` collects the views of both levels from a full build into
-``build/handoff/``:
+``make handoff`` writes the top's abstract and timing views and collects
+the views of both levels from a full build into ``build/handoff/``. The
+parasitics come from the last whole sign-off run of each level. The target
+does not start that run, and it stops with a message when the parasitics
+are missing or older than the final layout. The clock-trunk report is the
+output of ``make check-trunks``, and the target also stops when that check
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +30,25 @@ Views
    * - Netlist
      - ``trf_top.v``, ``trf_part.v``
    * - Parasitics
-     - ``trf_top_{slow,fast}.spef``, ``trf_part_{slow,fast}.spef``
+     - ``trf_top_{slow,typ,fast}.spef``, ``trf_part_{slow,typ,fast}.spef``
    * - Constraints
-     - ``trf_top.func.sdc``, ``trf_top.shift.sdc`` and the clock file they read
+     - ``trf_top.func.sdc``, ``trf_top.shift.sdc`` and the clock file they
+       read, ``trf_top.clocks.sdc``
    * - Clock-trunk report
      - ``clock_trunks.txt``
+   * - Checksums
+     - ``SHA256SUMS``
 
 The Liberty views carry the long-life derates, so the block's arcs are its
 end-of-life delays. Each corner is written in its own session, because
-several loaded corners give every view the slow clock-to-output.
+several loaded corners give every view the slow clock-to-output. The views
+are written from constraints without port drivers, since a driving cell
+would be counted into every arc.
+
+The functional and shift constraints take their port budgets from the mean
+clock arrival, through the procedure ``at_mean_arrival`` that they source
+from the sign-off installation (``/opt/signoff/sdc.tcl``). They can only be
+read where that file exists.
 
 Clocks and resets
 -----------------

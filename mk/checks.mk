@@ -2,6 +2,7 @@
 # Each prints "CHECK name PASS|FAIL figure target" and fails on a miss or when it cannot run.
 
 CHECKS := $(BUILD)/checks
+TOP_SDC ?= constraints/trf_top.func.sdc
 PART_FINAL := $(PART)/final
 TOP_FINAL := $(TOP)/final
 SIGNOFF_OUT := $(BUILD)/signoff

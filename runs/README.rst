@@ -25,10 +25,13 @@ top-6    top    GDS               +0.007     0           +0.094     0           
 part-6   part   GDS               +0.269     0           +0.081     0                 0      547,951
 top-7    top    GDS               -0.026     -0.084      +0.069     0 (45,298)        0      526,416
 top-8    top    GDS               +0.017     0           +0.050     0 (45,613)        0      517,786
+top-9    top    GDS               +0.117     0           +0.071     0 (45,298)        0      533,448
+top-10   top    GDS               +0.116     0           +0.071     0 (45,298)        0      533,528
 =======  =====  ================  =========  ==========  =========  ================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
-of the stages came out the same, so the build in place is ``top-7``.
+of the stages came out the same. ``top-9`` and ``top-10`` changed only the top's ECO stage, and the
+build in place is ``top-10``.
 
 ``top-1`` is at the clock tree stage, on placement estimates. ``top-2`` is after the clock tree
 stage; its routing was stopped. ``top-3`` was stopped in global routing before any timing was
@@ -45,3 +48,4 @@ Records
 - ``top-4-gds-and-hold.rst``: top-4 and top-5, the GDS merge and the hold cells.
 - ``signoff-timing.rst``: part-4 to top-6 against sign-off's timing, via resistance, tie buffers.
 - ``top-7-signoff.rst``: part-6 and top-7 at sign-off, the last misses.
+- ``top-9-eco.rst``: top-9 and top-10, late clock branches and scan-enable slews in the ECO stage.
