@@ -68,7 +68,7 @@ module trf_cfg
   logic [31:0] accepted_bins;
   logic [31:0] mask_missing;
   logic [31:0] beats_ignored;
-  logic [18:0] trigger [TRIGGERS];
+  logic [TRIGGERS-1:0][18:0] trigger;
 
   // DECODE SIGNALS
   logic [3:0]  region;

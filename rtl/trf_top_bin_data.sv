@@ -26,8 +26,8 @@ module trf_top_bin_data (
   output logic [31:0] bin_calo_outer
 );
 
-  logic [8:0]  label [4];    // first flag and tag
-  logic [65:0] fields [4];   // missing flags and calorimeter fields
+  logic [3:0][8:0]  label;     // first flag and tag
+  logic [3:0][65:0] fields;    // missing flags and calorimeter fields
   logic [1:0]  write_index;
   logic [1:0]  read_index;
   logic [3:0]  label_clk;

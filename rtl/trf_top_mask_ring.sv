@@ -28,7 +28,7 @@ module trf_top_mask_ring (
 
   logic        word_valid;
   logic [95:0] word;
-  logic [95:0] entry [4];
+  logic [3:0][95:0] entry;
   logic [3:0]  entry_full;
   logic [1:0]  window;
   logic [1:0]  window_next;
