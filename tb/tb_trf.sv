@@ -25,7 +25,6 @@ module tb_trf;
   localparam int F_BINS = 9;
 
   localparam int RELEASE_CYCLE = 12;
-  localparam int PRESET_CYCLES = 4;     // core reset high before it is first asserted
   localparam int SLIP_CYCLES = 30;
   localparam int PROMPT_CYCLES = 4;
   localparam int APB_TIMEOUT = 400;
@@ -45,6 +44,7 @@ module tb_trf;
   real period_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
+  logic test_mode = 1'b1;        // high only while the first resets pulse
   int cycle = 0;
 
   initial begin
@@ -107,7 +107,7 @@ module tb_trf;
     .pready     (pready),
     .pslverr    (pslverr),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (80'd0),
     .scan_out   (scan_out)
   );
@@ -187,11 +187,21 @@ module tb_trf;
     return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
   endfunction
 
-  // Both resets start high and then fall, so that every asynchronous clear
-  // sees an edge even from a random start state in which the synchronizer
-  // already reads 0.
+  // Both resets pulse high once before the first clock edge, with test_mode
+  // bypassing their synchronizers, so that every asynchronous clear sees a
+  // falling edge even from a random start state. No clock edge falls inside
+  // the pulse, so no register moves from its random start.
   initial begin
+    rst_n = 1'b0;
+    #0.5;
     rst_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
+  end
+
+  initial begin
     hit_valid = 1'b0;
     hit_sob = 1'b0;
     hit_data = '0;
@@ -210,7 +220,7 @@ module tb_trf;
         reset_low_until = cycle + 1;
         pulse_cycle = -1;
       end
-      rst_n <= (cycle < PRESET_CYCLES) || (cycle >= reset_low_until);
+      rst_n <= (cycle >= reset_low_until);
 
       // hit beats
       lfsr = churn(lfsr);
@@ -306,7 +316,7 @@ module tb_trf;
   longint bins_read = 0;
 
   initial begin
-    presetn = 1'b1;
+    presetn = 1'b0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -314,7 +324,9 @@ module tb_trf;
     pwdata = '0;
     pstrb = '0;
     pprot = '0;
-    repeat (3) @(negedge pclk);
+    #0.5;
+    presetn = 1'b1;
+    #0.5;
     presetn = 1'b0;
     wait (loaded);
     repeat (5) @(negedge pclk);
