@@ -27,11 +27,14 @@ top-7    top    GDS               -0.026     -0.084      +0.069     0 (45,298)  
 top-8    top    GDS               +0.017     0           +0.050     0 (45,613)        0      517,786
 top-9    top    GDS               +0.117     0           +0.071     0 (45,298)        0      533,448
 top-10   top    GDS               +0.116     0           +0.071     0 (45,298)        0      533,528
+top-11   top    GDS               +0.050     0           +0.066     0                 0      --
+top-12   top    GDS               +0.073     0           +0.066     0                 0      518,171
 =======  =====  ================  =========  ==========  =========  ================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
 of the stages came out the same. ``top-9`` and ``top-10`` changed only the top's ECO stage, and the
-build in place is ``top-10``.
+build in place was ``top-10`` until the RTL's packed arrays moved the top to ``top-11`` and
+``top-12``, which is the build in place.
 
 ``top-1`` is at the clock tree stage, on placement estimates. ``top-2`` is after the clock tree
 stage; its routing was stopped. ``top-3`` was stopped in global routing before any timing was
@@ -49,3 +52,4 @@ Records
 - ``signoff-timing.rst``: part-4 to top-6 against sign-off's timing, via resistance, tie buffers.
 - ``top-7-signoff.rst``: part-6 and top-7 at sign-off, the last misses.
 - ``top-9-eco.rst``: top-9 and top-10, late clock branches and scan-enable slews in the ECO stage.
+- ``top-11-packed-arrays.rst``: top-11 and top-12, the rebuild after the RTL's packed arrays, and the ECO margins.

@@ -18,3 +18,23 @@ trf_part,setup_slack_ns,0.190178
 trf_part,synth_cells,17711
 trf_part,timed_endpoints,28326
 trf_part,wire_length_um,1.67151e+06
+trf_top,bench_cycles,48414
+trf_top,bench_cycles_per_bin,16
+trf_top,bench_road_latency_cycles,49
+trf_top,bench_road_latency_spread_cycles,0
+trf_top,bench_roads_tested_per_bin,512
+trf_top,bench_traffic_end_ns,335794
+trf_top,bench_traffic_start_ns,332738
+trf_top,cell_area_um2,533528
+trf_top,core_area_um2,6.37455e+06
+trf_top,die_area_um2,6.43555e+06
+trf_top,excepted_endpoints,1990
+trf_top,exceptions,10
+trf_top,hold_slack_ns,0.069741
+trf_top,max_delays_ns,27.14
+trf_top,period_ns,7.14
+trf_top,power_mw,31.9759
+trf_top,setup_slack_ns,0.127073
+trf_top,synth_cells,9370
+trf_top,timed_endpoints,23346
+trf_top,wire_length_um,2.8446e+06

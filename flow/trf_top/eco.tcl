@@ -4,9 +4,10 @@
 # where no sink below them is early. Then setup, slew and hold are repaired and routed incrementally.
 set clock_skew_target 0.55
 set clock_speedup_floor 0.25
-# The router's extraction read 0.81 ns on a scan-enable net where sign-off read 0.887 ns, so repair keeps
-# a fifth of the slew limit in hand to leave about a tenth at sign-off.
-set eco_slew_margin 20
+# The router's extraction reads the scan-enable nets optimistic: 0.81 ns where sign-off read 0.887 ns
+# (top-9), and with a fifth in hand sign-off still read 0.969 ns at clock-gate enables (top-11). Repair
+# keeps 30% of the slew limit in hand.
+set eco_slew_margin 30
 
 proc clock_driver {iterm} {
   set net [$iterm getNet]
