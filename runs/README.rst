@@ -53,3 +53,5 @@ Records
 - ``top-7-signoff.rst``: part-6 and top-7 at sign-off, the last misses.
 - ``top-9-eco.rst``: top-9 and top-10, late clock branches and scan-enable slews in the ECO stage.
 - ``top-11-packed-arrays.rst``: top-11 and top-12, the rebuild after the RTL's packed arrays, and the ECO margins.
+- ``trunk-1-trial.rst``: causes of the trunk and hold-cell shares, and a trial outside the signed-off build.
+- ``signoff-part-6.rst``: the partition's whole sign-off.

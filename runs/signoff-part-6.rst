@@ -4,8 +4,10 @@ Sign-off of the partition, run part-6
 The whole sign-off of ``trf_part`` ran on the routed database and GDS of
 ``part-6`` (``signoff run signoff/trf_part.toml --record``), after the
 testbench's reset start was fixed for gate-level simulation and the 32
-unread inputs were listed. Every check passed, and the figures of the run
-stand in ``runs/signoff.csv``.
+unread inputs were listed. Every check passed. It ran again, with the same
+result, once the top's RTL took packed arrays and the testbench its final
+reset pulse, since the level check at the top compares the RTL files. The
+figures of that second run stand in ``runs/signoff.csv``.
 
 ::
 

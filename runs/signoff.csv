@@ -13,7 +13,7 @@ trf_part,excepted_endpoints,0
 trf_part,exceptions,2
 trf_part,hold_slack_ns,0.08796
 trf_part,period_ns,7.14
-trf_part,power_mw,5.16632
+trf_part,power_mw,5.16626
 trf_part,setup_slack_ns,0.190178
 trf_part,synth_cells,17711
 trf_part,timed_endpoints,28326
