@@ -25,16 +25,16 @@ trf_top,bench_road_latency_spread_cycles,0
 trf_top,bench_roads_tested_per_bin,512
 trf_top,bench_traffic_end_ns,335794
 trf_top,bench_traffic_start_ns,332738
-trf_top,cell_area_um2,533528
+trf_top,cell_area_um2,518171
 trf_top,core_area_um2,6.37455e+06
 trf_top,die_area_um2,6.43555e+06
 trf_top,excepted_endpoints,1990
 trf_top,exceptions,10
-trf_top,hold_slack_ns,0.069741
+trf_top,hold_slack_ns,0.067662
 trf_top,max_delays_ns,27.14
 trf_top,period_ns,7.14
-trf_top,power_mw,31.9759
-trf_top,setup_slack_ns,0.127073
+trf_top,power_mw,32.5087
+trf_top,setup_slack_ns,-0.083042
 trf_top,synth_cells,9370
 trf_top,timed_endpoints,23346
-trf_top,wire_length_um,2.8446e+06
+trf_top,wire_length_um,2.81436e+06
