@@ -675,3 +675,15 @@ Sizes and margins
   150,500 um2 of macros. The synthesized areas (604,400 um2 for the
   partition's cells and macros, 433,500 um2 for the top's own) fix the
   outline, as *Floorplan derivation* shows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``19b7637``, after the first whole sign-off of
+both levels. Later RTL changes need a reason from a report, a review or a
+failing test. At the freeze the partition synthesizes to 17,711 cells
+(5,317 flip-flops, planned 17,000) and the top's own logic to 9,370 cells
+(planned 15,000). The top holds every function of this specification, so
+its count stands as measured. These areas give the outline of *Floorplan
+derivation*: the partition starts at 49.9% utilization and the top at 52.0%
+of its own area, in a die 1.5 times as tall as wide.
