@@ -117,10 +117,13 @@ against the top's routed layout (run ``top-7``).
        against 0.876 ns available gave -0.040 ns at the slow corner on nine
        endpoints.
      - Serious
-     - Place the 64 read registers in the rows beside each table's output
-       pins before global placement.
-     - Sign-off slack at the top. Open until a run shows it (see the open
-       items).
+     - Proposed: place the 64 read registers in the rows beside each
+       table's output pins before global placement. Done instead: the ECO
+       stage clocks the tables' branch earlier (run ``top-9``), and the
+       registers still stand away from the pins.
+     - Sign-off slack at the top: these paths meet timing in ``top-10`` and
+       ``top-12``, whose one open setup path is the configuration
+       read-back.
    * - The pipeline table still placed the calorimeter steps in the east
        strip.
      - Minor

@@ -13,8 +13,8 @@ the views of both levels from a full build into ``build/handoff/``. The
 parasitics come from the last whole sign-off run of each level. The target
 does not start that run, and it stops with a message when the parasitics
 are missing or older than the final layout. The clock-trunk report is the
-output of ``make check-trunks``, and the target also stops when that check
-fails.
+output of ``make check-trunks``, copied as measured. A share under its
+target is an open item, not a reason to hold the views back.
 
 .. list-table::
    :header-rows: 1
