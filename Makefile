@@ -207,6 +207,7 @@ top-final: $(TOP)/final/trf_top.gds
 signoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds
 	signoff run signoff/trf_part.toml
 	signoff run signoff/trf_top.toml
+	$(MAKE) --no-print-directory own-checks
 
 # CHECKS
 # The partition through global placement. The stages stop on an unconstrained endpoint, a constraint

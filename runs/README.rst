@@ -36,6 +36,12 @@ of the stages came out the same. ``top-9`` and ``top-10`` changed only the top's
 build in place was ``top-10`` until the RTL's packed arrays moved the top to ``top-11`` and
 ``top-12``, which is the build in place.
 
+At detailed placement, with scan flip-flops, clock gates, the long-life
+derates and the uncertainty in and ideal clocks, the builds in place read a
+setup WNS of +0.660 ns (``part-6``) and -0.279 ns (``top-12``, TNS -0.279 ns)
+at the slow corner, within 5% of the period (-0.357 ns), from each level's
+``reports/3_3_dplace.txt``.
+
 ``top-1`` is at the clock tree stage, on placement estimates. ``top-2`` is after the clock tree
 stage; its routing was stopped. ``top-3`` was stopped in global routing before any timing was
 reported on its routes.
