@@ -5,6 +5,8 @@
     "rtl/trf_clock_gate.sv",
     "rtl/trf_sync.sv",
     "rtl/trf_reset_sync.sv",
+    "rtl/trf_core_reset.sv",
+    "rtl/trf_reset_delay.sv",
     "rtl/trf_sram_64x64.sv",
     "rtl/trf_sram_256x32.sv",
     "rtl/trf_part.sv",

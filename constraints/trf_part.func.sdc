@@ -29,10 +29,16 @@ set cfg_in [get_ports {cfg_idle cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max 3.0 $cfg_in
 set_input_delay {*}$outside -min 0.0 $cfg_in
 
-# reset and test controls
+# reset request
+# rst_n comes from the top's reset synchronizer and turns the SRAM enables off within the cycle, so it
+# gets the budget of the other data inputs.
+set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# test controls
 # The top's scan_en and test_mode arrive at 40% of the period and cross the die before they reach a
-# partition, and test_mode selects its reset, so these three leave the partition 2.14 ns inside.
-set controls [get_ports {rst_n scan_en test_mode}]
+# partition, and test_mode selects its reset, so these two leave the partition 2.14 ns inside.
+set controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 4.8 $controls
 set_input_delay {*}$outside -min 0.0 $controls
 

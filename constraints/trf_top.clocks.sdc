@@ -46,7 +46,9 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
-# rst_n asserts asynchronously and is released through its synchronizer; bound the assertion to one core period.
+# rst_n is synchronized on both edges, so it enters as data at the first stage of its synchronizer. The
+# input delay only makes that path timed, and the maximum delay bounds it to one core period.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn alike, bounded to one APB period.

@@ -5,6 +5,7 @@
     "rtl/trf_clock_gate.sv",
     "rtl/trf_sync.sv",
     "rtl/trf_reset_sync.sv",
+    "rtl/trf_reset_delay.sv",
     "rtl/trf_sram_64x64.sv",
     "rtl/trf_sram_256x32.sv",
     "rtl/trf_part.sv",
@@ -34,6 +35,7 @@
     "top": "tb_trf",
     "files": [
       "rtl/trf_apb.sv",
+      "rtl/trf_core_reset.sv",
       "rtl/trf_cfg.sv",
       "rtl/trf_top_bin_data.sv",
       "rtl/trf_top_bins.sv",

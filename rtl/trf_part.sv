@@ -32,6 +32,17 @@ module trf_part
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // RESET
+  // rst_n is the top's reset request. It turns the memories off at once and clears the registers a cycle later.
+  logic core_rst_n;
+
+  trf_reset_delay u_reset (
+    .clk       (clk),
+    .request_n (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
   // SEGMENTS
   logic                                  segment_valid;
   logic [2:0]                            segment_index;
@@ -43,7 +54,7 @@ module trf_part
 
   trf_part_segments u_segments (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .sl_valid      (sl_valid),
     .sl_index      (sl_index),
@@ -82,7 +93,7 @@ module trf_part
 
   trf_part_control u_control (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .load         (load),
     .bin_parity   (bin_parity),
     .issue_active (issue_active),
@@ -109,7 +120,7 @@ module trf_part
 
   trf_part_anchors u_anchors (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .load             (load),
     .building_anchors (building_anchors),
@@ -150,7 +161,7 @@ module trf_part
 
   trf_part_cfg u_cfg (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .cfg_idle        (cfg_idle),
     .cfg_req         (cfg_req),
@@ -189,6 +200,7 @@ module trf_part
 
   trf_sram_64x64 u_dict0 (
     .clk         (clk),
+    .request_n   (rst_n),
     .cfg_select  (sram_select),
     .read_enable (dict_read_enable),
     .read_addr   (dict_read_addr),
@@ -202,6 +214,7 @@ module trf_part
 
   trf_sram_64x64 u_dict1 (
     .clk         (clk),
+    .request_n   (rst_n),
     .cfg_select  (sram_select),
     .read_enable (dict_read_enable),
     .read_addr   (dict_read_addr),
@@ -225,7 +238,7 @@ module trf_part
 
   trf_part_slots u_slots (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .dict_capture    (dict_read_done | dict_cfg_capture),
     .dict0_rdata     (dict0_rdata),
@@ -262,7 +275,7 @@ module trf_part
 
   trf_part_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .match_valid    (match_valid),
     .match_position (match_position),
@@ -301,6 +314,7 @@ module trf_part
 
   trf_sram_256x32 u_attr (
     .clk         (clk),
+    .request_n   (rst_n),
     .cfg_select  (sram_select),
     .read_enable (entry_valid),
     .read_addr   (entry_class),
@@ -315,7 +329,7 @@ module trf_part
   // SCORE AND BEST FOUR
   trf_part_score u_score (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .hodo_valid     (hodo_valid),
     .hodo_mask      (hodo_mask),

@@ -1,6 +1,7 @@
 // Dictionary bank: 64 x 64 single-port SRAM with a functional read port and a configuration port.
 module trf_sram_64x64 (
   input  logic        clk,
+  input  logic        request_n,    // core reset requested: macro off
   input  logic        cfg_select,   // block idle: configuration port owns the macro
   input  logic        read_enable,
   input  logic [5:0]  read_addr,
@@ -17,7 +18,7 @@ module trf_sram_64x64 (
   logic        mem_read;
   logic [5:0]  mem_addr;
 
-  assign mem_enable = cfg_select ? cfg_enable : read_enable;
+  assign mem_enable = request_n & (cfg_select ? cfg_enable : read_enable);
   assign mem_write = cfg_select & cfg_enable & cfg_write;
   assign mem_read = cfg_select ? (cfg_enable & ~cfg_write) : read_enable;
   assign mem_addr = cfg_select ? cfg_addr : read_addr;

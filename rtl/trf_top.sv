@@ -42,6 +42,7 @@ module trf_top
 );
 
   // RESETS
+  logic core_request_n;
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -141,10 +142,11 @@ module trf_top
   logic [TRIGGERS-1:0]             trigger_bits;
 
   // RESET SYNCHRONIZERS
-  trf_reset_sync u_core_reset (
+  trf_core_reset u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
+    .request_n (core_request_n),
     .rst_n_out (core_rst_n)
   );
 
@@ -343,7 +345,7 @@ module trf_top
   // PARTITIONS
   trf_part u_part0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_request_n),
     .sl_valid    (sl_valid[0]),
     .sl_index    (sl_index[0]),
     .sl_data     (sl_data[0]),
@@ -370,7 +372,7 @@ module trf_top
 
   trf_part u_part1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_request_n),
     .sl_valid    (sl_valid[1]),
     .sl_index    (sl_index[1]),
     .sl_data     (sl_data[1]),
@@ -397,7 +399,7 @@ module trf_top
 
   trf_part u_part2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_request_n),
     .sl_valid    (sl_valid[2]),
     .sl_index    (sl_index[2]),
     .sl_data     (sl_data[2]),
@@ -424,7 +426,7 @@ module trf_top
 
   trf_part u_part3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_request_n),
     .sl_valid    (sl_valid[3]),
     .sl_index    (sl_index[3]),
     .sl_data     (sl_data[3]),
@@ -567,6 +569,7 @@ module trf_top
   // CALORIMETER TABLES
   trf_sram_256x32 u_calo_inner (
     .clk         (clk),
+    .request_n   (core_request_n),
     .cfg_select  (cfg_idle),
     .read_enable (pick_valid),
     .read_addr   (pick_region),
@@ -580,6 +583,7 @@ module trf_top
 
   trf_sram_256x32 u_calo_outer (
     .clk         (clk),
+    .request_n   (core_request_n),
     .cfg_select  (cfg_idle),
     .read_enable (pick_valid),
     .read_addr   (pick_region),

@@ -56,7 +56,3 @@ what = "unread_input"
 names = ["edge_lo_in[0]", "edge_lo_in[1]", "edge_lo_in[2]", "edge_lo_in[3]", "edge_lo_in[4]", "edge_lo_in[5]", "edge_lo_in[6]", "edge_lo_in[7]", "edge_hi_in[1]", "edge_hi_in[2]", "edge_hi_in[3]", "edge_hi_in[4]", "edge_hi_in[5]", "edge_hi_in[6]", "edge_hi_in[7]", "edge_hi_in[8]", "edge_hi_in[17]", "edge_hi_in[26]", "edge_hi_in[35]", "edge_hi_in[44]"]
 reason = "edge positions that no slot reaches: superlayer 1 is checked at the anchor only (-1 to 32), and no slot goes past position 39"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer to bypass; its reset comes already synchronized from the top"

@@ -64,11 +64,11 @@ from = ["u_cfg.response_error", "u_cfg.response_rdata"]
 reason = "response fields, held stable while the acknowledge is up and taken on the APB side only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+to = ["u_core_reset.stage1"]
+reason = "the core reset pin, synchronized on both edges so that the memories are off before the registers that drive them clear"
 
 [[crossing]]
 scheme = "reset"
