@@ -10,7 +10,7 @@ module trf_part_control (
   output logic       admit_start,    // cycle 9
   output logic [3:0] admit_index,    // cycle 10 + index
   output logic       admit_parity,
-  output logic       read_active,    // cycles 14 to 29
+  output logic       read_active,    // cycles 18 to 33
   output logic       read_first,
   output logic       read_last,
   output logic       read_parity
@@ -40,7 +40,7 @@ module trf_part_control (
   assign drop_event = issue_active & (issue_index == 4'd0);
   assign edge_load = issue_active & (issue_index == 4'd1);
   assign admit_start = issue_active & (issue_index == 4'd4);
-  assign read_start = issue_active & (issue_index == 4'd8);
+  assign read_start = issue_active & (issue_index == 4'd12);
 
   // ADMISSION WINDOW
   always_ff @(posedge clk or negedge rst_n) begin

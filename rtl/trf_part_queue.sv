@@ -59,8 +59,8 @@ module trf_part_queue
   logic [3:0]       admitted_total;
   logic             refused_any;
 
-  // reads of the window that are still to come after this cycle (window in cycles 14 to 29, admission in 10 + index)
-  assign reads_left = (admit_index < 4'd4) ? 5'd16 : 5'd19 - {1'b0, admit_index};
+  // reads of the window that are still to come after this cycle (window in cycles 18 to 33, admission in 10 + index)
+  assign reads_left = (admit_index < 4'd8) ? 5'd16 : 5'd23 - {1'b0, admit_index};
 
   // Entries below the limit are read within the window. Comparing against it directly keeps the pointer update short.
   assign limit = read_count[admit_parity] + {4'd0, read_same} + reads_left;
@@ -125,7 +125,7 @@ module trf_part_queue
   end
 
   // POINTER UPDATE
-  // A bank is emptied when its next bin starts admission; its previous bin finished reading 12 cycles before.
+  // A bank is emptied when its next bin starts admission; its previous bin finished reading 8 cycles before.
   logic [4:0] offered;
 
   assign offered = write_count[admit_parity] + {1'b0, matched_total};

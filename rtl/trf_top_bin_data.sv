@@ -16,7 +16,7 @@ module trf_top_bin_data (
   input  logic [31:0] calo_inner,
   input  logic [31:0] calo_outer,
 
-  // READ UNTIL THE ROAD WORD, CYCLE 47
+  // READ UNTIL THE ROAD WORD, CYCLE 51
   input  logic        release_bin,
   output logic [7:0]  bin_tag,
   output logic        bin_first,

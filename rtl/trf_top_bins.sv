@@ -29,7 +29,7 @@ module trf_top_bins
   output logic        complete_first,
 
   // TIMELINE
-  output logic [48:2] stage,          // bit c is high in cycle c of the bin
+  output logic [52:2] stage,          // bit c is high in cycle c of the bin
   output logic        active
 );
 
@@ -94,7 +94,7 @@ module trf_top_bins
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[47:2], complete};
+      stage <= {stage[51:2], complete};
     end
   end
 

@@ -5,7 +5,7 @@ module trf_top_capture
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic                      capture,     // cycle 34
+  input  logic                      capture,     // cycle 38
   input  logic                      cand_valid,
   input  logic [BEST*CAND_BITS-1:0] cand_data,
   output logic                      list_valid,

@@ -7,8 +7,8 @@ module trf_top_merge
   input  logic                            scan_en,
 
   // CAPTURED LISTS
-  input  logic                            capture,   // cycle 34
-  input  logic                            pop,       // cycles 35 to 42
+  input  logic                            capture,   // cycle 38
+  input  logic                            pop,       // cycles 39 to 46
   input  logic [PARTS-1:0]                list_valid,
   input  logic [PARTS*BEST*CAND_BITS-1:0] lists,     // partition p at bits 160p and up
 

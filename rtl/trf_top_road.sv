@@ -11,8 +11,8 @@ module trf_top_road
   input  logic [ROAD_RECORD_BITS-1:0] record,
 
   // HEADER, CYCLE 47
-  input  logic                        load,          // cycle 47
-  input  logic                        second,        // cycle 48
+  input  logic                        load,          // cycle 51
+  input  logic                        second,        // cycle 52
   input  logic [7:0]                  bin_tag,
   input  logic [TRIGGERS-1:0]         trigger_bits,
   input  logic                        overflow,

@@ -5,8 +5,8 @@ module trf_top_trigger
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic                        clear,          // cycle 38
-  input  logic                        step,           // cycles 39 to 46
+  input  logic                        clear,          // cycle 42
+  input  logic                        step,           // cycles 43 to 50
   input  logic [ROAD_RECORD_BITS-1:0] record,
   input  logic [TRIGGERS*20-1:0]      trigger_cfg,    // TRIGGER[j] at bits 20j and up
   output logic [TRIGGERS-1:0]         trigger_bits
