@@ -34,6 +34,7 @@ module trf_cfg
   output logic [7:0]               bins_count,
 
   // PARTITION BUS
+  output logic                     idle_entry,     // idle from the next cycle on
   output logic                     cfg_idle,
   output logic [PARTS-1:0]         cfg_req,
   output logic                     cfg_write,
@@ -365,9 +366,13 @@ module trf_cfg
       end else if (!quiet[6]) begin
         quiet <= quiet + 7'd1;
       end
-      cfg_idle <= ~run_enable & quiet[6] & ~beat_accept;
+      cfg_idle <= idle_entry;
     end
   end
+
+  // A bin still open when the block turns idle is abandoned in the same cycle (trf_top_bins), so that no
+  // later beat can take the tables back from the configuration port.
+  assign idle_entry = ~run_enable & quiet[6] & ~beat_accept;
 
   // COUNTERS
   trf_clock_gate u_bins_gate (

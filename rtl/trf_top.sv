@@ -111,6 +111,7 @@ module trf_top
 
   // CONFIGURATION BUS
   logic              cfg_idle;
+  logic              idle_entry;
   logic [PARTS-1:0]  cfg_req;
   logic              cfg_write;
   logic [9:0]        cfg_addr;
@@ -209,6 +210,7 @@ module trf_top
     .calo_skew         (calo_skew),
     .trigger_cfg       (trigger_cfg),
     .bins_count        (bins_count),
+    .idle_entry        (idle_entry),
     .cfg_idle          (cfg_idle),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
@@ -229,6 +231,7 @@ module trf_top
     .hit_valid      (hit_valid),
     .hit_sob        (hit_sob),
     .run_enable     (run_enable),
+    .idle_entry     (idle_entry),
     .bins_count     (bins_count),
     .run_sampled    (run_sampled),
     .bin_open       (bin_open),

@@ -11,6 +11,7 @@ module trf_top_bins
 
   // CONFIGURATION
   input  logic        run_enable,
+  input  logic        idle_entry,     // block idle from the next cycle
   input  logic [7:0]  bins_count,     // low bits of the accepted-bin counter
 
   // BIN STATE TO THE SLICE UNITS AND THE MASK RING
@@ -72,6 +73,8 @@ module trf_top_bins
       end else if (beat_valid & bin_open) begin
         bin_open <= ~complete;
         beat_count <= beat_count + 4'd1;
+      end else if (idle_entry) begin
+        bin_open <= 1'b0;
       end
       if (!run_sampled) begin
         start_pending <= 1'b1;
