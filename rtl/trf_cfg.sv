@@ -53,6 +53,7 @@ module trf_cfg
   typedef enum logic [2:0] {
     WAIT_LOW,     // core ready low until the request and the echoed ready are seen low
     LISTEN,
+    SELECT,       // decode registered ahead of the answer
     DECODE,
     PARTITION,
     TABLE,
@@ -83,6 +84,9 @@ module trf_cfg
   logic        needs_idle;
   logic        error;
   logic [31:0] top_value;
+  logic        selected_error;
+  logic [31:0] selected_value;
+  logic        select_clk;
   logic        finish;
   logic [31:0] finish_rdata;
   logic        done;
@@ -207,6 +211,20 @@ module trf_cfg
     endcase
   end
 
+  // DECODE REGISTER
+  // The top registers' read selection spans the south strip, so the decode gets a cycle of its own.
+  trf_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (state == SELECT),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    selected_error <= error;
+    selected_value <= top_value;
+  end
+
   // ACCESS SEQUENCE
   // A request that drops before its access is done was cut by an APB reset: the access completes but is not answered.
   always_comb begin
@@ -214,8 +232,8 @@ module trf_cfg
     finish_rdata = '0;
     case (state)
       DECODE: begin
-        finish = error | top_region;
-        finish_rdata = (error | cfg_write) ? 32'd0 : top_value;
+        finish = selected_error | top_region;
+        finish_rdata = (selected_error | cfg_write) ? 32'd0 : selected_value;
       end
       PARTITION: begin
         finish = cfg_ack[part_select];
@@ -261,8 +279,11 @@ module trf_cfg
         LISTEN: begin
           cut <= 1'b0;
           if (request_seen) begin
-            state <= DECODE;
+            state <= SELECT;
           end
+        end
+        SELECT: begin
+          state <= DECODE;
         end
         DECODE: begin
           if (finish) begin
@@ -312,12 +333,12 @@ module trf_cfg
   // No reset here: an acknowledge that is already on its way to the APB side
   // when a core reset hits must still carry the data of its access.
   always_ff @(posedge response_clk) begin
-    response_error <= (state == DECODE) & error;
+    response_error <= (state == DECODE) & selected_error;
     response_rdata <= finish_rdata;
   end
 
   // CONTROL AND THRESHOLDS
-  assign register_write = (state == DECODE) & top_region & cfg_write & ~error;
+  assign register_write = (state == DECODE) & top_region & cfg_write & ~selected_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
