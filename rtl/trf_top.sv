@@ -78,7 +78,7 @@ module trf_top
   logic        complete;
   logic [7:0]  complete_tag;
   logic        complete_first;
-  logic [48:2] stage;
+  logic [52:2] stage;
 
   // SLICES
   logic [5:0]            held_low [PARTS];
