@@ -117,8 +117,21 @@ proc is_buffer {master} {
   regexp {^sg13g2_buf_} [$master getName]
 }
 
+proc is_inverter {master} {
+  regexp {^sg13g2_inv_} [$master getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # The net that feeds the asynchronous resets of the registers of a reset source, found by tracing one
-# register's RESET_B back through buffers to the first cell that is not one.
+# register's RESET_B back through buffers and inverters to the first cell that is neither.
 proc reset_root_net {register} {
   set inst [[ord::get_db_block] findInst $register]
   if {$inst eq "NULL"} {
@@ -126,18 +139,63 @@ proc reset_root_net {register} {
   }
   set net [[$inst findITerm RESET_B] getNet]
   for {set depth 0} {$depth < 200} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![is_buffer [$driver getMaster]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || !([is_buffer [$driver getMaster]] || [is_inverter [$driver getMaster]])} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
   }
   error "reset of $register: no root within 200 buffers"
+}
+
+# Timing-driven placement rebuffers reset and tie nets with buffers and inverter pairs. Every load goes
+# back onto the root net and the buffers and inverters below it are deleted. A pin behind an odd number
+# of inverters would change polarity, so it stops the flow.
+proc collapse_buffer_tree {root} {
+  set block [ord::get_db_block]
+  set cells {}
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_buffer $master] || [is_inverter $master]} {
+        if {[$inst getName] in $cells} continue
+        lappend cells [$inst getName]
+        set output [expr {[is_buffer $master] ? "X" : "Y"}]
+        lappend pending [list [[$inst findITerm $output] getNet] [expr {$parity ^ [is_inverter $master]}]]
+      } elseif {$net ne $root} {
+        if {$parity} {
+          error "pin [$inst getName]/[[$iterm getMTerm] getName] is inverted below [$root getName]"
+        }
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return [llength $cells]
 }
 
 # Buffers below a net, through buffers only.
@@ -191,12 +249,11 @@ proc is_tied {net} {
 # builder instead, before any repair, and its nets are kept as built.
 proc build_reset_trees {} {
   set roots [reset_roots]
+  set removed 0
   foreach root $roots {
-    set buffers [buffers_below $root]
-    if {[llength $buffers]} {
-      remove_buffers {*}$buffers
-    }
+    incr removed [collapse_buffer_tree $root]
   }
+  puts "reset nets: $removed buffers and inverters taken out"
   clock_tree_synthesis -clk_nets [lmap root $roots { $root getName }] -buf_list $::clock_buffers \
     -root_buf $::clock_root_buffer -sink_clustering_size $::clock_cluster_size \
     -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr none {*}[tool_tree_options $::clock_max_skew]
@@ -216,17 +273,18 @@ proc build_reset_trees {} {
 
 # Buffers behind tie cells, through buffers only, removed.
 proc remove_tie_buffers {} {
-  set buffers {}
+  set tie_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend buffers {*}[buffers_below [$iterm getNet]]
+        lappend tie_nets [$iterm getNet]
       }
     }
   }
-  puts "ties: [llength $buffers] buffers behind tie cells"
-  if {[llength $buffers]} {
-    remove_buffers {*}$buffers
+  set removed 0
+  foreach net $tie_nets {
+    incr removed [collapse_buffer_tree $net]
   }
+  puts "ties: $removed buffers and inverters behind tie cells"
 }

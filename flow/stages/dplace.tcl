@@ -9,6 +9,10 @@ build_reset_trees
 
 # PORTS AND ELECTRICAL REPAIR
 buffer_ports -buffer_cell sg13g2_buf_4
+
+# Hold repair for the SRAM enables split the reset request's pin net and left the reset mux on the pin, so
+# the pin keeps its input buffer alone.
+set_dont_touch [get_nets rst_n]
 estimate_parasitics -placement
 repair_design -pre_placement {*}[tool_case_port_options]
 

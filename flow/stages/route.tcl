@@ -12,6 +12,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setDoNotTouch 0
   }
 }
+set_dont_touch [get_nets rst_n]
 
 # TIE CELLS
 # Registers without a reset take RESET_B from a tie cell. Repair had put buffers behind some ties,
