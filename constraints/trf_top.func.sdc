@@ -66,3 +66,12 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[79]}]
 set test_in [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $core_budget $test_in
 set_input_delay {*}$core -min 0.0 $test_in
+
+# CONFIGURATION BUS TO THE PARTITIONS
+# trf_cfg loads cfg_write, cfg_addr and cfg_wdata at least two cycles before a partition sees cfg_req and
+# holds them until the answer, and a partition uses them only from the cycle in which it sees cfg_req
+# (assertion bus_settled in trf_cfg). The 3 mm run to the north partition gets two cycles.
+set bus_registers [get_cells {u_cfg.cfg_write* u_cfg.cfg_addr* u_cfg.cfg_wdata*}]
+set bus_pins [get_pins {u_part*/cfg_write u_part*/cfg_addr* u_part*/cfg_wdata*}]
+set_multicycle_path 2 -setup -from $bus_registers -to $bus_pins
+set_multicycle_path 1 -hold -from $bus_registers -to $bus_pins

@@ -443,4 +443,10 @@ module trf_cfg
 
   assign bins_count = accepted_bins[7:0];
 
+  // CHECKS
+  // The partitions take cfg_write, cfg_addr and cfg_wdata over two cycles (a multicycle path in the top's
+  // constraints): the bus registers never change in the two cycles before a partition sees cfg_req.
+  bus_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    (|cfg_req) |-> $stable({cfg_write, cfg_addr, cfg_wdata}) && $past($stable({cfg_write, cfg_addr, cfg_wdata})));
+
 endmodule
