@@ -16,3 +16,9 @@ proc tool_case_port_options {} {
 proc tool_extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Routing layers of named nets, kept by the global and detailed router and by repair. OpenROAD: none, since
+# set_routing_layers -clock reaches only clock nets that drive no register clock pin.
+proc tool_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
