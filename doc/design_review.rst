@@ -34,7 +34,7 @@ layout run that covers each finding.
      - Two queue banks by bin parity, admission only while a bin holds fewer
        unread entries than its window has reads left, every refused match
        counted, and the window moved to end four cycles after the last
-       anchor's matches.
+       anchor's matches (eight since the second review below).
      - ``overload``: an overloaded bin then a light one (light bin
        unchanged, ``MATCHES_REFUSED`` equal to the refused matches), and a
        bin with matches only on its last anchors.
@@ -139,3 +139,76 @@ routing (about 92% of its raw track capacity, no overflow from ``top-4``
 on) and the outline (1.5002, 52.0%, 37.8 um channels). The top's own clock
 skew of 0.801 ns, from the mask-ring registers to a gated branch, is over
 the 0.6 ns target and stands in the open items.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave six cases. Each got a directed test or an own check on the design as
+it stood. Three failed there and were fixed at the cause, and three held
+already.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 33 30
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - A core reset that falls between clock edges clears the registers
+       that drive the SRAM address, enable and port select at once, inside
+       the macro's setup and hold window, so stored words can be disturbed
+       although the plan keeps the tables over a core reset.
+     - Serious
+     - Fixed. The core reset is synchronized on both edges. The SRAM
+       enables go off on the second edge after the pin falls and the
+       registers clear one edge later, so every macro pin moves only at a
+       clock edge.
+     - ``corereset``: resets that fall between clock edges during
+       dictionary reads and during table writes, then the tables read
+       back. The own SRAM-pin check flagged 828 pin changes between edges
+       on the old design and none now.
+   * - Masks carry no bin number, so a missing mask could shift every
+       later mask by one bin, and a mask before the start could be taken
+       for the first bin.
+     - Serious
+     - Held. Arrival windows are tied to bin completion, the ring
+       advances once per completed bin with or without a word, and the
+       start clears what came before it.
+     - ``masks``: the missing mask of bin 11 at skew 0, bin 12 starting
+       one cycle after bin 11 completes, and a word before the starting
+       beat.
+   * - After a short hold-off the partitions could OR the first new bin
+       with hits from before it, since they have no run or start input.
+     - Serious
+     - Held. Every start sends the start marker on the slice bus, and the
+       partitions clear their history on it.
+     - ``runenable``: run enable cleared for 32 cycles, with hits before
+       the hold-off that would complete segments of the first new bin.
+   * - APB byte strobes could be lost, so a partial write would erase the
+       other road of a dictionary half.
+     - Moderate
+     - Held. A write with ``pstrb`` other than 1111 ends with ``pslverr``
+       and leaves the word unchanged.
+     - ``registers``: a half-word write with ``pstrb`` 0011 over
+       0x11223344 in the dictionary, attribute and calorimeter tables and a
+       trigger register, read back unchanged.
+   * - The last anchor's matches lose reads. With reads ending four cycles
+       after the last anchor's matches, only four of its eight matches
+       entered an empty queue, although earlier reads had gone unused.
+     - Serious
+     - Fixed. The read window and every later step move four cycles later
+       (reads in cycles 18 to 33, latency 53), so every anchor keeps at
+       least eight reads.
+     - ``overload``: only the last of 16 anchors matches, with all eight
+       roads and the best ones late in road order. The old design refused
+       four of them.
+   * - The block can turn idle with a bin still open. Its later beats are
+       still accepted, idle falls, and a table write admitted while idle
+       finds the SRAM back on its functional port.
+     - Serious
+     - Fixed. A bin still open when the block turns idle is abandoned in
+       the same cycle, and its later beats are ignored and counted.
+     - ``idle``: run enable cleared after beat 5 and a pause of 70 cycles,
+       then a table write and read-back between the late beats.

@@ -190,7 +190,9 @@ Partition ports
      - in
      - 1 each
      - west
-     - Core clock, core reset from the top's synchronizer
+     - Core clock, core reset request from the top's synchronizer. The
+       partition holds its SRAM enables off at once and clears its registers
+       one cycle later.
    * - ``sl_valid``, ``sl_index``, ``sl_data``
      - in
      - 1, 3, 216
@@ -215,7 +217,7 @@ Partition ports
      - out
      - 1, 160
      - east
-     - Best four candidates, in cycle 34
+     - Best four candidates, in cycle 38
    * - ``cfg_idle``
      - in
      - 1
@@ -419,6 +421,14 @@ Where requests meet
    * - Run enable set or cleared against a bin in progress
      - The bin in progress completes and gives its road output. A set takes
        effect at the next ``hit_sob``. A clear stops any later bin.
+   * - Run enable cleared in mid-bin, then 64 cycles without a beat
+     - The block turns idle and abandons the open bin in the same cycle. Its
+       later beats are ignored and counted in ``BEATS_IGNORED``, and it gives
+       no road output. Idle ends only when run enable is set.
+   * - Write with ``pstrb`` other than 1111
+     - Ends with ``pslverr`` and leaves the word as it was. To change one
+       road of a dictionary word, software reads the word and writes it back
+       whole while the block is idle.
    * - Run enable cleared and set again between two bins
      - The next accepted bin is a start: history, assembly and mask ring are
        cleared, and bit 31 of its road word is set.
@@ -429,13 +439,20 @@ Where requests meet
      - The transfer ends with ``pslverr`` and is not performed, before or
        after the reset, unless it had already been acknowledged.
    * - Core reset against bins in flight
-     - The bins give no road output. SRAM contents are kept.
+     - The bins give no road output after the second ``clk`` edge that
+       follows the fall of ``rst_n``. SRAM contents are kept, because the
+       SRAM enables are held off from that edge, one cycle before the
+       registers that drive the macros are cleared.
+   * - Core reset against a table write in flight
+     - The write is performed whole at its own address, before the second
+       ``clk`` edge after the fall of ``rst_n``, or not at all. No other word
+       changes.
    * - APB reset against a transfer in flight
      - No response is given. The access is performed if the core had
        already seen the request, and not otherwise (the order is free).
    * - First transfer after a core reset
      - Ends with ``pslverr`` while core ready is not yet seen high, which
-       takes at most 4 core cycles plus 3 ``pclk`` cycles after ``rst_n``
+       takes at most 5 core cycles plus 3 ``pclk`` cycles after ``rst_n``
        rises. Transfers started later complete normally.
    * - First transfer after an APB reset
      - Completes normally. ``pready`` stays low until any acknowledge left

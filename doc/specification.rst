@@ -47,8 +47,8 @@ All four partitions are the same module with no parameter override. The
 sizing parameter ``HISTORY_DEPTH`` (bins of hit history, 1 to 3) is in the
 package ``trf_pkg``. Every SRAM is an ``RM_IHPSG13_1P_*_c2_bm_bist`` macro
 behind a wrapper (``trf_sram_64x64``, ``trf_sram_256x32``). Clock gates
-(``trf_clock_gate``) and synchronizers (``trf_sync``, ``trf_reset_sync``)
-are wrapped too.
+(``trf_clock_gate``) and synchronizers (``trf_sync``, ``trf_reset_sync``,
+``trf_core_reset``) are wrapped too.
 
 Notation
 --------
@@ -266,18 +266,23 @@ Candidate queue
 Matches enter one of two 16-entry queue banks, one per bin parity, so a busy
 bin never takes the next bin's entries. The matches of one anchor enter in
 road order (0 to 7), and anchors enter in issue order. The attribute table is
-read once per cycle in a fixed 16-cycle window per bin (cycles 14 to 29).
+read once per cycle in a fixed 16-cycle window per bin (cycles 18 to 33).
 Each read takes the oldest unread entry of the bin's bank, if there is one.
 
 A match is admitted only while its bin holds fewer unread entries than its
 window has reads left after the cycle of admission. Unread entries are
 counted after the read of the same cycle and include the earlier matches
 admitted in that cycle. For a match admitted in cycle ``t`` the reads left
-are ``min(16, 29 - t)``. This is the largest admission for which every
+are ``min(16, 33 - t)``. This is the largest admission for which every
 admitted match is still read. Every match that is not admitted is counted
 (``MATCHES_REFUSED``, the candidate-queue overflow) and sets the bin's
-overflow flag. With matches admitted in cycles 10 to 25, the window ends four
-cycles after the last anchor's matches, and every admitted match is read.
+overflow flag. Matches are admitted in cycles 10 to 25 (anchor ``k`` in cycle
+``10 + k``), and the window ends eight cycles after the last anchor's
+matches. Every anchor therefore finds at least eight reads left, so all eight
+matches of any anchor enter an empty queue, and a match is refused only when
+the queue holds as many unread entries as its window has reads left. With a
+window four cycles earlier, the last anchor could place only four of its
+matches although the earlier reads had found the queue empty.
 
 .. list-table:: Attribute word (32 bits, addressed by road class)
    :header-rows: 1
@@ -391,8 +396,8 @@ Road output
 
 Every accepted bin that completes gives exactly two beats on ``road_data``,
 with ``road_valid`` high in both and ``road_first`` high in the first, in
-cycles 48 and 49 of the bin. The latency from the last hit beat to the second
-road beat is 49 cycles for every bin. The two beats form a 256-bit word, the
+cycles 52 and 53 of the bin. The latency from the last hit beat to the second
+road beat is 53 cycles for every bin. The two beats form a 256-bit word, the
 first beat bits 127:0 and the second 255:128.
 
 .. list-table:: Road word
@@ -489,57 +494,65 @@ Pipeline and latency
    * - 10 to 25
      - Queue admission and append
      - partition
-   * - 14 to 29
+   * - 18 to 33
      - 16 queue reads, attribute address register
      - partition
-   * - 15 to 30
+   * - 19 to 34
      - Attribute reads (address at the SRAM pins)
      - partition
-   * - 16 to 31
+   * - 20 to 35
      - Attribute read register
      - partition
-   * - 17 to 32
+   * - 21 to 36
      - Hodoscope bit and score
      - partition
-   * - 18 to 33
-     - Best-four insertion, output register at the end of cycle 33
+   * - 22 to 37
+     - Best-four insertion, output register at the end of cycle 37
      - partition
-   * - 34
+   * - 38
      - ``cand_*`` valid, top capture register
      - partition, east strip
-   * - 35 to 42
+   * - 39 to 46
      - Merge, one candidate per cycle
      - east strip
-   * - 36 to 43
+   * - 40 to 47
      - Calorimeter reads (address at the SRAM pins)
      - south strip
-   * - 37 to 44
+   * - 41 to 48
      - Calorimeter read registers, at the table pins
      - south strip
-   * - 38 to 45
+   * - 42 to 49
      - Calorimeter match
      - south and east strips
-   * - 39 to 46
+   * - 43 to 50
      - Trigger condition counts
      - east strip
-   * - 47
+   * - 51
      - Trigger bits, road word, road register
      - east edge
-   * - 48 to 49
+   * - 52 to 53
      - Road beats on ``road_*``
      - east edge
 
-The latency of 49 cycles leaves 7 cycles of margin against the 56 allowed.
+The latency of 53 cycles leaves 3 cycles of margin against the 56 allowed.
+Four of those cycles go to the queue's read window, which starts later than
+the first matches need, so that the last anchor still has eight reads (see
+Candidate queue).
+
 The masks and anchor vector are double-buffered, because the next bin's
 superlayers arrive while this bin's anchors are still being matched. The own
 part of each slot window is taken when its anchor is issued and the edge part
 from a register loaded once per bin in cycle 6, so the next bin may load its
 active buffer at the end of its own cycle 4 (this bin's cycle 20 at the
-earliest). The dictionary windows (cycles 6 to 21), attribute windows (15 to
-30), best-four insertions (18 to 33) and calorimeter windows (36 to 43) of two
+earliest). The dictionary windows (cycles 6 to 21), attribute windows (19 to
+34), best-four insertions (22 to 37) and calorimeter windows (40 to 47) of two
 bins never overlap, since the bins' last beats are at least 16 cycles apart.
-The queue banks and the hodoscope masks in the partitions are kept by bin
-parity, because a bin's queue fills while the previous bin's is still read.
+The queue banks, the overflow flags and the hodoscope masks in the partitions
+are kept by bin parity, because a bin's queue fills while the previous bin's
+is still read. The bin after next overwrites the same parity's hodoscope mask
+and overflow flag at the end of its own cycle 5, which is this bin's cycle 37
+at the earliest. This bin reads them last in cycles 36 and 37, so the read
+window cannot move any later without a third buffer.
 
 Control
 -------
@@ -568,7 +581,12 @@ cycles later. ``cfg_idle`` tells the partition that the block is idle.
 The block is idle when run enable is clear and no beat has been accepted for
 64 cycles, which is longer than the pipeline. Tables and thresholds can be
 read and written only while the block is idle, and the SRAM wrappers switch to
-the configuration port only then. Any other table or threshold access ends
+the configuration port only then. A bin that is still open when the block
+turns idle (run enable cleared in mid-bin and a pause of 64 cycles on the
+link) is abandoned in the same cycle. Its remaining beats are ignored and
+counted, it gives no road output and takes no mask copy, and it keeps its bin
+number. Idle therefore ends only when software sets run enable, and a table
+access admitted while idle always finds the configuration port. Any other table or threshold access ends
 with ``pslverr`` and no effect. Counters and status can be read at any time.
 A 64-bit dictionary word is written as two 32-bit halves through the SRAM bit
 mask, so no read-modify-write is needed. The interface specification lists
@@ -577,8 +595,24 @@ every register and every error case.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in the top. In ``test_mode`` the synchronizers are bypassed.
+Both reset pins are active low and asynchronous to the clocks. ``presetn``
+asserts the APB domain's reset at once and is released through a two-flop
+synchronizer. ``rst_n`` is synchronized on both edges by ``trf_core_reset``,
+because an SRAM whose address, enable or port select changes between clock
+edges can lose stored words:
+
+- Two flip-flops give the reset request, which falls on the second ``clk``
+  edge after the pin. From then on every SRAM enable is held off.
+- One cycle later, on the third edge, the core registers are cleared (the top
+  by a third flip-flop in ``trf_core_reset``, each partition by its own
+  ``trf_reset_delay`` on the request, which enters on its ``rst_n`` port).
+- On release the request rises on the second edge after the pin and the
+  registers leave reset on the third.
+
+``clk`` must therefore run while ``rst_n`` is low, for at least three cycles.
+Until the third edge the block runs on, so a road beat may still leave in the
+two cycles after the pin falls. In ``test_mode`` the pins drive the resets
+directly.
 
 - A core reset alone (``rst_n``) clears the pipeline, the registers, the
   counters and run enable, and leaves the SRAM contents as they were. Bins in
@@ -612,7 +646,9 @@ Memories
 --------
 
 Each SRAM wrapper ties ``A_DLY`` high and the BIST inputs off, and muxes the
-configuration port onto the functional port while ``cfg_idle`` is high. At
+configuration port onto the functional port while ``cfg_idle`` is high. It
+holds the macro's enable low while the core reset request is low, so no
+access is under way when the registers that drive the macro are cleared. At
 the slow corner with a 0.25 ns clock edge, the SRAM clock-to-output is about
 5.26 ns, or 5.8 ns with the end-of-life derate, which leaves about 0.85 ns
 for the wire and skew (7.14 - 0.2 - 5.8 - 0.3). Every SRAM output therefore
