@@ -42,21 +42,37 @@ proc is_trunk_net {net} {
   expr {$loads > 0}
 }
 
+proc clock_trunk_nets {ports} {
+  set trunks {}
+  foreach port $ports {
+    foreach net [clock_network_nets $port] {
+      if {[is_trunk_net $net]} {
+        lappend trunks [$net getName]
+      }
+    }
+  }
+  return $trunks
+}
+
 # Gives the long-life rule to every trunk net of the clocks and returns their names.
 proc rule_clock_trunks {ports rule} {
   if {[[ord::get_db_block] findNonDefaultRule $rule] eq "NULL"} {
     error "no non-default rule $rule"
   }
-  set ruled {}
-  foreach port $ports {
-    foreach net [clock_network_nets $port] {
-      if {[is_trunk_net $net]} {
-        assign_ndr -ndr $rule -net [$net getName]
-        lappend ruled [$net getName]
-      }
-    }
+  set ruled [clock_trunk_nets $ports]
+  foreach name $ruled {
+    assign_ndr -ndr $rule -net $name
   }
   return $ruled
+}
+
+# The router's clock layers apply only to clock nets that reach no register clock pin, and a clock gate's
+# clock pin counts as one, so trunks into the gates were routed on Metal2 and Metal3. The detailed router
+# also moved long trunk runs down there at the top. Each trunk net is held to the trunk layers by name.
+proc keep_trunks_on_layers {ports layers} {
+  set trunks [clock_trunk_nets $ports]
+  tool_net_layers $trunks [join $layers -]
+  puts "clock: [llength $trunks] trunk nets kept to [join $layers -]"
 }
 
 # The tree builder can leave a clock of ten registers or fewer without a tree, which sign-off fails.

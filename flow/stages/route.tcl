@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 load_corners 4_2_shift func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
+keep_trunks_on_layers $clock_ports $clock_trunk_layers
 
 # The reset trees were kept as built through placement repair. From here on repair may size and
 # buffer them for slew on the routes.

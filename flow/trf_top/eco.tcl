@@ -100,6 +100,41 @@ proc worst_hold {} {
   tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack -min -scene [$scene name] }]
 }
 
+# Hold repair keeps the ECO's setup margin, because sign-off reads the long routes slower than the flow.
+# Slew and load are repaired on both sides of it: taking hold cells out leaves their drivers on the whole
+# wire, and hold repair sizes up loads where it takes setup slack.
+proc repair_limits_and_hold {} {
+  repair_design -slew_margin $::eco_slew_margin {*}[tool_case_port_options]
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
+  repair_design -slew_margin $::eco_slew_margin {*}[tool_case_port_options]
+}
+
+# Hold repair also turns port buffers (input<N>, output<N>) into delay cells. Those go back to the port
+# buffer's cell, since sign-off wants a buffer at every port; the other hold cells and delay cells go.
+proc strip_hold_cells {} {
+  set removed {}
+  set restored {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set delay [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+    if {[regexp {^(input|output)\d+$} $name]} {
+      if {$delay} {
+        lappend restored $name
+      }
+    } elseif {$delay || [regexp {^hold\d+$} $name]} {
+      lappend removed $name
+    }
+  }
+  foreach name $restored {
+    replace_cell [get_cells $name] sg13g2_buf_4
+  }
+  # remove_buffers without names strips every buffer, the clock trees too
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "eco: [llength $removed] hold cells taken out, [llength $restored] port buffers restored"
+}
+
 remove_fillers
 global_route -start_incremental
 for {set round 1} {$round <= 2} {incr round} {
@@ -116,7 +151,15 @@ define_mode_scenes shift
 set_mode func_slow
 tool_extract_for_timing $extraction_rules
 repair_design -slew_margin $eco_slew_margin {*}[tool_case_port_options]
-repair_timing -hold -hold_margin $eco_hold_margin
+route_changes
+
+# HOLD CELLS ANEW
+# The hold cells of the earlier stages went in on estimates, before the late clock branches were sped up,
+# and many then held far more than the margin (+0.61 ns through two delay cells at u_capture1.list[110]).
+# On the extracted wires all of them come out and hold is repaired afresh.
+global_route -start_incremental
+strip_hold_cells
+repair_limits_and_hold
 route_changes
 
 # Hold repaired to its margin on global routes came out below zero once routed, so hold is mended again
@@ -124,7 +167,7 @@ route_changes
 for {set round 1} {$round <= 2 && [worst_hold] < $eco_hold_margin} {incr round} {
   puts [format "eco: hold %.3f ns once routed, repairing again" [worst_hold]]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_limits_and_hold
   route_changes
 }
 filler_placement $filler_cells
