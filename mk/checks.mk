@@ -13,11 +13,11 @@ TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
 .PHONY: own-checks own-checks-fast test-checks check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
-  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final
+  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins
 
 OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \
-  check-chains-final
-FAST_CHECKS := check-scan-placed check-xprop
+  check-chains-final check-sram-pins
+FAST_CHECKS := check-scan-placed check-xprop check-sram-pins
 
 # -k runs every check, and the call fails if any of them failed.
 own-checks:
@@ -25,6 +25,13 @@ own-checks:
 
 own-checks-fast:
 	@$(MAKE) --no-print-directory -k $(FAST_CHECKS)
+
+# SRAM PINS
+# Every input of the 14 macros changes only with a rising clk edge, through core resets too.
+check-sram-pins:
+	$(need_sim)
+	@$(PYTHON) scripts/sram_pins.py --run "$(SIM_BENCH)" --name sram_pins --work $(CHECKS)/sram_pins \
+	  --test corereset --test registers
 
 # FLAT TIMING
 # Both levels' final netlists, linked at the top, with sign-off's parasitics of each level. One session

@@ -1,6 +1,8 @@
+import copy
+
 import trf_model as m
-from scenario import (FillingTables, F_BINS, F_CUT, F_DEPENDS, F_PROMPT, F_PULSE, F_RACY, F_ROADS, OP_CYCLES, SLIP, EFFECT, empty_hits, make, merge_hits, road_track,
-                      segment, set_road, get_road)
+from scenario import (FillingTables, F_BINS, F_CUT, F_DEPENDS, F_PROMPT, F_PULSE, F_RACY, F_ROADS, OP_CYCLES, PULSE_CYCLES, SLIP,
+                      EFFECT, empty_hits, make, merge_hits, road_track, segment, set_road, get_road)
 
 RUNS = ["workload", "boundary", "overload", "idle", "runenable", "corereset", "apbreset", "registers", "masks",
         "random", "bins", "thresholds"]
@@ -399,6 +401,7 @@ def overload(scn):
     read_counters(scn)
 
     queue_entries(scn)
+    last_anchor(scn)
 
 
 # QUEUE ENTRIES: every column of the queue, and the admission cut at every entry of both banks
@@ -482,14 +485,14 @@ def queue_entries(scn):
             sequence.append(bin_hits)
             hodo.append(1 << SPARE_PADDLE)
 
-    # limits: the first eight roads issued as anchor i0 put the last admitted entry at 18 - i0 (at most 15).
+    # limits: the first eight roads issued as anchor i0 put the last admitted entry at 22 - i0 (at most 15).
     # A bin of sixteen other roads goes first, so an entry that is not written holds another class.
     scrub = empty_hits()
     for p in range(m.PARTS):
         for count in (3, 6, 7):
             road_track(scrub, 32 * p + 3 * count, 0, 0, 0)
     scn.limit_bins = []
-    for first in range(3, 16):
+    for first in range(7, 16):
         for bin_hits in repeated(scrub, scn.depth):
             sequence.append(bin_hits)
             hodo.append(1 << SPARE_PADDLE)
@@ -501,7 +504,7 @@ def queue_entries(scn):
         for p in range(m.PARTS):
             if anchors_of(hits, p) >> (4 * FIRST_WORD) != 1 | (1 << (4 * (SECOND_WORD - FIRST_WORD))):
                 raise m.ModelError(f"overload: fillers of partition {p} moved the matched anchors")
-        last = min(15, 18 - first)
+        last = min(15, 22 - first)
         for bin_hits in repeated(hits, scn.depth):
             scn.limit_bins.append((len(sequence), last))
             sequence.append(bin_hits)
@@ -518,7 +521,67 @@ def queue_entries(scn):
     read_counters(scn)
 
 
+# LAST ANCHOR: sixteen anchors issued and only the last one matches, with all eight roads
+
+LAST_PART = 1
+LAST_WIRE = 30
+# (middle, outer) of roads 0 to 7 against the masks below: roads 0 to 4 confirm five superlayers, 5 to 7 all six
+LAST_ROADS = ((-4, 0), (-7, 0), (0, -4), (0, -7), (-5, 0), (0, 0), (-1, 0), (0, 1))
+LAST_MASKS = {1: (0,), 2: (0, -4), 3: (0, -7), 4: (0, -4), 5: (0, -7)}
+LAST_HODO_ROAD = 4      # the only count-5 road with the hodoscope bit
+
+
+def last_anchor(scn):
+    rng = scn.rng
+    plan = m.Tables()
+    classes = rng.sample(range(1, 256), 8)
+    for zone in range(16):
+        for r in range(8):
+            set_road(plan, LAST_PART, 2 * zone, 0, r, 0, 0, 0)
+    paddles = rng.sample(range(32), 8)
+    for r, (middle, outer) in enumerate(LAST_ROADS):
+        set_road(plan, LAST_PART, LAST_WIRE, 0, r, middle, outer, classes[r])
+        plan.attr[LAST_PART][classes[r]] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), paddles[r],
+                                                        rng.randint(0, 255), rng.getrandbits(13))
+    scn.load(plan)
+    scn.write(m.part_address(LAST_PART, m.HODO_WINDOW), 0, asap=True)
+    scn.write(m.part_address(LAST_PART, m.MATCH_THRESHOLD), 5, asap=True)
+
+    hits = empty_hits()
+    comb(hits, LAST_PART, range(0, 32, 2), superlayers=(0,))
+    anchor = 32 * LAST_PART + LAST_WIRE
+    for s, offsets in LAST_MASKS.items():
+        for offset in offsets:
+            segment(hits, s, anchor + offset, 0)
+    sequence = repeated(hits, scn.depth)
+    scn.last_first = sum(beat.sob for beat in scn.beats)
+    scn.last_count = len(sequence)
+    scn.last_classes = classes
+    t0 = start_run(scn)
+    sobs = [t0 + 16 * n for n in range(len(sequence))]
+    lasts = [scn.bin(sob, bin_hits) for sob, bin_hits in zip(sobs, sequence)]
+    for begin, end in windows(sobs, lasts):
+        scn.mask(rng.randint(begin, end), 1 << paddles[LAST_HODO_ROAD], rng.getrandbits(32), rng.getrandbits(32))
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
+
+def check_last_anchor(scn):
+    classes = scn.last_classes
+    best = {classes[r] for r in range(5, 8)} | {classes[LAST_HODO_ROAD]}
+    for result in scn.result.bins[scn.last_first:scn.last_first + scn.last_count]:
+        part = result.parts[LAST_PART]
+        counts = [match.count for match in part.matches[-1]]
+        if (len(part.issued) != 16 or part.dropped or any(part.matches[:-1]) or counts != [5] * 5 + [6] * 3
+                or len(part.admitted) != 8 or part.refused):
+            raise m.ModelError(f"overload: last-anchor bin {result.number} is not sixteen anchors with eight late matches")
+        if {c.road_class for c in part.best} != best:
+            raise m.ModelError(f"overload: last-anchor bin {result.number} keeps the wrong four")
+
+
 def check_overload(scn):
+    check_last_anchor(scn)
     bins = scn.result.bins
     heavy = bins[0].parts[1]
     if len(heavy.issued) != 16 or sum(len(x) for x in heavy.matches) != 128 or heavy.refused != 112:
@@ -527,7 +590,7 @@ def check_overload(scn):
     if len(light.admitted) != 16 or light.refused:
         raise m.ModelError("overload: the light bin should fill its window without a refusal")
     late = bins[2 * scn.depth + 1]
-    if late.parts[2].refused != 18 or len(late.parts[2].admitted) != 6 or not late.parts[3].rule_differs:
+    if late.parts[2].refused != 14 or len(late.parts[2].admitted) != 10 or not late.parts[3].rule_differs:
         raise m.ModelError("overload: late-anchor bin not as planned")
     if not late.parts[0].dropped or late.parts[0].admitted:
         raise m.ModelError("overload: partition 0 should only drop anchors")
@@ -670,7 +733,8 @@ def idle(scn):
     scn.read(m.STATUS)
     read_counters(scn)
 
-    # run enable cleared in a bin whose beats then pause for long: the block is idle in the pause
+    # run enable cleared in a bin whose beats then pause for long: the block turns idle in the pause and
+    # abandons the bin, and the beats that follow are ignored
     t2 = start_run(scn)
     paused = [t2 + 20 * b for b in range(4)] + [t2 + PAUSE + 20 * b for b in range(8)]
     scn.bin(paused, draw_roads(rng, roads, 8))
@@ -684,10 +748,70 @@ def idle(scn):
     scn.read(m.STATUS)
     read_counters(scn)
 
+    idle_open_bin(scn, roads, targets[1])
+
+
+OPEN_PAUSE = 70         # cycles on the link from beat 5 to beat 6
+
+
+def idle_open_bin(scn, roads, target):
+    # Run enable is cleared after beat 5 of a bin and the link pauses for 70 cycles, so the block turns idle and
+    # abandons the bin. Beats 6 to 8 follow, then a table write and read-back that must land, then beats 9 to 11.
+    # All six beats are ignored and the block stays idle.
+    rng = scn.rng
+    t0 = start_run(scn)
+    sobs = [t0 + 16 * n for n in range(3)]
+    lasts = [scn.bin(sob, draw_roads(rng, roads, 8)) for sob in sobs[:2]]
+    open_sob = sobs[2]
+    data = m_beats(draw_roads(rng, roads, 8))
+    cycles = [open_sob + b for b in range(6)]
+    cycles += [cycles[-1] + OPEN_PAUSE + b for b in range(3)]
+    sparse_masks(scn, sobs[:2], lasts)
+    scn.at(open_sob - 3)
+    scn.prompt(1, m.CONTROL, 0)
+    scn.at(cycles[-1] + 10)
+    address = m.attr_address(*target)
+    value = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), rng.randint(0, 31), rng.randint(0, 255), rng.getrandbits(13))
+    scn.write(address, value)
+    scn.read(address)
+    scn.read(m.STATUS)
+    cycles += [scn.cursor + 4 * b for b in range(3)]
+    for b, cycle in enumerate(cycles):
+        scn.beat(cycle, data[b], sob=int(b == 0))
+    scn.at(cycles[-1] + 10)
+    scn.read(m.STATUS)
+    scn.write(address, value ^ 0x0FF0F00F)
+    scn.read(address)
+    scn.read(m.BEATS_IGNORED)
+    scn.read(m.BINS)
+
+    # the next run goes on from the abandoned bin's number
+    t1 = start_run(scn)
+    sobs = [t1 + 16 * n for n in range(2)]
+    lasts = [scn.bin(sob, draw_roads(rng, roads, 8)) for sob in sobs]
+    sparse_masks(scn, sobs, lasts)
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
+
+def check_idle_open_bin(scn):
+    closed = scn.result.idle_abandoned
+    if len(closed) != 2:
+        raise m.ModelError(f"idle: bins closed by idle {closed}")
+    number = closed[-1][0]
+    ignored = [beat for beat in scn.result.beats if beat.cycle > closed[-1][2] and beat.ignored]
+    if [r.number for r in scn.result.bins if r.number >= number - 2] != [number - 2, number - 1, number + 1, number + 2]:
+        raise m.ModelError("idle: the bin closed by idle gave a road word or lost its number")
+    status = [op for op in scn.ops if op.address == m.STATUS][-2:]
+    if [op.low for op in status] != [1, 1] or len(ignored) < 6:
+        raise m.ModelError(f"idle: status {[op.low for op in status]} and {len(ignored)} ignored beats after the open bin")
+
 
 def check_idle(scn):
-    paused = [op for op in scn.ops if op.address == m.STATUS][-2]
-    if paused.low != 3:
+    check_idle_open_bin(scn)
+    paused = [op for op in scn.ops if op.address == m.STATUS][-5]
+    if paused.low != 1:
         raise m.ModelError(f"idle: status in the pause of the last bin reads {paused.low}")
     refused = [op for op in scn.ops if op.err]
     if len(refused) < 9:
@@ -769,6 +893,7 @@ def runenable(scn):
     read_counters(scn)
 
     restart_history(scn)
+    short_holdoff(scn)
 
 
 def restart_history(scn):
@@ -815,7 +940,89 @@ def restart_history(scn):
     read_counters(scn)
 
 
+SHORT_CLEAR = -4        # due cycles of the prompt run enable writes, from the sob of bin N
+SHORT_SET = 28
+
+
+def short_holdoff(scn):
+    # Run enable is cleared during bin N and set again 32 cycles later, so the block never turns idle. Bins N+1 and
+    # N+2 are ignored and N+3 starts a run. Bins N-1 and N hold one layer each of segments whose other layers come
+    # in N+3, so only a history that the start failed to clear completes them. Each road has two such superlayers
+    # and counts 4 without them, one short of the threshold.
+    rng = scn.rng
+    plan = m.Tables()
+    older, old, new, full = empty_hits(), empty_hits(), empty_hits(), empty_hits()
+
+    def split(s, g, j):
+        spread = [(j + i) % m.LAYERS for i in range(m.LAYERS)]
+        segment(new, s, g, 0, spread[:3])
+        segment(older, s, g, 0, spread[3:4])
+        segment(old, s, g, 0, spread[4:5])
+        segment(full, s, g, 0)
+
+    for p in range(m.PARTS):
+        for n in range(5):
+            w = 3 + 6 * n
+            g = 32 * p + w
+            road_class = 100 + 10 * p + n
+            set_road(plan, p, w, 0, 0, 0, 0, road_class)
+            plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), rng.randint(0, 31),
+                                                   rng.randint(0, 255), rng.getrandbits(13))
+            pieces = (1 + (2 * n) % 5, 1 + (2 * n + 1) % 5)
+            for s in range(m.SUPERLAYERS):
+                if s in pieces:
+                    split(s, g, n + s)
+                else:
+                    segment(new, s, g, 0)
+                    segment(full, s, g, 0)
+        for n, w in enumerate((6, 18)):
+            split(0, 32 * p + w, n + p)
+    scn.load(plan)
+    scn.write(m.MASK_SKEW, 0, asap=True)
+
+    t0 = start_run(scn)
+    sequence = [empty_hits(), empty_hits(), older, old, full, full, new, empty_hits(), empty_hits()]
+    sobs = [t0 + 16 * n for n in range(len(sequence))]
+    lasts = [scn.bin(sob, hits) for sob, hits in zip(sobs, sequence)]
+    s = sobs[3]
+    scn.at(s + SHORT_CLEAR)
+    scn.prompt(1, m.CONTROL, 0, span=SHORT_SET - SHORT_CLEAR)
+    scn.prompt(1, m.CONTROL, 1)
+    # words of the ignored bins are dropped, and a word before the start is cleared by it
+    for cycle in (sobs[0] + 2, lasts[0] + 5, lasts[1] + 5, s - 2, s + 20, s + 28, sobs[6] - 2, sobs[6] + 1,
+                  lasts[6] + 5, lasts[7] + 5):
+        scn.mask(cycle, bits(rng, 32, 6), bits(rng, 32, 8), bits(rng, 32, 8))
+    scn.holdoff_hits = (older, old, new)
+    stop_run(scn, lasts[-1] + 60)
+    scn.at(lasts[-1] + DRAIN)
+    read_counters(scn)
+
+
+def leaked_roads(scn, *sets):
+    # candidates of a bin whose hits are the union of sets, as a history that was not cleared would see them
+    fired = merge_hits(*sets)
+    beats = m_beats(fired)
+    slices = [[m.slice_data(beats[2 * s], beats[2 * s + 1], p) for s in range(m.SUPERLAYERS)] for p in range(m.PARTS)]
+    tables = FillingTables("leak", m.Tables())
+    tables.dict_halves = copy.deepcopy(scn.block.tables.dict_halves)
+    tables.attr = copy.deepcopy(scn.block.tables.attr)
+    tables.calo = copy.deepcopy(scn.block.tables.calo)
+    result = m.evaluate_bin(slices, tables, m.Registers(), 0, 0, 0, False, 0, (0, 0), (1, 1))
+    return [len(part.admitted) for part in result.parts]
+
+
+def check_short_holdoff(scn):
+    older, old, new = scn.holdoff_hits
+    accepted = scn.result.bins[-7:]
+    if [r.first for r in accepted] != [1, 0, 0, 0, 1, 0, 0] or any(r.merged for r in accepted):
+        raise m.ModelError(f"runenable: short hold-off bins {[(r.number, r.first, len(r.merged)) for r in accepted]}")
+    for sets in ((older, old, new), (old, new), (older, new)):
+        if 0 in leaked_roads(scn, *sets):
+            raise m.ModelError("runenable: a partition shows no road when the history leaks")
+
+
 def check_runenable(scn):
+    check_short_holdoff(scn)
     firsts = [r.number for r in scn.result.bins if r.first]
     if firsts[:5] != [0, 4, 8, 12, 17]:
         raise m.ModelError(f"runenable: starts at bins {firsts}")
@@ -854,7 +1061,7 @@ def corereset(scn):
     scn.load(plan)
     configure(scn, rng)
 
-    # reset with bins in the pipeline and one half received
+    # reset with bins in the pipeline and one half received, falling between the clock edges during dictionary reads
     t0 = start_run(scn)
     sobs = [t0 + 16 * n for n in range(10)]
     lasts = [scn.bin(sob, draw_roads(rng, roads, 6)) for sob in sobs]
@@ -865,7 +1072,7 @@ def corereset(scn):
     scn.bin(list(range(half, half + 6)) + [reset + 30 + b for b in range(6)], hits)
     for n in range(3):
         scn.bin(reset + 60 + 16 * n, draw_roads(rng, roads, 6))
-    scn.core_reset(reset, 5)
+    scn.core_reset(reset, 5, phase=90)
     scn.at(reset + 5 + 1)
     not_ready(scn, 0, m.ID)
     scn.wait(20)
@@ -895,7 +1102,7 @@ def corereset(scn):
     scn.wait(20)
     scn.read(m.ID)
 
-    # one-cycle core resets swept over the phases of a write and of a read
+    # short core resets swept over the steps of a write and of a read; those in writes fall between the clock edges
     targets = [(m.attr_address(1, 200), 0x11111111, 0x2EEEEEE2), (m.calo_address(0, 201), 0x33333333, 0x4CCCCCC4),
                (m.dict_address(3, 1, 40, 1), 0x55555555, 0x6AAAAAA6)]
     for address, old, _ in targets:
@@ -907,8 +1114,8 @@ def corereset(scn):
         if offset <= 2:
             scn.op(1, address, new, flags=F_PULSE, arg=offset, err=1, manual=True, not_ready=True)
         else:
-            scn.op(1, address, new, flags=F_PULSE | F_RACY, arg=offset, manual=True)
-        scn.pulses.append(m.CoreReset(start + offset + 2, 1))
+            scn.op(1, address, new, flags=F_PULSE | F_RACY, arg=offset, phase=(30, 60, 100)[n % 3], manual=True)
+        scn.pulses.append(m.CoreReset(start + offset + 2, PULSE_CYCLES))
         scn.at(start + 100)
         if offset <= 2:
             scn.op(0, address, gap=12)
@@ -920,7 +1127,7 @@ def corereset(scn):
             scn.op(0, address, flags=F_PULSE, arg=offset, err=1, manual=True, not_ready=True)
         else:
             scn.op(0, address, flags=F_PULSE | F_RACY, arg=offset, manual=True, low=old, high=old)
-        scn.pulses.append(m.CoreReset(start + offset + 2, 1))
+        scn.pulses.append(m.CoreReset(start + offset + 2, PULSE_CYCLES))
         scn.at(start + 100)
         scn.op(0, m.ID, gap=12)
     for address, old, _ in targets:
@@ -946,6 +1153,23 @@ def corereset(scn):
     stop_run(scn, lasts[-1] + 60)
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
+
+    # a reset between the clock edges while every partition reads the dictionary
+    t4 = start_run(scn)
+    full = empty_hits()
+    for p, w, k, middle, outer in roads:
+        road_track(full, 32 * p + w, k, middle, outer)
+    sobs = [t4 + 16 * n for n in range(3)]
+    lasts = [scn.bin(sob, full) for sob in sobs]
+    sparse_masks(scn, sobs, lasts)
+    scn.core_reset(lasts[-1] + DICT_RESET_CYCLE, 4, phase=50)
+    scn.at(lasts[-1] + 40)
+    reset_values(scn)
+    for p, w, k, middle, outer in roads[-4:]:
+        scn.read(m.dict_address(p, k & 1, (k << 4) | (w >> 1), w & 1))
+
+
+DICT_RESET_CYCLE = 6    # of the last bin, whose dictionary reads start in cycle 6
 
 
 def check_corereset(scn):
@@ -984,15 +1208,15 @@ def apbreset(scn):
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
 
-    # cut table writes while idle: performed or not, never anything else
-    address, old = m.attr_address(2, 77), 0x0BADCAFE
-    scn.write(address, old)
-    for phase in range(5):
-        new = 0x51000000 | phase
-        scn.op(1, address, new, flags=F_CUT, arg=phase, length=3, manual=True)
-        scn.op(0, address, flags=F_DEPENDS, manual=True, low=old, high=old, alt=new, asap=True)
+    # cut table writes while idle, in a partition and in a calorimeter table: performed or not, never anything else
+    for address, old in ((m.attr_address(2, 77), 0x0BADCAFE), (m.calo_address(0, 93), 0x600DC0DE)):
         scn.write(address, old)
-    scn.read(address)
+        for phase in range(5):
+            new = 0x51000000 | phase
+            scn.op(1, address, new, flags=F_CUT, arg=phase, length=3, manual=True)
+            scn.op(0, address, flags=F_DEPENDS, manual=True, low=old, high=old, alt=new, asap=True)
+            scn.write(address, old)
+        scn.read(address)
     scn.write(m.part_address(1, m.MATCH_THRESHOLD), 3)
     scn.op(1, m.part_address(1, m.MATCH_THRESHOLD), 6, flags=F_CUT, arg=1, length=1, manual=True)
     scn.op(0, m.part_address(1, m.MATCH_THRESHOLD), flags=F_DEPENDS, manual=True, low=3, high=3, alt=6, asap=True)
@@ -1092,6 +1316,13 @@ def registers(scn):
     scn.read(m.CONTROL, asap=True)
     scn.read(m.attr_address(3, 9), asap=True)
 
+    # while idle: a full write, then a half-word write with pstrb 0011 fails and leaves the word as it was
+    for address in (m.dict_address(2, 0, 21, 0), m.dict_address(1, 1, 50, 1), m.attr_address(0, 77),
+                    m.calo_address(1, 140), m.trigger_address(6)):
+        scn.write(address, 0x11223344, asap=True)
+        scn.write(address, 0x0000AABB, strb=0x3, asap=True)
+        scn.read(address, asap=True)
+
     # tables and thresholds refused while run enable is set, counters and control still answer
     scn.write(m.CONTROL, 1)
     scn.wait(20)
@@ -1168,6 +1399,71 @@ def masks(scn):
         scn.read(m.BINS)
 
     multiplicities(scn)
+    mask_ring(scn, roads)
+
+
+# MASK RING AT SKEW 0: a window without a word, a word after the next bin's hit_sob, and a word before a start
+
+RING_BINS = 16
+RING_GAP = 11           # bin whose window has no word, and after which the next bin starts at once
+
+
+def ring_word(rng):
+    return bits(rng, 32, rng.randint(1, 6)), bits(rng, 32, rng.randint(2, 12)), bits(rng, 32, rng.randint(2, 12))
+
+
+def mask_ring(scn, roads):
+    rng = scn.rng
+    scn.write(m.MASK_SKEW, 0)
+    scn.ring_runs = []
+    for tight in (False, True):
+        t0 = start_run(scn)
+        sobs, lasts = [], []
+        t = t0
+        for n in range(RING_BINS):
+            if tight and n == RING_GAP + 1:
+                cycles = [lasts[-1] + 1 + b for b in range(11)] + [lasts[-1] + 16]
+            else:
+                cycles = [t + b for b in range(m.BEATS_PER_BIN)]
+            sobs.append(cycles[0])
+            lasts.append(scn.bin(cycles, draw_roads(rng, roads, rng.randint(4, 10))))
+            t = max(t + 16, lasts[-1] + 5)
+        # a word before the starting beat is cleared by the start
+        scn.mask(sobs[0] - 3, *ring_word(rng))
+        for n, (begin, end) in enumerate(windows(sobs, lasts)):
+            if n == 0:
+                begin = sobs[0]
+            if not tight and n == RING_GAP:
+                continue
+            if tight and n == 0:
+                continue
+            if tight and n == RING_GAP:
+                cycles = [lasts[n] + 2]
+            elif n % 3 == 1:
+                cycles = [begin, end]
+            else:
+                cycles = [rng.randint(begin, end)]
+            for cycle in cycles:
+                scn.mask(cycle, *ring_word(rng))
+        scn.ring_runs.append(sum(beat.sob for beat in scn.beats) - RING_BINS)
+        stop_run(scn, lasts[-1] + 60)
+        scn.at(lasts[-1] + DRAIN)
+        scn.read(m.MASK_MISSING)
+        scn.read(m.BINS)
+
+
+def check_mask_ring(scn):
+    bins = scn.result.bins
+    gap, tight = (bins[first:first + RING_BINS] for first in scn.ring_runs)
+    missing = [(r.hodo_missing, r.calo_missing) for r in gap]
+    if missing != [(0, 0)] * RING_GAP + [(1, 1)] + [(0, 0)] * (RING_BINS - RING_GAP - 1):
+        raise m.ModelError(f"masks: ring run with a missing window shows {missing}")
+    missing = [(r.hodo_missing, r.calo_missing) for r in tight]
+    if missing != [(1, 1)] + [(0, 0)] * (RING_BINS - 1) or tight[RING_GAP + 1].sob_cycle != tight[RING_GAP].last_cycle + 1:
+        raise m.ModelError(f"masks: ring run with a start and a tight bin shows {missing}")
+    late = [w for w in scn.masks if w.cycle == tight[RING_GAP].last_cycle + 2]
+    if len(late) != 1 or late[0].window != RING_GAP or tight[RING_GAP].hodo_mask != late[0].data & 0xFFFFFFFF:
+        raise m.ModelError("masks: the word after the next bin's hit_sob is not taken by its own bin")
 
 
 # MULTIPLICITIES: 0 to 8 candidates that meet every condition, against MULT 1 to 8
@@ -1209,16 +1505,19 @@ def multiplicities(scn):
     for begin, end in windows(sobs, lasts):
         scn.mask(rng.randint(begin, end), 1 << COUNT_PADDLE, 0xFFFFFFFF, 0xFFFFFFFF)
     scn.count_first = sum(beat.sob for beat in scn.beats) - len(sequence)
+    scn.count_bins = len(sequence)
     stop_run(scn, lasts[-1] + 60)
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
 
 
 def check_masks(scn):
+    check_mask_ring(scn)
     bins = scn.result.bins
-    seen = {len(r.merged) for r in bins[scn.count_first:]}
+    counted = bins[scn.count_first:scn.count_first + scn.count_bins]
+    seen = {len(r.merged) for r in counted}
     if seen != set(range(9)) or any(r.triggers != (1 << len(r.merged)) - 1 | ((1 << len(r.merged)) - 1) << 8
-                                    for r in bins[scn.count_first:]):
+                                    for r in counted):
         raise m.ModelError(f"masks: multiplicity bins show {sorted(seen)} candidates")
     if not any(r.hodo_missing and not r.calo_missing for r in bins) or not any(r.calo_missing and not r.hodo_missing for r in bins):
         raise m.ModelError("masks: missing fields not separated")

@@ -32,6 +32,9 @@ OP_CYCLES = 40           # budget of one APB transfer in core cycles
 SLIP = 30                # a timed transfer may start this much late
 EFFECT = OP_CYCLES       # latest core effect after the start
 NOMINAL = 12
+PROMPT_EARLY = 7         # core effect of a prompt transfer, in cycles after its due cycle
+PROMPT_LATE = 14
+PULSE_CYCLES = 3         # core reset pulse of a transfer
 
 
 def empty_hits():
@@ -90,6 +93,7 @@ class Op:
     arg: int = 0
     length: int = 0
     gap: int = 0
+    phase: int = 0
     err: int = 0
     low: int = 0
     high: int = 0
@@ -145,6 +149,16 @@ class Scenario:
         self.cursor += OP_CYCLES
         return op
 
+    def prompt(self, write, address, wdata=0, span=OP_CYCLES):
+        # starts within a few cycles of the cursor, so its core effect is known to a few cycles
+        op = Op(self.cursor, F_PROMPT | (F_WRITE if write else 0), address, wdata, 0xF if write else 0)
+        op.access = m.Access(self.cursor + (PROMPT_EARLY + PROMPT_LATE) // 2, write, address, wdata, op.strb,
+                             window=(self.cursor + PROMPT_EARLY, self.cursor + PROMPT_LATE))
+        self.ops.append(op)
+        self.last_timed = self.cursor
+        self.cursor += span
+        return op
+
     def write(self, address, data, **kw):
         return self.op(1, address, data, **kw)
 
@@ -187,8 +201,10 @@ class Scenario:
     def mask(self, cycle, hodo=0, inner=0, outer=0):
         self.masks.append(m.MaskWord(cycle, (hodo & 0xFFFFFFFF) | ((inner & 0xFFFFFFFF) << 32) | ((outer & 0xFFFFFFFF) << 64)))
 
-    def core_reset(self, cycle, length):
-        self.resets.append(m.CoreReset(cycle, length))
+    def core_reset(self, cycle, length, phase=0):
+        if not 0 <= phase < 128:
+            raise ValueError(f"{self.name}: a reset with a phase must fall before the falling edge of its cycle")
+        self.resets.append(m.CoreReset(cycle, length, phase))
 
     # MODEL RUN AND OUTPUT
 
@@ -234,11 +250,11 @@ class Scenario:
         for word in sorted(self.masks, key=lambda w: w.cycle):
             rec(REC_MASK, word.cycle, word.data)
         for reset in self.resets:
-            rec(REC_RESET, reset.cycle, reset.length)
+            rec(REC_RESET, reset.cycle, reset.length | (reset.phase << 32))
         for op in self.ops:
             payload = (op.flags | (op.address << 16) | (op.wdata << 32) | (op.strb << 64) | (op.err << 68)
                        | (op.low << 96) | (op.high << 128) | (op.alt << 160) | (op.mask << 192)
-                       | ((op.arg & 0xFFFF) << 224) | (op.length << 240) | (op.gap << 256))
+                       | ((op.arg & 0xFFFF) << 224) | (op.length << 240) | (op.gap << 256) | (op.phase << 280))
             rec(REC_APB, op.cycle, payload)
         for cycle, first, data, _, result in self.result.road_beats:
             rec(REC_ROAD, cycle, data | (first << 128) | (result.number << 136) | (result.last_cycle << 160))

@@ -32,11 +32,15 @@ SLOPE_OFFSETS = (
 SLICE_CYCLE = 2
 COPY_CYCLE = 3
 FIRST_ADMISSION = 10
-FIRST_READ = 14
-LAST_READ = 29
-ROAD_FIRST = 48
-ROAD_SECOND = 49
+FIRST_READ = 18
+LAST_READ = 33
+ROAD_FIRST = 52
+ROAD_SECOND = 53
 RESET_SETTLE = 4
+RESET_DELAY = 3         # edges from a change of rst_n to the registers' reset or release
+IDLE_ABANDON = IDLE_CYCLES + 2   # first beat after the last accepted one that finds an idle-closed bin
+IDLE_MARGIN = 3
+CONTROL_SPREAD = 90     # a timed run enable write lands somewhere in this many cycles
 
 # TOP REGISTERS
 ID = 0x000
@@ -211,7 +215,7 @@ class Candidate:
 
 
 def admit(matches_per_anchor, holds_after_read=True):
-    # One anchor's matches per cycle from cycle 10; one read per cycle in 14..29.
+    # One anchor's matches per cycle from cycle 10; one read per cycle in 18..33.
     unread = 0
     admitted = []
     refused = 0
@@ -460,8 +464,9 @@ class MaskWord:
 
 @dataclass
 class CoreReset:
-    cycle: int
+    cycle: int              # cycle in which rst_n falls
     length: int
+    phase: int = 0          # fall in 1/256 of the period after the rising edge, 0 at the falling edge
 
 
 @dataclass
@@ -488,6 +493,7 @@ class Access:
 class Result:
     bins: list = field(default_factory=list)
     abandoned: list = field(default_factory=list)
+    idle_abandoned: list = field(default_factory=list)
     road_beats: list = field(default_factory=list)
     hazards: list = field(default_factory=list)
     counters: list = field(default_factory=list)
@@ -532,7 +538,8 @@ class Block:
     # EVENTS
 
     def core_reset(self, event):
-        t = event.cycle
+        # The registers are reset RESET_DELAY edges after rst_n falls; the cycles before are normal operation.
+        t = event.cycle + RESET_DELAY
         self.epoch += 1
         self.reset_cycles.append(t)
         for first, second in zip(self.result.road_beats[0::2], self.result.road_beats[1::2]):
@@ -577,6 +584,7 @@ class Block:
         if t <= self.in_reset_until:
             self.hazard(t, "hit beat right after a core reset")
             return
+        self.close_on_idle(t)
         current = self.current
         if beat.sob:
             if current is not None and len(current["beats"]) < BEATS_PER_BIN:
@@ -601,6 +609,29 @@ class Block:
         self.active_spans.append((current["sob"], t + 12))
         if current["first"]:
             self.hazard(t, "the first bin of a run is abandoned")
+        self.current = None
+
+    def idle_rise(self, last, t):
+        # first beat cycle after the last accepted beat that finds the block idle, if it is not after t
+        candidates = [last + IDLE_ABANDON] + [c + 1 for c, _ in self.run_changes if last + IDLE_ABANDON < c + 1 <= t]
+        for r in sorted(candidates):
+            if r <= t and not self.run_at(r - 1):
+                return r
+        return None
+
+    def close_on_idle(self, t):
+        # An open bin is abandoned in the cycle in which the block turns idle, so its later beats are ignored.
+        current = self.current
+        if current is None:
+            return
+        rise = self.idle_rise(self.accepted_cycles[-1], t)
+        if rise is None:
+            return
+        margin = IDLE_MARGIN if rise == self.accepted_cycles[-1] + IDLE_ABANDON else CONTROL_SPREAD
+        if t - rise < margin:
+            self.hazard(t, "hit beat at the idle rise of an open bin")
+        self.result.idle_abandoned.append((current["number"], current["sob"], rise))
+        self.active_spans.append((current["sob"], rise + 2))
         self.current = None
 
     def start_bin(self, beat):
@@ -799,7 +830,7 @@ class Block:
         self.pending = []
         self.sequence = 0
         for event in resets:
-            self.push(event.cycle, 0, ("reset", event))
+            self.push(event.cycle + RESET_DELAY, 0, ("reset", event))
         for event in accesses:
             self.push(event.cycle, 1, ("access", event))
         # a start clears the ring before a word in its own cycle is written to window 0
@@ -820,7 +851,12 @@ class Block:
             elif what == "finish":
                 self.finish(t, item)
         if self.current is not None:
-            self.active_spans.append((self.current["sob"], 10**9))
+            rise = self.idle_rise(self.accepted_cycles[-1], 10**8)
+            if rise is None:
+                self.active_spans.append((self.current["sob"], 10**9))
+            else:
+                self.result.idle_abandoned.append((self.current["number"], self.current["sob"], rise))
+                self.active_spans.append((self.current["sob"], rise + 2))
         result = self.result
         result.beats = list(beats)
         result.masks = list(masks)
@@ -891,8 +927,9 @@ class Block:
         after = self.run_at(hi + 1)
         if before == after:
             return
+        # only a hit_sob depends on run enable: a beat without one is ignored or accepted as its bin decides
         for beat in self.result.beats:
-            if lo - 2 <= beat.cycle <= hi + 2 and (beat.sob or not beat.accepted):
+            if lo - 2 <= beat.cycle <= hi + 2 and beat.sob:
                 self.hazard(beat.cycle, "hit beat whose acceptance depends on the run enable write's timing")
         for word in self.result.masks:
             if lo - 2 <= word.cycle <= hi + 2:

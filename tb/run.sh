@@ -2,19 +2,21 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-OUT=build/tb
+OUT=${TB_OUT:-build/tb}
+RTL=${TB_RTL:-rtl}
+CASES=${TB_CASES:-tests/cases}
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RUNS=("$@")
 if [[ ${#RUNS[@]} -eq 0 ]]; then
-  for file in tests/cases/*.mem; do RUNS+=("$(basename "$file" .mem)"); done
+  for file in "$CASES"/*.mem; do RUNS+=("$(basename "$file" .mem)"); done
 fi
 
 # FILE LIST, ALSO FOR OTHER SIMULATORS
 mkdir -p "$OUT"
 {
   echo "-DFUNCTIONAL"
-  echo rtl/trf_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/trf_pkg.sv$' | sort
+  echo "$RTL/trf_pkg.sv"
+  ls "$RTL"/*.sv | grep -v '/trf_pkg.sv$' | sort
   echo tb/models/sg13g2_slgcp_1.sv
   echo "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$SRAM_MODELS/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
@@ -31,7 +33,7 @@ status=0
 total=0
 for run in "${RUNS[@]}"; do
   start=$(date +%s.%N)
-  "$OUT/obj/Vtb_trf" "+test=$run" +period_ns=7.14 > "$OUT/$run.log" 2>&1 || true
+  "$OUT/obj/Vtb_trf" "+test=$run" "+cases=$CASES" +period_ns=7.14 > "$OUT/$run.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v -e '^\s*$' -e '^- ' -e 'Verilog \$stop' -e '^Aborting' "$OUT/$run.log" | tail -1)

@@ -25,6 +25,7 @@ module tb_trf;
   localparam int F_BINS = 9;
 
   localparam int RELEASE_CYCLE = 12;
+  localparam int PULSE_CYCLES = 3;
   localparam int SLIP_CYCLES = 30;
   localparam int PROMPT_CYCLES = 4;
   localparam int APB_TIMEOUT = 400;
@@ -181,6 +182,8 @@ module tb_trf;
   int reset_next = 0;
   int reset_low_until = RELEASE_CYCLE;
   int pulse_cycle = -1;
+  int pulse_phase = 0;
+  logic [2:0] reset_seen = '0;  // rst_n at the last three rising edges, as the core's synchronizer takes it
   logic [31:0] lfsr = 32'h1;
 
   function automatic logic [31:0] churn(input logic [31:0] value);
@@ -201,6 +204,35 @@ module tb_trf;
     test_mode = 1'b0;
   end
 
+  // PHASED CORE RESETS
+  // A reset or pulse with a phase falls that many 256ths of the period after the rising edge that opens
+  // its cycle, away from both clock edges. The falling-edge drive below then holds it low.
+  task automatic fall_after(input int phase);
+    fork
+      begin
+        #(period_ns * phase / 256.0);
+        rst_n = 1'b0;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) begin
+    reset_seen <= {reset_seen[1:0], rst_n};
+    if (loaded) begin
+      if (reset_next < reset_list.size() && rec_cycle(reset_list[reset_next]) == cycle + 1
+          && records[reset_list[reset_next]][39:32] != 8'd0) begin
+        reset_low_until = cycle + 1 + int'(records[reset_list[reset_next]][31:0]);
+        fall_after(int'(records[reset_list[reset_next]][39:32]));
+        reset_next++;
+      end
+      if (pulse_cycle >= 0 && pulse_phase != 0 && cycle + 1 >= pulse_cycle) begin
+        reset_low_until = cycle + 1 + PULSE_CYCLES;
+        fall_after(pulse_phase);
+        pulse_cycle = -1;
+      end
+    end
+  end
+
   initial begin
     hit_valid = 1'b0;
     hit_sob = 1'b0;
@@ -216,8 +248,8 @@ module tb_trf;
         reset_low_until = cycle + int'(records[reset_list[reset_next]][31:0]);
         reset_next++;
       end
-      if (pulse_cycle >= 0 && cycle >= pulse_cycle) begin
-        reset_low_until = cycle + 1;
+      if (pulse_cycle >= 0 && pulse_phase == 0 && cycle >= pulse_cycle) begin
+        reset_low_until = cycle + PULSE_CYCLES;
         pulse_cycle = -1;
       end
       rst_n <= (cycle >= reset_low_until);
@@ -259,12 +291,12 @@ module tb_trf;
   int latency_min = 1 << 30;
   int spacing_max = -1;
   int last_first_cycle = -1;
-  logic [127:0] road_hold = '0;   // second beat of the last bin, 0 after a core reset
+  logic [127:0] road_hold = '0;   // second beat of the last bin, 0 once a core reset has reached the registers
 
   always @(negedge clk) begin
     if (loaded && cycle > RELEASE_CYCLE + 4) begin
       if ($isunknown(road_valid)) fail("road_valid is unknown");
-      if (rst_n === 1'b0) road_hold = '0;
+      if (reset_seen[2] !== 1'b1) road_hold = '0;
       if (road_valid !== 1'b1) begin
         if (road_first !== 1'b0) fail($sformatf("road_first %b while road_valid is low", road_first));
         if (road_data !== road_hold) fail($sformatf("road_data %h between bins, expected %h", road_data, road_hold));
@@ -353,7 +385,10 @@ module tb_trf;
     else if (flags[F_TIMED] && start > int'(r[503:472]) + SLIP_CYCLES)
       fail($sformatf("transfer to %h started at cycle %0d, due at %0d: the schedule slipped",
                      r[31:16], start, int'(r[503:472])));
-    if (flags[F_PULSE]) pulse_cycle = start + int'($signed(r[239:224]));
+    if (flags[F_PULSE]) begin
+      pulse_cycle = start + int'($signed(r[239:224]));
+      pulse_phase = int'(r[287:280]);
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = flags[F_WRITE];

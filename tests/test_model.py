@@ -60,14 +60,14 @@ def test_admission_limit_by_hand():
     # 16 anchors of 8 matches: 8 in cycle 10, 8 in cycle 11, then the window has no room
     admitted, refused = m.admit([[match] * 8 for _ in range(16)])
     assert (len(admitted), refused) == (16, 112)
-    # anchor 13 (cycle 23) 3 matches: 6 reads left, all taken. Anchor 14 (cycle 24): the read of cycle 24 leaves
-    # 2 unread against 5 reads after it, so 3 more are admitted and 5 refused.
+    # anchor 13 (cycle 23) 3 matches: 10 reads left, all taken. Anchor 14 (cycle 24): the read of cycle 24 leaves
+    # 2 unread against 9 reads after it, so 7 more are admitted and 1 refused.
     late = [[] for _ in range(13)] + [[match] * 3, [match] * 8, []]
     admitted, refused = m.admit(late)
-    assert (len(admitted), refused) == (6, 5)
-    # only the last anchor: cycle 25 leaves 4 reads
+    assert (len(admitted), refused) == (10, 1)
+    # only the last anchor: cycle 25 leaves 8 reads, enough for all its roads
     admitted, refused = m.admit([[] for _ in range(15)] + [[match] * 8])
-    assert (len(admitted), refused) == (4, 4)
+    assert (len(admitted), refused) == (8, 0)
 
 
 def test_mask_window_by_hand():
@@ -83,7 +83,7 @@ def test_mask_window_by_hand():
     # the word in cycle 102 (bin 0 cycle 2) replaced the one in cycle 95
     assert (first.hodo_mask, first.hodo_missing, first.first) == (0x7, 0, 1)
     assert (second.hodo_mask, second.hodo_missing, second.first) == (0x30, 0, 0)
-    assert [b[0] for b in result.road_beats] == [148, 149, 188, 189]
+    assert [b[0] for b in result.road_beats] == [152, 153, 192, 193]
     assert result.road_beats[0][2] & 0xFFFFFFFF == 0x80000000
     assert result.road_beats[2][2] & 0xFFFFFFFF == 0x00000001
 
@@ -102,10 +102,46 @@ def test_skew_takes_an_older_window():
 
 
 def test_beats_in_reset_are_not_seen():
-    # a bin streams in across a core reset: the beats while rst_n is low are neither accepted nor counted
+    # a bin streams in across a core reset: the beats of the three cycles after rst_n falls are taken and lost with
+    # the bin, the later ones while the registers are held are neither accepted nor counted
     beats = [m.Beat(40 + b, int(b == 0), 0) for b in range(12)]
     run = m.Access(20, 1, m.CONTROL, 1)
     result, block = m.simulate(beats, (), [m.CoreReset(44, 8)], [run], depth=2)
     assert result.bins == [] and result.hazards == []
     assert not any(beat.ignored for beat in beats[4:])
     assert [c for c in result.counters if c[1] == "beats_ignored"] == []
+
+
+def one_bin(last, reset_cycle):
+    beats = [m.Beat(last - 11 + b, int(b == 0), 0) for b in range(12)]
+    return m.simulate(beats, (), [m.CoreReset(reset_cycle, 4)], [m.Access(20, 1, m.CONTROL, 1)], depth=2)[0]
+
+
+def test_core_reset_acts_on_the_third_edge():
+    # road beats in cycles 152 and 153; the registers clear three edges after rst_n falls
+    assert [b[0] for b in one_bin(100, 149).road_beats] == []
+    assert [b[0] for b in one_bin(100, 151).road_beats] == [152, 153]
+    assert [h[1] for h in one_bin(100, 150).hazards] == ["core reset between the two road beats of a bin"]
+
+
+def open_bin(pause):
+    beats = [m.Beat(40 + b, int(b == 0), 0) for b in range(6)]
+    beats += [m.Beat(45 + pause + b, 0, 0) for b in range(1, 7)]
+    accesses = [m.Access(20, 1, m.CONTROL, 1), m.Access(48, 1, m.CONTROL, 0)]
+    return m.simulate(beats, (), (), accesses, depth=2)
+
+
+def test_open_bin_is_abandoned_when_idle_rises():
+    # beat 5 in cycle 45, run enable cleared in 48: idle rises 66 cycles after beat 5 and closes the bin
+    result, block = open_bin(70)
+    assert result.bins == [] and result.road_beats == [] and result.hazards == []
+    assert result.idle_abandoned == [(0, 40, 111)]
+    assert [beat.ignored for beat in result.beats] == [False] * 6 + [True] * 6
+    assert sum(c[3] for c in result.counters if c[1] == "beats_ignored") == 6
+    assert block.idle(200)
+
+
+def test_open_bin_completes_before_idle():
+    result, _ = open_bin(60)
+    assert [r.number for r in result.bins] == [0] and result.idle_abandoned == []
+    assert [h[1] for h in open_bin(66)[0].hazards] == ["hit beat at the idle rise of an open bin"]
