@@ -70,8 +70,9 @@ set_input_delay {*}$core -min 0.0 $test_in
 # CONFIGURATION BUS TO THE PARTITIONS
 # trf_cfg loads cfg_write, cfg_addr and cfg_wdata at least two cycles before a partition sees cfg_req and
 # holds them until the answer, and a partition uses them only from the cycle in which it sees cfg_req
-# (assertion bus_settled in trf_cfg). The 3 mm run to the north partition gets two cycles.
+# (assertion bus_settled in trf_cfg). The 3 mm run to the north partition gets two cycles. The paths are
+# named through the partitions' pins, so that flat timing across both levels takes the same exception.
 set bus_registers [get_cells {u_cfg.cfg_write* u_cfg.cfg_addr* u_cfg.cfg_wdata*}]
 set bus_pins [get_pins {u_part*/cfg_write u_part*/cfg_addr* u_part*/cfg_wdata*}]
-set_multicycle_path 2 -setup -from $bus_registers -to $bus_pins
-set_multicycle_path 1 -hold -from $bus_registers -to $bus_pins
+set_multicycle_path 2 -setup -from $bus_registers -through $bus_pins
+set_multicycle_path 1 -hold -from $bus_registers -through $bus_pins

@@ -100,6 +100,8 @@ set hold_tns [figure_of {report_tns -min -digits 4}]
 with_output_to_variable annotation report_parasitic_annotation
 puts "setup WNS $setup_wns ns, TNS $setup_tns ns"
 puts "hold WNS $hold_wns ns, TNS $hold_tns ns"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 puts [string trim $annotation]
 
 # CLOCK SINKS
