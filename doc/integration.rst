@@ -57,9 +57,11 @@ Clocks and resets
   must arrive there with the block's own insertion delay, since every port
   budget counts from the mean clock arrival at the block's registers.
 - ``pclk`` (20 ns) enters on the south edge and is asynchronous to ``clk``.
-- ``rst_n`` and ``presetn`` are asserted asynchronously and released inside
-  the block through its own synchronizers. Either can be asserted alone (the
-  specification, Resets).
+- ``rst_n`` and ``presetn`` may change at any time and pass the block's own
+  synchronizers. ``presetn`` acts at once and ``rst_n`` on the third ``clk``
+  edge after it falls, so ``clk`` must run for at least three cycles while
+  ``rst_n`` is low. Either can be asserted alone (*Semois-TRF
+  specification*, Resets).
 - In scan shift both clocks run at 50 ns, with ``test_mode`` and ``scan_en``
   high.
 

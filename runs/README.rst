@@ -29,22 +29,32 @@ top-9    top    GDS               +0.117     0           +0.071     0 (45,298)  
 top-10   top    GDS               +0.116     0           +0.071     0 (45,298)        0      533,528
 top-11   top    GDS               +0.050     0           +0.066     0                 0      --
 top-12   top    GDS               +0.073     0           +0.066     0                 0      518,171
+part-7   part   GDS               +1.017     0           +0.082     0                 0      551,416
+top-13   top    GDS               -0.147     -0.332      +0.063     not kept          0      --
+part-8   part   GDS               +1.046     0           +0.076     0 (2,173)         0      550,288
+top-14   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
 =======  =====  ================  =========  ==========  =========  ================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
 of the stages came out the same. ``top-9`` and ``top-10`` changed only the top's ECO stage, and the
 build in place was ``top-10`` until the RTL's packed arrays moved the top to ``top-11`` and
-``top-12``, which is the build in place.
+``top-12``, which was the build in place until ``top-14``.
 
 At detailed placement, with scan flip-flops, clock gates, the long-life
 derates and the uncertainty in and ideal clocks, the builds in place read a
-setup WNS of +0.660 ns (``part-6``) and -0.279 ns (``top-12``, TNS -0.279 ns)
-at the slow corner, within 5% of the period (-0.357 ns), from each level's
-``reports/3_3_dplace.txt``.
+setup WNS of +0.921 ns (``part-8``) and +0.401 ns (``top-14``) at the slow
+corner, within 5% of the period (-0.357 ns), from each level's
+``reports/3_3_dplace.txt``. ``part-6`` and ``top-12`` read +0.660 ns and
+-0.279 ns there.
 
 ``top-1`` is at the clock tree stage, on placement estimates. ``top-2`` is after the clock tree
 stage; its routing was stopped. ``top-3`` was stopped in global routing before any timing was
 reported on its routes.
+
+``part-7`` to ``top-14`` are built on the RTL of the second review of the plan (*Semois-TRF design
+review*, Second review of the plan). ``part-8`` and ``top-14`` add the clock-trunk layers and the
+top's hold-cell rebuild, and are the builds in place. ``top-14`` has 3 tracks of global-route overflow
+at one gcell edge of the east strip, which detailed routing resolved (0 markers).
 
 Records
 -------
@@ -61,3 +71,5 @@ Records
 - ``top-11-packed-arrays.rst``: top-11 and top-12, the rebuild after the RTL's packed arrays, and the ECO margins.
 - ``trunk-1-trial.rst``: causes of the trunk and hold-cell shares, and a trial outside the signed-off build.
 - ``signoff-part-6.rst``: the partition's whole sign-off.
+- ``part-7-reset-nets.rst``: part-7 and part-8, reset and tie nets after the reset moved to a register.
+- ``top-13-config-bus.rst``: top-13 and top-14, the configuration bus, the mask inputs and the hold cells.
