@@ -98,7 +98,7 @@
   },
   "goal": {
     "figure": "bench_road_latency_cycles",
-    "claimed": 49
+    "claimed": 53
   },
   "lineage": {
     "kind": "own",

@@ -33,6 +33,7 @@ part-7   part   GDS               +1.017     0           +0.082     0           
 top-13   top    GDS               -0.147     -0.332      +0.063     not kept          0      --
 part-8   part   GDS               +1.046     0           +0.076     0 (2,173)         0      550,288
 top-14   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
+top-15   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
 =======  =====  ================  =========  ==========  =========  ================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -53,7 +54,9 @@ reported on its routes.
 
 ``part-7`` to ``top-14`` are built on the RTL of the second review of the plan (*Semois-TRF design
 review*, Second review of the plan). ``part-8`` and ``top-14`` add the clock-trunk layers and the
-top's hold-cell rebuild, and are the builds in place. ``top-14`` has 3 tracks of global-route overflow
+top's hold-cell rebuild. ``top-15`` is ``top-14`` built again after the configuration bus's exception
+was named through the partitions' pins; its DEF is the same. ``part-8`` and ``top-15`` are the builds
+in place, and both passed a whole sign-off run. ``top-14`` has 3 tracks of global-route overflow
 at one gcell edge of the east strip, which detailed routing resolved (0 markers).
 
 Records
@@ -73,3 +76,4 @@ Records
 - ``signoff-part-6.rst``: the partition's whole sign-off.
 - ``part-7-reset-nets.rst``: part-7 and part-8, reset and tie nets after the reset moved to a register.
 - ``top-13-config-bus.rst``: top-13 and top-14, the configuration bus, the mask inputs and the hold cells.
+- ``signoff-part-8-top-15.rst``: the whole sign-off of both levels on the second review's RTL.

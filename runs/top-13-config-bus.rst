@@ -56,7 +56,7 @@ Fix
      - +0.065 ns
    * - Sign-off setup, slow
      - -0.319 ns (33 endpoints)
-     - TOP14_SETUP
+     - +0.073 ns (SIGNOFF PASS, run again as ``top-15``)
    * - Hold cells, share of cell area
      - 11.53%
      - 6.97%
