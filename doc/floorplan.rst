@@ -59,23 +59,23 @@ the ratio.
 Result
 ------
 
-From the synthesis of the current RTL (the runs ``part-3`` and ``top-3`` onwards, see the run
+From the synthesis of the current RTL (the runs ``part-7`` and ``top-13`` onwards, see the run
 records):
 
 =================================  ===================
 Figure                             Value
 =================================  ===================
-Partition area (cells and SRAMs)   604,424 um2
-Partition core                     1799.04 x 672.84 um
-Partition die                      1808.64 x 687.96 um
+Partition area (cells and SRAMs)   604,455 um2
+Partition core                     1799.52 x 672.84 um
+Partition die                      1809.12 x 687.96 um
 Partition utilization at start     49.9%
-Top own area                       433,476 um2
+Top own area                       436,425 um2
 Top core                           2061.60 x 3092.04 um
 Top die                            2071.20 x 3107.16 um
 Height over width                  1.5002
-West, east strip                   89.76, 87.60 um
+West, east strip                   89.76, 87.12 um
 South strip                        151.20 um
-Top own utilization at start       52.0%
+Top own utilization at start       52.5%
 =================================  ===================
 
 The partition came out wider than the first plan's 1.6 mm because its area grew from about

@@ -709,7 +709,7 @@ Sizes and margins
   register.
 - Floorplan: the partition holds 2 x (784.5 x 64.4) + 416.6 x 118.8 =
   150,500 um2 of macros. The synthesized areas (604,400 um2 for the
-  partition's cells and macros, 433,500 um2 for the top's own) fix the
+  partition's cells and macros, 436,400 um2 for the top's own) fix the
   outline, as *Floorplan derivation* shows.
 
 RTL freeze
@@ -723,3 +723,11 @@ failing test. At the freeze the partition synthesizes to 17,711 cells
 its count stands as measured. These areas give the outline of *Floorplan
 derivation*: the partition starts at 49.9% utilization and the top at 52.0%
 of its own area, in a die 1.5 times as tall as wide.
+
+The second review of the plan (*Semois-TRF design review*) changed the RTL
+after the freeze: the core reset synchronized on both edges, the queue's
+read window four cycles later, an open bin abandoned when the block turns
+idle, and, from the sign-off reports of ``top-12`` and ``top-13``, a
+register stage in the read-back decode and two cycles for the configuration
+bus. The partition now synthesizes to 17,677 cells and the top's own logic
+to 9,488, and the top starts at 52.5% of its own area.
