@@ -78,6 +78,9 @@ South strip                        151.20 um
 Top own utilization at start       52.5%
 =================================  ===================
 
+The specification caps the dies at 1,245,000 um2 for the partition and 6,436,000 um2 for the top.
+The derived dies take 1,244,602 um2 and 6,435,550 um2.
+
 The partition came out wider than the first plan's 1.6 mm because its area grew from about
 505,600 um2 to 604,400 um2 with the latest RTL.
 

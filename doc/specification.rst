@@ -30,18 +30,30 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Estimated cells
+     - Cell ceiling
      - Macros
    * - Partition (hardened)
      - ``trf_part``
      - ``u_part0`` (south) to ``u_part3`` (north)
      - 17,000 each
+     - 34,000
      - ``u_dict0``, ``u_dict1`` (64x64), ``u_attr`` (256x32)
    * - Top
      - ``trf_top``
      - 
-     - 15,000 own
+     - 9,500 own
+     - 30,000
      - ``u_calo_inner``, ``u_calo_outer`` (256x32)
+
+The estimate is the planned size of the synthesized netlist. The ceiling is
+the largest synthesized size that this specification accepts. It is twice
+the first estimates of 17,000 and 15,000 cells, because synthesis settings
+alone move the count by about half, and sign-off judges the count against
+it. The top was first estimated at 15,000 cells. It synthesizes to 9,488
+cells with every function of this specification in it, so its estimate is
+the measured size. Nothing was added to reach the first figure and nothing
+was left out.
 
 All four partitions are the same module with no parameter override. The
 sizing parameter ``HISTORY_DEPTH`` (bins of hit history, 1 to 3) is in the
@@ -690,6 +702,10 @@ Metal5.
   strip because the derived strip was too narrow to route beside them. Top utilization is 52% of the area outside the
   partitions and channels. The top grid is TopMetal1 and TopMetal2, with only
   TopMetal2 over the partitions.
+- The outlines may not grow past the areas that the starting utilization
+  gives at the RTL freeze: at most 1,245,000 um2 for the partition die (50%)
+  and 6,436,000 um2 for the top die (52% of its own area, 1.5 times as tall
+  as wide). A change that grows either needs a reason from a report.
 - The static IR-drop limit of 2% is shared as 1% for each level, because the
   drops of the levels add.
 

@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 50% starting utilization of the partition's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1245000.0

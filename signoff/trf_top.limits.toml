@@ -91,3 +91,8 @@ max = 56.0
 [[goal]]
 figure = "bench_road_latency_spread_cycles"
 max = 0.0
+
+# Outline at RTL freeze: 52% starting utilization of the top's own area, four partitions, 1.5 tall over wide
+[[goal]]
+figure = "die_area_um2"
+max = 6436000.0
