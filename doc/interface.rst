@@ -391,8 +391,8 @@ local``. Counters are 32 bits, count up from 0 after a core reset and wrap.
 Transfers
 ---------
 
-A transfer takes at least four ``pclk`` cycles for the handshake. It ends
-with ``pslverr`` high, ``prdata`` 0 and no effect when any of these holds:
+Every transfer crosses to the core clock and back, so it has wait states. It
+ends with ``pslverr`` high, ``prdata`` 0 and no effect when any of these holds:
 
 - the address is unmapped, or names a word of a region that holds no register;
 - it is a write to a read-only register (``ID``, ``STATUS``, a counter);
@@ -405,6 +405,36 @@ with ``pslverr`` high, ``prdata`` 0 and no effect when any of these holds:
 
 Otherwise a write takes effect and a read returns the value. Counters, ``ID``,
 ``STATUS`` and ``CONTROL`` can be accessed at any time.
+
+At the nominal clocks the access phase of a transfer, from the first cycle
+with ``penable`` high to the cycle with ``pready`` high, lasts the number of
+``pclk`` cycles below. Reads and writes take the same time, and the setup
+phase adds one cycle.
+
+.. list-table:: Access phase at the nominal clocks
+   :header-rows: 1
+
+   * - Transfer
+     - ``pclk`` cycles
+   * - Top register, or an error other than core ready
+     - 6
+   * - Calorimeter table entry
+     - 7
+   * - Partition register or table word
+     - 8
+   * - Core ready low when the transfer starts
+     - 2
+
+Two cases take longer. A transfer whose setup phase directly follows the
+cycle in which the previous transfer had ``pready`` can take one more cycle,
+while the previous acknowledge drops. After an APB reset the slave leaves
+reset on the second rising edge of ``pclk`` after ``presetn`` rises, and its
+synchronizers need two more edges, so a transfer whose setup phase is in the
+first cycle after ``presetn`` rises takes three more cycles.
+
+These counts assume that every synchronizer takes a new level at the first
+edge of its clock. One that takes it an edge later adds a cycle, and other
+clock periods give other counts, so a master must wait for ``pready``.
 
 Where requests meet
 -------------------
