@@ -1,8 +1,8 @@
 import copy
 
 import trf_model as m
-from scenario import (FillingTables, F_BINS, F_CUT, F_DEPENDS, F_PROMPT, F_PULSE, F_RACY, F_ROADS, OP_CYCLES, PULSE_CYCLES, SLIP,
-                      EFFECT, empty_hits, make, merge_hits, road_track, segment, set_road, get_road)
+from scenario import (FillingTables, F_BINS, F_CHAIN, F_CUT, F_DEPENDS, F_PRESET, F_PROMPT, F_PULSE, F_RACY, F_ROADS,
+                      F_SETTLE, OP_CYCLES, PULSE_CYCLES, SLIP, EFFECT, empty_hits, make, merge_hits, road_track, segment, set_road, get_road)
 
 RUNS = ["workload", "boundary", "overload", "idle", "runenable", "corereset", "apbreset", "registers", "masks",
         "random", "bins", "thresholds"]
@@ -1230,6 +1230,48 @@ def apbreset(scn):
     stop_run(scn, lasts[-1] + 60)
     scn.at(lasts[-1] + DRAIN)
     read_counters(scn)
+    handshake(scn)
+
+
+def handshake(scn):
+    # an APB reset alone, released with the setup phase of a read of a word written before it
+    scn.write(m.trigger_address(4), 0x000A53C5, measured=True)
+    scn.read(m.trigger_address(4), flags=F_PRESET, length=3, measured=True)
+
+    # a core reset alone: a transfer inside it fails, and the first after the ready bound finds the reset value
+    threshold = m.part_address(2, m.MATCH_THRESHOLD)
+    scn.write(threshold, 2, measured=True)
+    scn.wait(20)
+    fall = scn.cursor
+    scn.core_reset(fall, 60)
+    scn.at(fall + 15)
+    not_ready(scn, 0, m.ID).measured = True
+    scn.at(fall + 60)
+    scn.read(threshold, flags=F_SETTLE, measured=True)
+
+    # both resets: the core reset falls and rises inside the APB reset, which ends at the ready bound
+    entry = m.calo_address(0, 0x5A)
+    scn.write(entry, 0x3C96A5F0, measured=True)
+    scn.wait(20)
+    fall = scn.cursor
+    scn.core_reset(fall + 4, 20)
+    op = scn.read(entry, flags=F_PRESET | F_SETTLE, length=6, measured=True)
+    # the core sees the read only after the bound, not at its due cycle inside the core reset
+    op.access.cycle = fall + 54
+    op.access.window = (fall + 40, fall + 80)
+    scn.wait(60)
+
+    # back to back: writes of distinct words, then reads with psel held from one transfer to the next
+    words = [(m.trigger_address(3), 0x00062A51), (m.trigger_address(9), 0x00091C3E), (m.MASK_SKEW, 0x12),
+             (m.part_address(1, m.MATCH_THRESHOLD), 6), (m.attr_address(1, 0x33), 0xC3A55A3C),
+             (m.part_address(2, m.HODO_WINDOW), 3), (m.calo_address(1, 0x21), 0x1F2E3D4C),
+             (m.dict_address(3, 1, 17, 1), 0x778899AA)]
+    for n, (address, data) in enumerate(words):
+        scn.write(address, data, flags=F_CHAIN if n else 0, asap=bool(n), measured=True)
+    scn.wait(20)
+    reads = [m.trigger_address(3), m.ID, m.trigger_address(9), 0x020] + [address for address, _ in words[2:]]
+    for n, address in enumerate(reads):
+        scn.read(address, flags=F_CHAIN if n else 0, asap=bool(n), measured=True)
 
 
 # REGISTERS

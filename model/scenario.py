@@ -24,6 +24,9 @@ F_PROMPT = 1 << 6
 F_NOCHECK = 1 << 7
 F_ROADS = 1 << 8
 F_BINS = 1 << 9
+F_CHAIN = 1 << 10        # setup phase right after the previous transfer's pready, psel held
+F_PRESET = 1 << 11       # APB reset of `length` pclk cycles, released with the setup phase
+F_SETTLE = 1 << 12       # setup phase once the core reset's ready bound has passed
 
 # SCHEDULE
 RELEASE_CYCLE = 12       # the bench releases rst_n at this cycle
@@ -35,6 +38,29 @@ NOMINAL = 12
 PROMPT_EARLY = 7         # core effect of a prompt transfer, in cycles after its due cycle
 PROMPT_LATE = 14
 PULSE_CYCLES = 3         # core reset pulse of a transfer
+
+# ACCESS PHASE IN PCLK CYCLES AT THE NOMINAL CLOCKS
+ACCESS_TOP = 6           # top register, or an error found in the decode
+ACCESS_CALO = 7
+ACCESS_PART = 8
+ACCESS_NOT_READY = 2
+PRESET_EXTRA = 3         # setup phase in the first cycle after presetn rises
+CHAIN_EXTRA = 1          # previous acknowledge still dropping
+
+
+def access_cycles(op):
+    # shortest and longest access phase that the interface gives for a transfer
+    if op.not_ready:
+        cycles = ACCESS_NOT_READY
+    elif op.err:
+        cycles = ACCESS_TOP
+    else:
+        kind = m.decode(op.address)[0]
+        region = (op.address >> 12) & 0xF
+        cycles = ACCESS_CALO if kind == "calo" else ACCESS_PART if 1 <= region <= 4 else ACCESS_TOP
+    if op.flags & F_PRESET:
+        cycles += PRESET_EXTRA
+    return cycles, cycles + (CHAIN_EXTRA if op.flags & F_CHAIN else 0)
 
 
 def empty_hits():
@@ -102,6 +128,7 @@ class Op:
     access: object = None
     manual: bool = False
     not_ready: bool = False
+    measured: bool = False
 
 
 class Scenario:
@@ -252,9 +279,11 @@ class Scenario:
         for reset in self.resets:
             rec(REC_RESET, reset.cycle, reset.length | (reset.phase << 32))
         for op in self.ops:
+            shortest, longest = access_cycles(op) if op.measured else (0, 0)
             payload = (op.flags | (op.address << 16) | (op.wdata << 32) | (op.strb << 64) | (op.err << 68)
                        | (op.low << 96) | (op.high << 128) | (op.alt << 160) | (op.mask << 192)
-                       | ((op.arg & 0xFFFF) << 224) | (op.length << 240) | (op.gap << 256) | (op.phase << 280))
+                       | ((op.arg & 0xFFFF) << 224) | (op.length << 240) | (op.gap << 256) | (op.phase << 280)
+                       | (shortest << 288) | (longest << 296))
             rec(REC_APB, op.cycle, payload)
         for cycle, first, data, _, result in self.result.road_beats:
             rec(REC_ROAD, cycle, data | (first << 128) | (result.number << 136) | (result.last_cycle << 160))

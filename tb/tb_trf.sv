@@ -23,12 +23,19 @@ module tb_trf;
   localparam int F_NOCHECK = 7;
   localparam int F_ROADS = 8;
   localparam int F_BINS = 9;
+  localparam int F_CHAIN = 10;
+  localparam int F_PRESET = 11;
+  localparam int F_SETTLE = 12;
 
   localparam int RELEASE_CYCLE = 12;
   localparam int PULSE_CYCLES = 3;
   localparam int SLIP_CYCLES = 30;
   localparam int PROMPT_CYCLES = 4;
   localparam int APB_TIMEOUT = 400;
+  localparam real PCLK_PERIOD_NS = 20.0;
+  // core ready is seen high within this many core cycles plus pclk cycles after rst_n rises
+  localparam int READY_CORE_CYCLES = 5;
+  localparam int READY_PCLK_CYCLES = 3;
   localparam int REPORT_LIMIT = 30;
 
   logic [511:0] records [MAX_RECORDS];
@@ -56,7 +63,7 @@ module tb_trf;
   // pclk runs free of clk, with an offset that is no multiple of the core period
   initial begin
     #3.3;
-    forever #10.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -184,6 +191,7 @@ module tb_trf;
   int pulse_cycle = -1;
   int pulse_phase = 0;
   logic [2:0] reset_seen = '0;  // rst_n at the last three rising edges, as the core's synchronizer takes it
+  realtime reset_rise = 0;      // last rise of rst_n
   logic [31:0] lfsr = 32'h1;
 
   function automatic logic [31:0] churn(input logic [31:0] value);
@@ -252,6 +260,7 @@ module tb_trf;
         reset_low_until = cycle + PULSE_CYCLES;
         pulse_cycle = -1;
       end
+      if (rst_n !== 1'b1 && cycle >= reset_low_until) reset_rise = $realtime;
       rst_n <= (cycle >= reset_low_until);
 
       // hit beats
@@ -363,28 +372,50 @@ module tb_trf;
     wait (loaded);
     repeat (5) @(negedge pclk);
     presetn = 1'b1;
-    foreach (apb_list[n]) transfer(records[apb_list[n]]);
+    foreach (apb_list[n]) transfer(records[apb_list[n]], n + 1 < apb_list.size() && records[apb_list[n + 1]][F_CHAIN]);
     apb_done = 1'b1;
   end
 
-  task automatic transfer(input logic [511:0] r);
+  // A chained transfer starts in the falling edge that ends the previous one, so psel never drops between them.
+  task automatic transfer(input logic [511:0] r, input bit hold);
     logic [15:0] flags;
     int start;
     int waited;
+    int shortest;
+    int longest;
     bit got;
     logic [31:0] data;
     logic err;
     logic [31:0] mask;
+    realtime settled;
     flags = r[15:0];
-    repeat (int'(r[271:256])) @(negedge pclk);
-    if (flags[F_TIMED] || flags[F_PROMPT]) wait (cycle >= int'(r[503:472]));
-    @(negedge pclk);
+    shortest = int'(r[295:288]);
+    longest = int'(r[303:296]);
     start = cycle;
-    if (flags[F_PROMPT] && start > int'(r[503:472]) + PROMPT_CYCLES)
-      fail($sformatf("transfer to %h started at cycle %0d, due at %0d", r[31:16], start, int'(r[503:472])));
-    else if (flags[F_TIMED] && start > int'(r[503:472]) + SLIP_CYCLES)
-      fail($sformatf("transfer to %h started at cycle %0d, due at %0d: the schedule slipped",
-                     r[31:16], start, int'(r[503:472])));
+    if (!flags[F_CHAIN]) begin
+      repeat (int'(r[271:256])) @(negedge pclk);
+      if (flags[F_TIMED] || flags[F_PROMPT]) wait (cycle >= int'(r[503:472]));
+      @(negedge pclk);
+      start = cycle;
+      if (flags[F_PROMPT] && start > int'(r[503:472]) + PROMPT_CYCLES)
+        fail($sformatf("transfer to %h started at cycle %0d, due at %0d", r[31:16], start, int'(r[503:472])));
+      else if (flags[F_TIMED] && start > int'(r[503:472]) + SLIP_CYCLES)
+        fail($sformatf("transfer to %h started at cycle %0d, due at %0d: the schedule slipped",
+                       r[31:16], start, int'(r[503:472])));
+
+      // resets ahead of the transfer
+      if (flags[F_PRESET]) begin
+        presetn = 1'b0;
+        repeat (int'(r[255:240])) @(negedge pclk);
+      end
+      if (flags[F_SETTLE]) begin
+        wait (rst_n === 1'b1);
+        settled = reset_rise + READY_CORE_CYCLES * period_ns + READY_PCLK_CYCLES * PCLK_PERIOD_NS;
+        if ($realtime < settled) #(settled - $realtime);
+        @(negedge pclk);
+      end
+      if (flags[F_PRESET]) presetn = 1'b1;
+    end
     if (flags[F_PULSE]) begin
       pulse_cycle = start + int'($signed(r[239:224]));
       pulse_phase = int'(r[287:280]);
@@ -418,11 +449,14 @@ module tb_trf;
         got = 1'b1;
         data = prdata;
         err = pslverr;
+        if (shortest && (waited + 1 < shortest || waited + 1 > longest))
+          fail($sformatf("%s %h: pready in access cycle %0d, expected %0d%s", flags[F_WRITE] ? "write" : "read",
+                         r[31:16], waited + 1, shortest, longest > shortest ? $sformatf(" to %0d", longest) : ""));
       end
       @(negedge pclk);
       waited++;
     end
-    psel = 1'b0;
+    psel = got && hold;
     penable = 1'b0;
     if (!got) begin
       fail($sformatf("transfer to %h got no pready in %0d pclk cycles", r[31:16], APB_TIMEOUT));
