@@ -17,6 +17,7 @@ SRAM_256 := RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_MEMORIES := $(SRAM_DIR)/lib/$(SRAM_64)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
 KIT_DIR := $(BUILD)/kit
 LONGLIFE := $(KIT_DIR)/longlife.tcl
+LONGLIFE_SDC ?= constraints/longlife.sdc
 
 export THREADS PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF KIT_DIR
 export PART_VIEWS = $(BUILD)/trf_part/views
@@ -82,15 +83,23 @@ doc/images/$1.png: $(BUILD)/$1/final/$1.gds
 endef
 
 .PHONY: all part top synth floorplan place stitch dplace cts route eco final views pictures signoff ci-flow \
-  check-floorplan equivalence early test tool-versions clean-part clean-top FORCE
+  check-floorplan equivalence early test tool-versions clean-part clean-top longlife-sdc FORCE
 all: part top
 
 # LONG-LIFE SET-UP
+# The transition limits and derates are committed with the constraints, so that sign-off reads them too.
+# The flow's file holds the trunk rule, and is written only while the committed limits and derates are
+# those that the kit gives now.
+LONGLIFE_RUN = $(PYTHON) scripts/longlife.py --tech-lef $(TECH_LEF) --liberty $(SLOW_CELLS) --liberty $(FAST_CELLS)
+
 $(KIT_DIR)/longlife.inputs: FORCE
-	$(call hash_inputs,$@,scripts/longlife.py $(TECH_LEF) $(SLOW_CELLS) $(FAST_CELLS),$(TOOLS_SEEN))
+	$(call hash_inputs,$@,scripts/longlife.py $(LONGLIFE_SDC) $(TECH_LEF) $(SLOW_CELLS) $(FAST_CELLS),$(TOOLS_SEEN))
 
 $(LONGLIFE): $(KIT_DIR)/longlife.inputs
-	$(PYTHON) scripts/longlife.py --tech-lef $(TECH_LEF) --liberty $(SLOW_CELLS) --liberty $(FAST_CELLS) --output $@
+	$(LONGLIFE_RUN) --sdc $(LONGLIFE_SDC) --check --output $@
+
+longlife-sdc:
+	$(LONGLIFE_RUN) --sdc $(LONGLIFE_SDC)
 
 # OUTLINES
 # Both levels take their outlines from one derivation over the synthesized areas of both.
@@ -109,7 +118,8 @@ SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_64).gds $(SRAM_DIR)/gds/$(SRAM_256).gds
 
 # PARTITION
 PART := $(BUILD)/trf_part
-trf_part_SDC_FILES := constraints/trf_part.func.sdc constraints/trf_part.shift.sdc constraints/trf_part.clocks.sdc
+trf_part_SDC_FILES := constraints/trf_part.func.sdc constraints/trf_part.shift.sdc constraints/trf_part.clocks.sdc \
+  constraints/longlife.sdc
 trf_part_BLOCK := $(wildcard flow/trf_part/*.tcl)
 trf_part_LEFS := $(SRAM_LEFS)
 trf_part_GDS_INPUTS := $(SRAM_GDS)
@@ -148,7 +158,8 @@ part: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef
 
 # TOP
 TOP := $(BUILD)/trf_top
-trf_top_SDC_FILES := constraints/trf_top.func.sdc constraints/trf_top.shift.sdc constraints/trf_top.clocks.sdc
+trf_top_SDC_FILES := constraints/trf_top.func.sdc constraints/trf_top.shift.sdc constraints/trf_top.clocks.sdc \
+  constraints/longlife.sdc
 trf_top_BLOCK := $(wildcard flow/trf_top/*.tcl)
 trf_top_LEFS := $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART)/views/trf_part.lef
 trf_top_GDS_INPUTS := $(SRAM_DIR)/gds/$(SRAM_256).gds $(PART)/final/trf_part.gds

@@ -14,21 +14,8 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # ELECTRICAL LIMITS
-set_max_transition 0.9 [current_design]
-set_max_transition -clock_path 0.45 [all_clocks]
 set_max_fanout 8 [current_design]
 
-# LONG-LIFE DERATES
-# Slow corner: 5% OCV plus 5% ageing on late cell delays. Fast corner: 5% OCV plus 3% on early cell delays.
-if {[string match *fast* $corner]} {
-  set_timing_derate -early -cell_delay 0.92
-  set_timing_derate -late -cell_delay 1.05
-} elseif {[string match *slow* $corner]} {
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -late -cell_delay 1.10
-} else {
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -late -cell_delay 1.05
-}
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# LONG-LIFE SET-UP
+# Transition limits and derates by corner, generated from the kit.
+source [file join [file dirname [info script]] longlife.sdc]
