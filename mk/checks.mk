@@ -13,7 +13,7 @@ TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
 .PHONY: own-checks own-checks-fast test-checks check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
-  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins
+  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins check-longlife
 
 OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \
   check-chains-final check-sram-pins
@@ -25,6 +25,11 @@ own-checks:
 
 own-checks-fast:
 	@$(MAKE) --no-print-directory -k $(FAST_CHECKS)
+
+# LONG-LIFE CONSTRAINTS
+# The committed transition limits and derates against those that the installed kit gives.
+check-longlife:
+	@$(LONGLIFE_RUN) --sdc $(LONGLIFE_SDC) --check
 
 # SRAM PINS
 # Every input of the 14 macros changes only with a rising clk edge, through core resets too.

@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-equivalence ci-early
 
-ci: ci-tests ci-function ci-flow ci-equivalence ci-early
+ci: check-longlife ci-tests ci-function ci-flow ci-equivalence ci-early
 
 ci-tests:
 	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -1,3 +1,4 @@
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -15,6 +16,15 @@ def run_longlife(tmp_path, lef):
          "--liberty", str(CASES / "longlife_cells.lib"), "--output", str(output), "--sdc", str(sdc)],
         capture_output=True, text=True)
     return result, output, sdc
+
+
+def check_committed(sdc):
+    """The make target of the check, on the installed kit."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "check-longlife", f"LONGLIFE_SDC={sdc}"],
+                            cwd=ROOT, capture_output=True, text=True, env={**os.environ, "MAKEFLAGS": ""})
+    lines = [line for line in result.stdout.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, result.stdout + result.stderr
+    return result.returncode, lines[0].split()[2], result.stdout
 
 
 def test_kit_limits_that_are_tighter_stand(tmp_path):
@@ -61,3 +71,24 @@ def test_missing_layer_fails_loudly(tmp_path):
     assert "no layer Metal5" in result.stderr
     assert not output.exists()
     assert not sdc.exists()
+
+
+# COMMITTED CONSTRAINTS
+def test_committed_constraints_match_the_kit():
+    code, verdict, out = check_committed(COMMITTED)
+    assert (code, verdict) == (0, "PASS"), out
+
+
+def test_changed_figure_in_committed_constraints_fails(tmp_path):
+    changed = tmp_path / "longlife.sdc"
+    text = COMMITTED.read_text()
+    assert "-late -cell_delay 1.1\n" in text
+    changed.write_text(text.replace("-late -cell_delay 1.1\n", "-late -cell_delay 1.08\n"))
+    code, verdict, out = check_committed(changed)
+    assert (code, verdict) == (2, "FAIL"), out
+    assert "+  set_timing_derate -late -cell_delay 1.1" in out
+
+
+def test_missing_committed_constraints_fail(tmp_path):
+    code, verdict, out = check_committed(tmp_path / "longlife.sdc")
+    assert (code, verdict) == (2, "FAIL"), out
