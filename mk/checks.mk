@@ -46,7 +46,7 @@ flat_spef = $(SIGNOFF_OUT)/$1/parasitics/$(if $(filter slow,$2),slow_1p08V_125C,
 flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1 FLAT_CORNER=$1 FLAT_TOP=trf_top \
   FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef" \
   FLAT_LIBS="$(call flat_libs,$1)" FLAT_NETLISTS="$(TOP_FINAL)/trf_top.v $(PART_FINAL)/trf_part.v" \
-  FLAT_SDC=$(TOP_SDC) FLAT_LONGLIFE=$(LONGLIFE) \
+  FLAT_SDC=$(TOP_SDC) \
   FLAT_TOP_SPEF=$(call flat_spef,trf_top,$1) FLAT_BLOCK_SPEF=$(call flat_spef,trf_part,$1) \
   FLAT_BLOCK_INSTANCES="u_part0 u_part1 u_part2 u_part3" FLAT_MACRO_CLOCK_PINS="RM_IHPSG13_* A_CLK" \
   $(PNR_RUN) -log $(CHECKS)/flat_timing_$1.log scripts/flat_timing.tcl > /dev/null; \
@@ -54,9 +54,9 @@ flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1 FLAT_CORNER=$1 FLAT
   || echo "CHECK flat_timing_$1 FAIL no_result see_$(CHECKS)/flat_timing_$1.log"; exit $$status
 
 check-flat-timing: check-flat-slow check-flat-fast
-check-flat-slow: $(LONGLIFE)
+check-flat-slow:
 	@$(call flat_timing,slow)
-check-flat-fast: $(LONGLIFE)
+check-flat-fast:
 	@$(call flat_timing,fast)
 
 # HOLD BUFFERS

@@ -34,7 +34,7 @@ set target "slack>=0,insertion<=${max_latency}ns,skew<=${max_skew}ns"
 
 # INPUTS
 set missing {}
-foreach file [concat [setting FLAT_LEFS { }] [setting FLAT_LIBS] [setting FLAT_NETLISTS] [setting FLAT_SDC] [setting FLAT_LONGLIFE]] {
+foreach file [concat [setting FLAT_LEFS { }] [setting FLAT_LIBS] [setting FLAT_NETLISTS] [setting FLAT_SDC]] {
   if {![file isfile $file]} {
     lappend missing $file
   }
@@ -81,7 +81,6 @@ if {[llength $unextracted] == 0} {
 foreach sdc [setting FLAT_SDC] {
   read_sdc $sdc
 }
-source [setting FLAT_LONGLIFE]
 
 # PARASITICS
 if {[llength $unextracted] == 0} {

@@ -45,7 +45,7 @@ def flat_timing(tmp_path, part="flat_part", part_spef=None):
     env = {"FLAT_NAME": "flat_case", "FLAT_CORNER": "slow", "FLAT_TOP": "case_top",
            "FLAT_LEFS": f"{TECH_LEF} {CELL_LEF}", "FLAT_LIBS": str(SLOW_CELLS),
            "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(CASES / "flat_top.sdc"),
-           "FLAT_LONGLIFE": str(CASES / "flat_longlife.tcl"), "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
+           "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
            "FLAT_BLOCK_SPEF": str(part_spef or CASES / (part + ".spef")), "FLAT_BLOCK_INSTANCES": "u_part0",
            "FLAT_MACRO_CLOCK_PINS": "RM_IHPSG13_* A_CLK"}
     command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "flat_timing.tcl")]

@@ -5,3 +5,7 @@ set_input_delay -clock clk -max 1.0 [get_ports din]
 set_input_delay -clock clk -min 0.3 [get_ports din]
 set_output_delay -clock clk -max 1.0 [get_ports dout]
 set_output_delay -clock clk -min 0.0 [get_ports dout]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
