@@ -32,8 +32,9 @@ target is an open item, not a reason to hold the views back.
    * - Parasitics
      - ``trf_top_{slow,typ,fast}.spef``, ``trf_part_{slow,typ,fast}.spef``
    * - Constraints
-     - ``trf_top.func.sdc``, ``trf_top.shift.sdc`` and the clock file they
-       read, ``trf_top.clocks.sdc``
+     - ``trf_top.func.sdc``, ``trf_top.shift.sdc``, the clock file they
+       read, ``trf_top.clocks.sdc``, and the long-life limits and derates
+       that it reads, ``longlife.sdc``
    * - Clock-trunk report
      - ``clock_trunks.txt``
    * - Checksums

@@ -711,6 +711,13 @@ Sizes and margins
   150,500 um2 of macros. The synthesized areas (604,400 um2 for the
   partition's cells and macros, 436,400 um2 for the top's own) fix the
   outline, as *Floorplan derivation* shows.
+- End of life: the cell and wire derates of each corner and the transition
+  limits (the requirement's, or the kit's own where that is tighter) are
+  derived from the installed kit by ``scripts/longlife.py`` and committed
+  once, in ``constraints/longlife.sdc``, which the clock file of each level
+  reads. Synthesis, the layout flow, flat timing and sign-off all take them
+  from there. ``make check-longlife`` fails when the committed file differs
+  from what the kit gives.
 
 RTL freeze
 ----------
