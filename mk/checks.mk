@@ -13,10 +13,10 @@ TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
 .PHONY: own-checks own-checks-fast test-checks check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
-  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins
+  check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins check-clock-transition
 
 OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \
-  check-chains-final check-sram-pins
+  check-chains-final check-sram-pins check-clock-transition
 FAST_CHECKS := check-scan-placed check-xprop check-sram-pins
 
 # -k runs every check, and the call fails if any of them failed.
@@ -53,6 +53,21 @@ check-flat-slow: $(LONGLIFE)
 	@$(call flat_timing,slow)
 check-flat-fast: $(LONGLIFE)
 	@$(call flat_timing,fast)
+
+# CLOCK TRANSITION
+# Every pin of the clock networks, each level alone at the slow corner on sign-off's extracted wires.
+clock_transition = (mkdir -p $(CHECKS) && TRANSITION_NAME=clock_transition_$1 TRANSITION_TOP=$1 TRANSITION_LIMIT=0.45 \
+  TRANSITION_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $3" TRANSITION_LIBS="$(SLOW_CELLS) $(SLOW_MEMORIES) $4" \
+  TRANSITION_NETLIST=$2 TRANSITION_SDC=constraints/$1.func.sdc TRANSITION_LONGLIFE=$(LONGLIFE) \
+  TRANSITION_SPEF=$(call flat_spef,$1,slow) \
+  $(PNR_RUN) -log $(CHECKS)/clock_transition_$1.log scripts/clock_transition.tcl > /dev/null; \
+  status=$$?; grep -E '^(CHECK|FAIL:|clock |over: |annotation: |clock_transition:)' $(CHECKS)/clock_transition_$1.log \
+  || echo "CHECK clock_transition_$1 FAIL no_result see_$(CHECKS)/clock_transition_$1.log"; exit $$status)
+
+check-clock-transition: $(LONGLIFE)
+	@$(call clock_transition,trf_part,$(PART_FINAL)/trf_part.v); part=$$?; \
+	$(call clock_transition,trf_top,$(TOP_FINAL)/trf_top.v,$(PART_VIEWS)/trf_part.lef,$(PART_VIEWS)/trf_part_slow.lib); \
+	exit $$(( part || $$? ))
 
 # HOLD BUFFERS
 check-hold:

@@ -74,6 +74,59 @@ def test_flat_timing_fails_without_parasitics(tmp_path):
     assert "no parasitics" in text
 
 
+# CLOCK TRANSITION
+def clock_transition(tmp_path, spef=None):
+    log = tmp_path / "transition.log"
+    env = {"TRANSITION_NAME": "transition_case", "TRANSITION_TOP": "case_part", "TRANSITION_LIMIT": "0.45",
+           "TRANSITION_LEFS": f"{TECH_LEF} {CELL_LEF}", "TRANSITION_LIBS": str(SLOW_CELLS),
+           "TRANSITION_NETLIST": str(CASES / "flat_part.v"), "TRANSITION_SDC": str(CASES / "transition_part.sdc"),
+           "TRANSITION_LONGLIFE": str(CASES / "flat_longlife.tcl"), "TRANSITION_SPEF": str(spef or CASES / "flat_part.spef")}
+    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "clock_transition.tcl")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
+    text = log.read_text() if log.exists() else result.stdout
+    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, text
+    return result.returncode, lines[0].split()[2], text
+
+
+def edited_spef(tmp_path, edit):
+    """The case's SPEF with its clock leaf net changed by edit, a function of the net's text."""
+    text = (CASES / "flat_part.spef").read_text()
+    start = text.index("*D_NET clk_leaf ")
+    end = text.index("*END", start) + len("*END\n")
+    path = tmp_path / "case.spef"
+    path.write_text(text[:start] + edit(text[start:end]) + text[end:])
+    return path
+
+
+def test_clock_transition_passes_on_light_tree(tmp_path):
+    code, verdict, text = clock_transition(tmp_path)
+    assert (code, verdict) == (0, "PASS"), text
+    assert "clock clk: 3 input pins" in text
+
+
+def test_clock_transition_fails_on_loaded_leaf_net(tmp_path):
+    # 0.4 pF at each node of the leaf net puts both flip-flop clock pins far over the limit.
+    spef = edited_spef(tmp_path, lambda net: net.replace(" 0.002\n", " 0.4\n"))
+    code, verdict, text = clock_transition(tmp_path, spef)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "FAIL: 2 clock input pins over 0.45 ns" in text
+    assert "at first/CLK (sg13g2_dfrbpq_1)" in text and "at second/CLK (sg13g2_dfrbpq_1)" in text
+
+
+def test_clock_transition_fails_on_unextracted_clock_net(tmp_path):
+    spef = edited_spef(tmp_path, lambda net: "")
+    code, verdict, text = clock_transition(tmp_path, spef)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "FAIL: clock net of clkbuf/X has no or partial parasitics" in text
+
+
+def test_clock_transition_fails_without_parasitics(tmp_path):
+    code, verdict, text = clock_transition(tmp_path, tmp_path / "missing.spef")
+    assert (code, verdict) == (1, "FAIL")
+    assert "missing_inputs" in text
+
+
 # HOLD BUFFERS
 def test_hold_share_passes_under_limit():
     code, verdict, out = python("hold_share.py", "--name", "hold_case", "--def", CASES / "trunk_good.def",
