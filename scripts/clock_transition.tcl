@@ -108,9 +108,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   result FAIL "unread_annotation_report"
 }
+set kind ""
 foreach line [split $annotation "\n"] {
   set driver [string trim $line]
-  if {[dict exists $clock_drivers $driver]} {
+  if {[regexp {^Found \d+ (.*) drivers} $driver -> kind] || $driver eq "" || $kind eq ""} {
+    continue
+  }
+  set clock_net [dict exists $clock_drivers $driver]
+  puts "$kind: $driver[expr {$clock_net ? " (clock net)" : ""}]"
+  if {$clock_net} {
     lappend faults "clock net of $driver has no or partial parasitics"
   }
 }
