@@ -28,6 +28,7 @@ proc figure_of {command} {
 }
 
 set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE func]
 set max_latency [setting FLAT_MAX_LATENCY 5.1]
 set max_skew [setting FLAT_MAX_SKEW 0.6]
 set target "slack>=0,insertion<=${max_latency}ns,skew<=${max_skew}ns"
@@ -71,8 +72,8 @@ if {[llength [setting FLAT_LEFS { }]]} {
 
 # CONSTRAINTS
 # The top's SDC times the partitions' internal paths too; their own port budgets do not apply flat.
-# Sign-off's mode variables select the functional case analysis and this corner's derates.
-set ::env(SIGNOFF_MODE) func
+# Sign-off's mode variables select the mode's case analysis and this corner's derates.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(TRF_CORNER) $corner
 if {[llength $unextracted] == 0} {
@@ -97,12 +98,151 @@ set setup_wns [figure_of {report_worst_slack -max -digits 4}]
 set setup_tns [figure_of {report_tns -max -digits 4}]
 set hold_wns [figure_of {report_worst_slack -min -digits 4}]
 set hold_tns [figure_of {report_tns -min -digits 4}]
-with_output_to_variable annotation report_parasitic_annotation
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts "setup WNS $setup_wns ns, TNS $setup_tns ns"
 puts "hold WNS $hold_wns ns, TNS $hold_tns ns"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-puts [string trim $annotation]
+
+# ANNOTATION
+# The timer counts a driver whose net has no load (an unread input port) as unannotated, although
+# extraction has no wire to give it. Such drivers are printed apart, and every other one is a miss.
+proc load_count {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] != 1} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    return -1
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    return 0
+  }
+  with_output_to_variable text {report_net $net}
+  if {![regexp {Number of loads: (\d+)} $text -> count]} {
+    return -1
+  }
+  return $count
+}
+
+# BOUNDARY NETS
+# The annotation report can take a net that crosses a partition's edge as annotated with one side of it
+# missing, so both sides of every partition pin are looked up in their own files.
+proc spef_nets {file} {
+  set names {}
+  set nets {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      continue
+    }
+    if {[regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+      dict set names "*$index" $name
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      dict set nets [string map {\\ {}} $name] 1
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc flat_terminals {net} {
+  with_output_to_variable text {report_net $net}
+  if {![regexp {Number of drivers: (\d+)} $text -> drivers] || ![regexp {Number of loads: (\d+)} $text -> loads]} {
+    return -1
+  }
+  return [expr {min($drivers, $loads)}]
+}
+
+set boundary_misses 0
+if {[llength $unextracted] == 0} {
+  set instances [setting FLAT_BLOCK_INSTANCES]
+  set read_nets [dict create "" [spef_nets [setting FLAT_TOP_SPEF]]]
+  set block_nets [spef_nets [setting FLAT_BLOCK_SPEF]]
+  foreach instance $instances {
+    dict set read_nets $instance $block_nets
+  }
+  set boundary_pins 0
+  foreach instance $instances {
+    foreach pin [get_pins -quiet $instance/*] {
+      incr boundary_pins
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      set outer [get_nets -quiet -of_objects $pin]
+      set inner [get_nets -quiet $instance/$port]
+      set flat [expr {[llength $outer] ? $outer : $inner}]
+      if {![llength $flat]} {
+        continue
+      }
+      set loaded [flat_terminals $flat]
+      if {$loaded < 0} {
+        puts "boundary: no report of net [get_full_name $flat]"
+        incr boundary_misses
+        continue
+      }
+      if {$loaded == 0} {
+        continue
+      }
+
+      # Each side needs its own wires where it has a cell pin or a port of its own.
+      set sides {}
+      if {[llength $inner] && [llength [get_pins -quiet -of_objects $inner]]} {
+        lappend sides $instance $port
+      }
+      if {[llength $outer]} {
+        set own [llength [get_ports -quiet -of_objects $outer]]
+        foreach leaf [get_pins -quiet -of_objects $outer] {
+          set name [get_full_name $leaf]
+          set below 0
+          foreach other $instances {
+            if {[string match "$other/*" $name]} {
+              set below 1
+            }
+          }
+          incr own [expr {!$below}]
+        }
+        if {$own} {
+          lappend sides "" [string map {\\ {}} [get_full_name $outer]]
+        }
+      }
+      foreach {level name} $sides {
+        if {![dict exists [dict get $read_nets $level] $name]} {
+          puts "boundary: [get_full_name $pin] has no parasitics for net $name in the [expr {$level eq "" ? "top's" : "partition's"}] file"
+          incr boundary_misses
+        }
+      }
+    }
+  }
+  puts "boundary: $boundary_pins partition pins, $boundary_misses sides without parasitics"
+}
+
+set counts {}
+set listed {}
+set unloaded 0
+set kind ""
+foreach line [split $annotation "\n"] {
+  set driver [string trim $line]
+  if {[regexp {^Found (\d+) (.*) drivers} $driver -> count kind]} {
+    puts $driver
+    dict set counts $kind $count
+    dict set listed $kind 0
+    continue
+  }
+  if {$driver eq "" || $kind eq ""} {
+    continue
+  }
+  set loads [load_count $driver]
+  if {$loads == 0} {
+    puts "unloaded: $driver ($kind, no load)"
+    incr unloaded
+  } else {
+    puts "$kind: $driver ([expr {$loads < 0 ? "unresolved" : "$loads loads"}])"
+    dict incr listed $kind
+  }
+}
 
 # CLOCK SINKS
 # Flip-flop clock pins and the macros' clock pins, each with its late arrival at this corner.
@@ -162,12 +302,25 @@ if {$hold_wns < 0} {
   lappend faults "hold WNS $hold_wns ns"
 }
 # A net that crosses a partition's edge takes its wires from both levels' files; a part missing counts as a miss.
+set unannotated 0
 foreach {kind words} {unannotated "without parasitics" {partially unannotated} "with part of their parasitics"} {
-  if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
+  if {![dict exists $counts $kind]} {
     lappend faults "no count of $kind drivers in the annotation report"
-  } elseif {$count > 0} {
+    continue
+  }
+  set count [dict get $listed $kind]
+  incr unannotated $count
+  if {$count > 0} {
     lappend faults "$count drivers $words"
   }
+}
+if {$boundary_misses} {
+  incr unannotated $boundary_misses
+  lappend faults "$boundary_misses sides of partition pins without parasitics"
+}
+if {[dict size $counts] == 2 && [dict get $counts unannotated] + [dict get $counts {partially unannotated}] \
+    != [dict get $listed unannotated] + [dict get $listed {partially unannotated}] + $unloaded} {
+  lappend faults "the annotation report names fewer drivers than it counts"
 }
 if {[llength $unextracted]} {
   lappend faults "no parasitics: [join $unextracted {, }] missing, so slack and latency are without wires"
@@ -175,6 +328,6 @@ if {[llength $unextracted]} {
 foreach fault $faults {
   puts "FAIL: $fault"
 }
-set figure [format "setup=%.3f/%.3f,hold=%.3f/%.3f,insertion=%.3f,skew=%.3f" \
-  $setup_wns $setup_tns $hold_wns $hold_tns $worst_latency $worst_skew]
+set figure [format "setup=%.3f/%.3f,hold=%.3f/%.3f,insertion=%.3f,skew=%.3f,unannotated=%d" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $worst_latency $worst_skew $unannotated]
 result [expr {[llength $faults] ? "FAIL" : "PASS"}] $figure

@@ -68,6 +68,31 @@ def test_flat_timing_fails_on_skewed_partition(tmp_path):
     assert "FAIL: hold WNS" in text
 
 
+def part_spef_without(tmp_path, net):
+    text = (CASES / "flat_part.spef").read_text()
+    start = text.index(f"*D_NET {net} ")
+    end = text.index("*END", start) + len("*END\n")
+    spef = tmp_path / "part.spef"
+    spef.write_text(text[:start] + text[end:])
+    return spef
+
+
+def test_flat_timing_fails_on_net_left_out_of_spef(tmp_path):
+    code, verdict, text = flat_timing(tmp_path, part_spef=part_spef_without(tmp_path, "mid"))
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "unannotated: u_part0/logic_buf/X" in text
+    assert "FAIL: 1 drivers without parasitics" in text
+
+
+def test_flat_timing_fails_on_boundary_net_left_out_of_partition_spef(tmp_path):
+    # The timer's own annotation report counts this net as annotated from the top's side alone.
+    code, verdict, text = flat_timing(tmp_path, part_spef=part_spef_without(tmp_path, "d"))
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "Found 0 unannotated drivers" in text and "Found 0 partially unannotated drivers" in text
+    assert "boundary: u_part0/d has no parasitics for net d in the partition's file" in text
+    assert "FAIL: 1 sides of partition pins without parasitics" in text
+
+
 def test_flat_timing_fails_without_parasitics(tmp_path):
     code, verdict, text = flat_timing(tmp_path, part_spef=tmp_path / "missing.spef")
     assert (code, verdict) == (1, "FAIL")
