@@ -2,7 +2,6 @@
 # Each prints "CHECK name PASS|FAIL figure target" and fails on a miss or when it cannot run.
 
 CHECKS := $(BUILD)/checks
-TOP_SDC ?= constraints/trf_top.func.sdc
 PART_FINAL := $(PART)/final
 TOP_FINAL := $(TOP)/final
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -10,12 +9,13 @@ FAST_CORNER_CELLS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_MEMORIES := $(SRAM_DIR)/lib/$(SRAM_64)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
 PART_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_64).lef --lef $(SRAM_DIR)/lef/$(SRAM_256).lef
 TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256).lef --lef $(PART_VIEWS)/trf_part.lef
+FLAT_CHECKS := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
-.PHONY: own-checks own-checks-fast test-checks check-flat-timing check-flat-slow check-flat-fast check-hold check-ir \
+.PHONY: own-checks own-checks-fast test-checks check-flat-timing $(FLAT_CHECKS) check-hold check-ir \
   check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins check-clock-transition
 
-OWN_CHECKS := check-flat-slow check-flat-fast check-hold check-ir check-trunks check-scan-final check-xprop \
+OWN_CHECKS := $(FLAT_CHECKS) check-hold check-ir check-trunks check-scan-final check-xprop \
   check-chains-final check-sram-pins check-clock-transition
 FAST_CHECKS := check-scan-placed check-xprop check-sram-pins
 
@@ -34,25 +34,25 @@ check-sram-pins:
 	  --test corereset --test registers
 
 # FLAT TIMING
-# Both levels' final netlists, linked at the top, with sign-off's parasitics of each level. One session
-# a corner, since several loaded corners mix their clock latencies.
+# Both levels' final netlists, linked at the top, with sign-off's parasitics of each level, in each mode.
+# One session a corner, since several loaded corners mix their clock latencies.
 flat_libs = $(if $(filter slow,$1),$(SLOW_CELLS) $(SLOW_MEMORIES),$(FAST_CORNER_CELLS) $(FAST_MEMORIES))
 flat_spef = $(SIGNOFF_OUT)/$1/parasitics/$(if $(filter slow,$2),slow_1p08V_125C,fast_1p32V_m40C).spef
-flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1 FLAT_CORNER=$1 FLAT_TOP=trf_top \
+flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1_$2 FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_TOP=trf_top \
   FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef" \
-  FLAT_LIBS="$(call flat_libs,$1)" FLAT_NETLISTS="$(TOP_FINAL)/trf_top.v $(PART_FINAL)/trf_part.v" \
-  FLAT_SDC=$(TOP_SDC) FLAT_LONGLIFE=$(LONGLIFE) \
-  FLAT_TOP_SPEF=$(call flat_spef,trf_top,$1) FLAT_BLOCK_SPEF=$(call flat_spef,trf_part,$1) \
+  FLAT_LIBS="$(call flat_libs,$2)" FLAT_NETLISTS="$(TOP_FINAL)/trf_top.v $(PART_FINAL)/trf_part.v" \
+  FLAT_SDC=constraints/trf_top.$1.sdc FLAT_LONGLIFE=$(LONGLIFE) \
+  FLAT_TOP_SPEF=$(call flat_spef,trf_top,$2) FLAT_BLOCK_SPEF=$(call flat_spef,trf_part,$2) \
   FLAT_BLOCK_INSTANCES="u_part0 u_part1 u_part2 u_part3" FLAT_MACRO_CLOCK_PINS="RM_IHPSG13_* A_CLK" \
-  $(PNR_RUN) -log $(CHECKS)/flat_timing_$1.log scripts/flat_timing.tcl > /dev/null; \
-  status=$$?; grep -E '^(CHECK|FAIL:|clock |setup |hold |flat_timing:)' $(CHECKS)/flat_timing_$1.log \
-  || echo "CHECK flat_timing_$1 FAIL no_result see_$(CHECKS)/flat_timing_$1.log"; exit $$status
+  $(PNR_RUN) -log $(CHECKS)/flat_timing_$1_$2.log scripts/flat_timing.tcl > /dev/null; \
+  status=$$?; grep -E '^(CHECK|FAIL:|clock |setup |hold |unannotated|partially|unloaded|boundary:|Found|flat_timing:)' $(CHECKS)/flat_timing_$1_$2.log \
+  || echo "CHECK flat_timing_$1_$2 FAIL no_result see_$(CHECKS)/flat_timing_$1_$2.log"; exit $$status
 
-check-flat-timing: check-flat-slow check-flat-fast
-check-flat-slow: $(LONGLIFE)
-	@$(call flat_timing,slow)
-check-flat-fast: $(LONGLIFE)
-	@$(call flat_timing,fast)
+check-flat-timing:
+	@$(MAKE) --no-print-directory -k $(FLAT_CHECKS)
+
+$(FLAT_CHECKS): check-flat-%: $(LONGLIFE)
+	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
 # CLOCK TRANSITION
 # Every pin of the clock networks, each level alone at the slow corner on sign-off's extracted wires.
