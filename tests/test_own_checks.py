@@ -68,10 +68,88 @@ def test_flat_timing_fails_on_skewed_partition(tmp_path):
     assert "FAIL: hold WNS" in text
 
 
+def part_spef_without(tmp_path, net):
+    text = (CASES / "flat_part.spef").read_text()
+    start = text.index(f"*D_NET {net} ")
+    end = text.index("*END", start) + len("*END\n")
+    spef = tmp_path / "part.spef"
+    spef.write_text(text[:start] + text[end:])
+    return spef
+
+
+def test_flat_timing_fails_on_net_left_out_of_spef(tmp_path):
+    code, verdict, text = flat_timing(tmp_path, part_spef=part_spef_without(tmp_path, "mid"))
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "unannotated: u_part0/logic_buf/X" in text
+    assert "FAIL: 1 drivers without parasitics" in text
+
+
+def test_flat_timing_fails_on_boundary_net_left_out_of_partition_spef(tmp_path):
+    # The timer's own annotation report counts this net as annotated from the top's side alone.
+    code, verdict, text = flat_timing(tmp_path, part_spef=part_spef_without(tmp_path, "d"))
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "Found 0 unannotated drivers" in text and "Found 0 partially unannotated drivers" in text
+    assert "boundary: u_part0/d has no parasitics for net d in the partition's file" in text
+    assert "FAIL: 1 sides of partition pins without parasitics" in text
+
+
 def test_flat_timing_fails_without_parasitics(tmp_path):
     code, verdict, text = flat_timing(tmp_path, part_spef=tmp_path / "missing.spef")
     assert (code, verdict) == (1, "FAIL")
     assert "no parasitics" in text
+
+
+# CLOCK TRANSITION
+def clock_transition(tmp_path, spef=None):
+    log = tmp_path / "transition.log"
+    env = {"TRANSITION_NAME": "transition_case", "TRANSITION_TOP": "case_part", "TRANSITION_LIMIT": "0.45",
+           "TRANSITION_LEFS": f"{TECH_LEF} {CELL_LEF}", "TRANSITION_LIBS": str(SLOW_CELLS),
+           "TRANSITION_NETLIST": str(CASES / "flat_part.v"), "TRANSITION_SDC": str(CASES / "transition_part.sdc"),
+           "TRANSITION_SPEF": str(spef or CASES / "flat_part.spef")}
+    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "clock_transition.tcl")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
+    text = log.read_text() if log.exists() else result.stdout
+    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, text
+    return result.returncode, lines[0].split()[2], text
+
+
+def edited_spef(tmp_path, edit):
+    """The case's SPEF with its clock leaf net changed by edit, a function of the net's text."""
+    text = (CASES / "flat_part.spef").read_text()
+    start = text.index("*D_NET clk_leaf ")
+    end = text.index("*END", start) + len("*END\n")
+    path = tmp_path / "case.spef"
+    path.write_text(text[:start] + edit(text[start:end]) + text[end:])
+    return path
+
+
+def test_clock_transition_passes_on_light_tree(tmp_path):
+    code, verdict, text = clock_transition(tmp_path)
+    assert (code, verdict) == (0, "PASS"), text
+    assert "clock clk: 3 input pins" in text
+
+
+def test_clock_transition_fails_on_loaded_leaf_net(tmp_path):
+    # 0.4 pF at each node of the leaf net puts both flip-flop clock pins far over the limit.
+    spef = edited_spef(tmp_path, lambda net: net.replace(" 0.002\n", " 0.4\n"))
+    code, verdict, text = clock_transition(tmp_path, spef)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "FAIL: 2 clock input pins over 0.45 ns" in text
+    assert "at first/CLK (sg13g2_dfrbpq_1)" in text and "at second/CLK (sg13g2_dfrbpq_1)" in text
+
+
+def test_clock_transition_fails_on_unextracted_clock_net(tmp_path):
+    spef = edited_spef(tmp_path, lambda net: "")
+    code, verdict, text = clock_transition(tmp_path, spef)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "FAIL: clock net of clkbuf/X has no or partial parasitics" in text
+
+
+def test_clock_transition_fails_without_parasitics(tmp_path):
+    code, verdict, text = clock_transition(tmp_path, tmp_path / "missing.spef")
+    assert (code, verdict) == (1, "FAIL")
+    assert "missing_inputs" in text
 
 
 # HOLD BUFFERS
