@@ -18,7 +18,7 @@ case "$3" in
 esac
 mkdir -p "$3"
 work=$(realpath "$3")
-rm -rf "$work/in"
+rm -rf "$work/in" "$work"/job*.yaml "$work"/run*.log "$work"/report*.json "$work"/eqcheck*.log
 mkdir -p "$work/in"
 
 lib_flags=()
@@ -53,13 +53,19 @@ if grep -qE "^(x|undriven|full_case|parallel_case)\b" "$work/in/findings.txt"; t
 fi
 
 liberty=$(for lib in $libs; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')
-sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|${THREADS:-8}|" \
-  "$here/tools/eqcheck/job.yaml.in" > "$work/job.yaml"
 
+# ONE RUN PER TEST MODE
 # Only exit 0 passes. Every other code, no answer included, fails the target.
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-echo "equivalence $top: exit $status ($( [ $status -eq 0 ] && echo equivalent || echo 'not proved' ))"
+for mode in functional:0 test:1; do
+  name=${mode%%:*}
+  sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|${THREADS:-8}|" \
+    -e "s|@MODE@|$name|g" -e "s|@TEST_MODE@|${mode##*:}|" "$here/tools/eqcheck/job.yaml.in" > "job.$name.yaml"
+  result=0
+  eqcheck --config "job.$name.yaml" > "run.$name.log" 2>&1 || result=$?
+  grep -h "Verdict" "run.$name.log" || tail -5 "run.$name.log"
+  echo "equivalence $top, $name mode: exit $result ($( [ $result -eq 0 ] && echo equivalent || echo 'not proved' ))"
+  [ $status -ne 0 ] || status=$result
+done
 exit $status
