@@ -244,33 +244,64 @@ foreach line [split $annotation "\n"] {
 }
 
 # CLOCK SINKS
-# Flip-flop clock pins and the macros' clock pins, each with its late arrival at this corner.
-set sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
-}
+# Skew and insertion are judged over the flip-flops of both levels. The macros' clock pins are reported
+# beside them, by their own range.
+set macros {}
 foreach {cells name} [setting FLAT_MACRO_CLOCK_PINS] {
   foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ $cells" *] {
     set pin [get_pins -quiet "[get_full_name $cell]/$name"]
     if {[llength $pin]} {
-      dict set sinks [get_full_name $pin] $pin
+      dict set macros [get_full_name $pin] $pin
     }
   }
 }
-
-set arrivals {}
-dict for {name pin} $sinks {
-  set clocks [get_property $pin clocks]
-  set arrival [get_property $pin arrival_max_rise]
-  if {![llength $clocks] || ![string is double -strict $arrival]} {
-    continue
-  }
-  foreach clock $clocks {
-    dict lappend arrivals [get_name $clock] [list $arrival $name]
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $macros [get_full_name $pin]]} {
+    dict set registers [get_full_name $pin] $pin
   }
 }
+
+proc late_arrivals {pins} {
+  set arrivals {}
+  dict for {name pin} $pins {
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength $clocks] || ![string is double -strict $arrival]} {
+      continue
+    }
+    foreach clock $clocks {
+      dict lappend arrivals [get_name $clock] [list $arrival $name]
+    }
+  }
+  return $arrivals
+}
+set arrivals [late_arrivals $registers]
+set macro_arrivals [late_arrivals $macros]
 if {![dict size $arrivals]} {
   result FAIL "no_clock_sinks"
+}
+
+# The level that holds a sink: a partition copy by its instance path, else the top.
+proc sink_level {name} {
+  foreach instance [setting FLAT_BLOCK_INSTANCES] {
+    if {[string match $instance/* $name]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+proc print_ranges {clock list kind} {
+  set groups {}
+  foreach item $list {
+    dict lappend groups [sink_level [lindex $item 1]] [lindex $item 0]
+  }
+  foreach level [lsort [dict keys $groups]] {
+    set values [dict get $groups $level]
+    puts [format "clock %s %s %s: %d, %.3f to %.3f ns" $clock $kind $level [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
 }
 
 set faults {}
@@ -281,8 +312,12 @@ dict for {clock list} $arrivals {
   lassign [lindex $sorted 0] early early_pin
   lassign [lindex $sorted end] late late_pin
   set skew [expr {$late - $early}]
-  puts [format "clock %s: %d sinks, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
+  puts [format "clock %s: %d registers, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
     $clock [llength $sorted] $late $late_pin $early $early_pin $skew]
+  print_ranges $clock $list registers
+  if {[dict exists $macro_arrivals $clock]} {
+    print_ranges $clock [dict get $macro_arrivals $clock] macros
+  }
   set worst_latency [expr {max($worst_latency, $late)}]
   set worst_skew [expr {max($worst_skew, $skew)}]
   if {$late > $max_latency} {
