@@ -174,7 +174,7 @@ $(TOP)/synth/trf_top.v: $(TOP)/stamps/synth.inputs
 	SYNTH_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 
 $(TOP)/stamps/floorplan.inputs: $(TOP)/synth/trf_top.v $(LONGLIFE) $(OUTLINE) $(PART)/views/trf_part.lef FORCE
-	$(call hash_inputs,$@,$(TOP)/synth/trf_top.v $(LONGLIFE) $(OUTLINE) $(PART)/views/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/trf_part_$(corner).lib) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
+	$(call hash_inputs,$@,$(TOP)/synth/trf_top.v $(LONGLIFE) $(OUTLINE) $(PART)/views/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/trf_part_$(corner).lib $(PART)/views/trf_part_clock_$(corner).txt) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/floorplan.tcl,$(TOOLS_SEEN))
 
 $(TOP)/2_2_floorplan.odb: $(TOP)/stamps/floorplan.inputs
 	$(call pnr_stage,trf_top,floorplan,$(TOP)/synth/trf_top.v)
@@ -215,9 +215,10 @@ top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/final/trf_top.gds
 
 # Every level from the committed files to GDS, then sign-off, one level after the other.
+# SIGNOFF_ARGS=--record writes the figures of a closing run to runs/signoff.csv.
 signoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds
-	signoff run signoff/trf_part.toml
-	signoff run signoff/trf_top.toml
+	signoff run signoff/trf_part.toml $(SIGNOFF_ARGS)
+	signoff run signoff/trf_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 # CHECKS

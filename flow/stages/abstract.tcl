@@ -13,3 +13,18 @@ write_timing_model -library_name ${design}_$corner [file join $views ${design}_$
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
 }
+
+# CLOCK ARRIVALS
+# Earliest and latest late arrival of clk at the flip-flops behind the clk pin. The top balances its own
+# registers against these, since the clock-tree arcs of the timing view give only the late maximum and
+# the early minimum.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set master [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set out [open [file join $views ${design}_clock_$corner.txt] w]
+puts $out [format "registers %d\nlate_min_ns %.4f\nlate_max_ns %.4f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $out
