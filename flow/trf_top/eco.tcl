@@ -1,8 +1,8 @@
 # ECO
-# The routed tree of clk spreads over 0.8 ns, against its bound of 0.3 ns on placement estimates. The late
-# end lies behind the clock gates and on the calorimeter tables' branch, so buffers there grow one size
-# where no sink below them is early. Then setup, slew and hold are repaired and routed incrementally.
-set clock_skew_target 0.55
+# The routed tree of clk spreads over 0.5 ns, against its bound of 0.3 ns on placement estimates. The late
+# end lies behind the clock gates, whose branches run through the channels and came out about twice as
+# slow as estimated, so buffers there grow one size where no sink below them is early.
+set clock_skew_target 0.4
 set clock_speedup_floor 0.25
 # The router's extraction reads the scan-enable nets optimistic: 0.81 ns where sign-off read 0.887 ns
 # (top-9), and with a fifth in hand sign-off still read 0.969 ns at clock-gate enables (top-11). Repair
@@ -87,6 +87,273 @@ proc speed_late_clock_sinks {} {
   return [dict size $grown]
 }
 
+# CLOCK NET TRANSITION
+# The specification limits transition to 0.45 ns on every clock net, not only at registers. Trunks into
+# the mask ring's gated branches run 2.5 mm from a channel round the partitions, and their far pins read
+# up to 0.49 ns once extracted (the router's extraction reads about a sixth less). Such a pin gets a
+# buffer halfway along the way that its wire takes round the partitions.
+set clock_slew_aim 0.36
+set clock_repeater sg13g2_buf_16
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $microns}] [expr {double($y) / $microns}]
+}
+
+# Outline of the partitions' column, in microns: west, east, and each partition's south and north.
+proc partition_column {} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set west inf
+  set east -inf
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition_master} continue
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin] / double($microns))}]
+    set east [expr {max($east, [$box xMax] / double($microns))}]
+    lappend rows [list [expr {[$box yMin] / double($microns)}] [expr {[$box yMax] / double($microns)}]]
+  }
+  list $west $east $rows
+}
+
+proc inside_partition {x y column} {
+  lassign $column west east rows
+  if {$x <= $west || $x >= $east} {
+    return 0
+  }
+  foreach row $rows {
+    if {$y > [lindex $row 0] && $y < [lindex $row 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point halfway along the shorter way from one point to another: straight where the straight way
+# stays out of the partitions, else along the east or the west strip.
+proc halfway {x0 y0 x1 y1} {
+  set column [partition_column]
+  lassign $column west east
+  set blocked 0
+  for {set step 1} {$step < 20} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / 20.0}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / 20.0}]
+    if {[inside_partition $x $y $column] || [inside_partition $x0 $y $column] || [inside_partition $x $y1 $column]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set strip_east [expr {$east + 10.0}]
+  set strip_west [expr {$west - 10.0}]
+  set strip $strip_east
+  if {abs($x0 - $strip_west) + abs($x1 - $strip_west) < abs($x0 - $strip_east) + abs($x1 - $strip_east)} {
+    set strip $strip_west
+  }
+  set legs [list [list $x0 $y0 $strip $y0] [list $strip $y0 $strip $y1] [list $strip $y1 $x1 $y1]]
+  set total 0.0
+  foreach leg $legs {
+    lassign $leg ax ay bx by
+    set total [expr {$total + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  set left [expr {$total / 2.0}]
+  foreach leg $legs {
+    lassign $leg ax ay bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$left <= $length && $length > 0} {
+      set share [expr {$left / $length}]
+      return [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+    }
+    set left [expr {$left - $length}]
+  }
+  list $x1 $y1
+}
+
+proc repeat_slow_clock_pins {} {
+  set repeated 0
+  foreach port $::clock_ports {
+    foreach net [clock_network_nets $port] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {![string is double -strict $slew] || $slew <= $::clock_slew_aim} continue
+        set location [halfway {*}[pin_location $driver] {*}[pin_location $iterm]]
+        set name [$net getName]_repeater
+        insert_buffer -buffer_cell $::clock_repeater -load_pins [list [$iterm getName]] -location $location \
+          -buffer_name $name -net_name $name
+        puts [format "eco: %s at %.3f ns gets a repeater at %.1f %.1f" [$iterm getName] $slew {*}$location]
+        incr repeated
+      }
+    }
+  }
+  return $repeated
+}
+
+# Registers more than the window ahead of the latest sink come from leaf buffers with short branches.
+# Such a leaf buffer, when it drives registers alone and none of them would pass the latest sink, gets
+# a buffer ahead of its input.
+set clock_window 0.45
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_step 0.12
+
+proc slow_early_clock_sinks {} {
+  set sinks [clock_sinks]
+  set latest 0.0
+  set leaves {}
+  dict for {name sink} $sinks {
+    lassign $sink arrival path memory
+    set latest [expr {max($latest, $arrival)}]
+    if {[llength $path]} {
+      dict lappend leaves [[lindex $path 0] getName] $arrival
+    }
+  }
+  set early [expr {$latest - $::clock_window}]
+  set delayed 0
+  dict for {name arrivals} $leaves {
+    set leaf [[ord::get_db_block] findInst $name]
+    if {![is_buffer [$leaf getMaster]]} continue
+    if {[tcl::mathfunc::min {*}$arrivals] >= $early} continue
+    if {[tcl::mathfunc::max {*}$arrivals] + $::clock_delay_step > $latest} continue
+    set registers_only 1
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_clock_cell [[$iterm getInst] getMaster]]} {
+        set registers_only 0
+      }
+    }
+    if {!$registers_only} continue
+    insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $name/A] -buffer_name ${name}_delay \
+      -net_name ${name}_delay
+    incr delayed
+  }
+  puts [format "eco: clk sinks up to %.3f ns, %d leaf buffers delayed" $latest $delayed]
+  return $delayed
+}
+
+# FLAT CLOCK BALANCE
+# The skew target covers every register of the block, and the partitions' registers sit 1.3 to 1.6 ns
+# behind their clk pins. The tree builder balanced the pins by the clock-tree arcs of the partition's views
+# on estimates, and once routed the partitions' registers came out up to 0.2 ns ahead of the top's, for a
+# flat skew of 0.86 ns. Each partition's branch gets buffers ahead of its pin until its earliest register
+# is within half a buffer of the top's earliest. No more, because every buffer there delays the
+# partition's outputs, whose paths to the top's registers are the longest of the top.
+set partition_branch_buffer sg13g2_buf_8
+set partition_branch_limit 6
+set partition_branch_step 0.12
+
+# Late arrivals at each partition's flip-flops, from the partition's own routed layout at this corner.
+proc partition_clock_range {corner} {
+  set file [open [file join $::env(PART_VIEWS) ${::partition_master}_clock_$corner.txt]]
+  set range [dict create {*}[read $file]]
+  close $file
+  list [dict get $range late_min_ns] [dict get $range late_max_ns]
+}
+
+proc partition_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition_master} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+# Late arrival of clk at a pin in one scene.
+proc scene_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(\S+ \^\) r\s+[-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no arrival of clk at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+proc top_register_range {scene} {
+  set arrivals {}
+  dict for {name sink} [clock_sinks] {
+    if {![lindex $sink 2]} {
+      lappend arrivals [scene_arrival [get_pins $name] $scene]
+    }
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Each partition's registers, as clk pin arrival plus the partition's own range.
+proc partition_register_ranges {scene corner} {
+  lassign [partition_clock_range $corner] inside_min inside_max
+  set ranges {}
+  foreach iterm [partition_clock_pins] {
+    set arrival [scene_arrival [get_pins [$iterm getName]] $scene]
+    dict set ranges [[$iterm getInst] getName] [list [expr {$arrival + $inside_min}] [expr {$arrival + $inside_max}]]
+  }
+  return $ranges
+}
+
+# One buffer between a partition's clk pin and its driver; the pin's antenna diode stays on the pin's net.
+proc delay_partition_branch {iterm} {
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [$load getName]
+    }
+  }
+  set name [[$iterm getInst] getName]_clk_branch
+  insert_buffer -buffer_cell $::partition_branch_buffer -load_pins $loads -buffer_name $name -net_name $name
+}
+
+proc balance_partition_branches {} {
+  set inserted 0
+  for {set round 1} {$round <= $::partition_branch_limit} {incr round} {
+    lassign [top_register_range slow] top_min top_max
+    set moved 0
+    dict for {name range} [partition_register_ranges slow slow] {
+      lassign $range low high
+      if {$low >= $top_min - $::partition_branch_step / 2.0} continue
+      delay_partition_branch [[ord::get_db_block] findITerm $name/clk]
+      incr moved
+    }
+    puts [format "eco: top registers %.3f to %.3f ns, %d partition branches delayed" $top_min $top_max $moved]
+    if {!$moved} break
+    incr inserted $moved
+  }
+  return $inserted
+}
+
+# Flat arrival ranges of the top's registers and each partition's, by corner.
+proc report_flat_clock {report} {
+  set out [open $report w]
+  puts $out "scene sinks min_ns max_ns"
+  foreach {scene corner} {slow slow fast fast} {
+    lassign [top_register_range $scene] low high
+    set flat_low $low
+    set flat_high $high
+    puts $out [format "%s top %.3f %.3f" $scene $low $high]
+    dict for {name range} [partition_register_ranges $scene $corner] {
+      lassign $range low high
+      puts $out [format "%s %s %.3f %.3f" $scene $name $low $high]
+      set flat_low [expr {min($flat_low, $low)}]
+      set flat_high [expr {max($flat_high, $high)}]
+    }
+    puts $out [format "%s flat %.3f %.3f spread %.3f" $scene $flat_low $flat_high [expr {$flat_high - $flat_low}]]
+  }
+  close $out
+  set file [open $report]
+  puts [read $file]
+  close $file
+}
+
 proc route_changes {} {
   detailed_placement
   global_route -end_incremental
@@ -137,8 +404,26 @@ proc strip_hold_cells {} {
 
 remove_fillers
 global_route -start_incremental
+# New clock nets read unrouted, so the repeaters are routed and extracted before the tree is balanced.
+if {[repeat_slow_clock_pins]} {
+  rule_clock_trunks $clock_ports $clock_trunk_rule
+  keep_trunks_on_layers $clock_ports $clock_trunk_layers
+  route_changes
+  global_route -start_incremental
+}
 for {set round 1} {$round <= 2} {incr round} {
   if {![speed_late_clock_sinks]} break
+}
+set delayed 0
+for {set round 1} {$round <= 2} {incr round} {
+  set count [slow_early_clock_sinks]
+  incr delayed $count
+  if {!$count} break
+}
+incr delayed [balance_partition_branches]
+if {$delayed} {
+  rule_clock_trunks $clock_ports $clock_trunk_rule
+  keep_trunks_on_layers $clock_ports $clock_trunk_layers
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 
@@ -152,6 +437,11 @@ set_mode func_slow
 tool_extract_for_timing $extraction_rules
 repair_design -slew_margin $eco_slew_margin {*}[tool_case_port_options]
 route_changes
+
+# Port budgets count from the mean clock arrival, which the balance above moved, so the constraints
+# are read again on the routed tree before hold is repaired.
+reread_constraints {func shift}
+tool_extract_for_timing $extraction_rules
 
 # HOLD CELLS ANEW
 # The hold cells of the earlier stages went in on estimates, before the late clock branches were sped up,
@@ -170,6 +460,7 @@ for {set round 1} {$round <= 2 && [worst_hold] < $eco_hold_margin} {incr round} 
   repair_limits_and_hold
   route_changes
 }
+report_flat_clock [file join $::env(FLOW_DIR) reports 6_1_flat_clock.txt]
 filler_placement $filler_cells
 global_connect
 report_check_types -max_slew -max_capacitance -max_fanout -violators

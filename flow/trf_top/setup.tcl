@@ -37,10 +37,10 @@ set place_density 0.55
 # Setup slack that repair before the tree aims for.
 set setup_margin 0.0
 set hold_margin 0.03
-# The ECO stage mends hold below 0.03 ns, since more margin here cost hold cells beyond 10% of the
-# area, and setup below 0.5 ns, because sign-off read the top's long routes up to 0.42 ns slower
-# (0.2 ns on a configuration path of run top-11).
-set eco_hold_margin 0.03
+# The ECO stage mends hold below 0.05 ns, because sign-off read the road outputs' hold 0.03 ns below
+# the router's extraction once the clock was balanced flat, and setup below 0.5 ns, because sign-off
+# read the top's long routes up to 0.42 ns slower (0.2 ns on a configuration path of run top-11).
+set eco_hold_margin 0.05
 set eco_setup_margin 0.5
 # SRAM inputs keep 0.1 ns more hold, because the SRAMs' hold time grows with the clock edge (up to 1.25 ns at 0.45 ns).
 set sram_hold_margin 0.1
