@@ -654,6 +654,19 @@ chains (15 on ``clk``, one on ``pclk``) use ports 64 to 79. Scan is inserted
 after synthesis. The RTL declares the scan ports and ties the scan outputs
 low.
 
+The skew limit of 0.6 ns and the insertion limit of 5.1 ns hold over every
+flip-flop of the block, flat, at the slow and the fast corner. The SRAM clock
+pins are reported beside them. A partition's flip-flops lie 1.36 to 1.58 ns
+behind its ``clk`` pin at the slow corner and 0.63 to 0.74 ns at the fast
+corner, so the top's tree reaches the partition pins that much ahead of its
+own flip-flops. The tree builder balances the pins by the clock-tree arcs of
+the partition's timing views. Once the top is routed and extracted, the late
+end of its own tree is sped up, leaf buffers whose flip-flops all come early
+get a buffer ahead of them, and each partition's branch gets buffers ahead of
+its pin until the middle of its flip-flops' arrivals meets the middle of the
+top's. Transition is limited to 0.45 ns at every pin of a clock net, clock
+gates and tree buffers included.
+
 Memories
 --------
 
