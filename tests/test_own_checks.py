@@ -39,6 +39,17 @@ def python(script, *arguments):
     return run([sys.executable, str(SCRIPTS / script), *map(str, arguments)])
 
 
+# TIMING CHECKS
+def timing_check(script, log, env):
+    """Runs a timing check script in the router with env and returns its exit code, verdict and log."""
+    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / script)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
+    text = log.read_text() if log.exists() else result.stdout
+    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
+    assert len(lines) == 1, text
+    return result.returncode, lines[0].split()[2], text
+
+
 # FLAT TIMING
 def flat_timing(tmp_path, part="flat_part", part_spef=None):
     log = tmp_path / "flat.log"
@@ -48,12 +59,7 @@ def flat_timing(tmp_path, part="flat_part", part_spef=None):
            "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
            "FLAT_BLOCK_SPEF": str(part_spef or CASES / (part + ".spef")), "FLAT_BLOCK_INSTANCES": "u_part0",
            "FLAT_MACRO_CLOCK_PINS": "RM_IHPSG13_* A_CLK"}
-    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "flat_timing.tcl")]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
-    text = log.read_text() if log.exists() else result.stdout
-    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
-    assert len(lines) == 1, text
-    return result.returncode, lines[0].split()[2], text
+    return timing_check("flat_timing.tcl", log, env)
 
 
 def test_flat_timing_passes_on_balanced_case(tmp_path):
@@ -106,12 +112,7 @@ def clock_transition(tmp_path, spef=None):
            "TRANSITION_LEFS": f"{TECH_LEF} {CELL_LEF}", "TRANSITION_LIBS": str(SLOW_CELLS),
            "TRANSITION_NETLIST": str(CASES / "flat_part.v"), "TRANSITION_SDC": str(CASES / "transition_part.sdc"),
            "TRANSITION_SPEF": str(spef or CASES / "flat_part.spef")}
-    command = tool_command("PNR_RUN").split() + ["-log", str(log), str(SCRIPTS / "clock_transition.tcl")]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
-    text = log.read_text() if log.exists() else result.stdout
-    lines = [line for line in text.splitlines() if line.startswith("CHECK ")]
-    assert len(lines) == 1, text
-    return result.returncode, lines[0].split()[2], text
+    return timing_check("clock_transition.tcl", log, env)
 
 
 def edited_spef(tmp_path, edit):
