@@ -19,7 +19,7 @@ KIT_DIR := $(BUILD)/kit
 LONGLIFE := $(KIT_DIR)/longlife.tcl
 LONGLIFE_SDC ?= constraints/longlife.sdc
 
-export THREADS PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF KIT_DIR
+export THREADS PYTHON PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF KIT_DIR
 export PART_VIEWS = $(BUILD)/trf_part/views
 export TRF_CORNER ?= slow
 

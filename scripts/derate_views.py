@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Scale a cell library's delays or a SPEF file's wire resistances by a derate."""
+
+import argparse
+import re
+
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+QUOTED = re.compile(r'"[^"]*"')
+DELAY_GROUP = re.compile(r"^\s*cell_(rise|fall)\s*\(")
+LIBRARY = re.compile(r"^(\s*library\s*\(\s*)([^)\s]+)(\s*\))")
+
+
+def scale_numbers(text, factor):
+    return NUMBER.sub(lambda match: f"{float(match.group(0)) * factor:.6g}", text)
+
+
+def scale_quoted(line, factor):
+    return QUOTED.sub(lambda match: scale_numbers(match.group(0), factor), line)
+
+
+def derate_liberty(lines, factor, name):
+    """Scale the values of every cell_rise and cell_fall table, and rename the library."""
+    out = []
+    depth = 0
+    in_group = False
+    in_values = False
+    renamed = False
+    scaled = 0
+    for line in lines:
+        if not renamed:
+            match = LIBRARY.match(line)
+            if match:
+                line = LIBRARY.sub(lambda found: found.group(1) + name + found.group(3), line, count=1)
+                renamed = True
+        if not in_group and DELAY_GROUP.match(line):
+            in_group = True
+            depth = 0
+            scaled += 1
+        if in_group:
+            head, found, tail = line.partition("values")
+            if found:
+                in_values = True
+                line = head + "values" + scale_quoted(tail, factor)
+            elif in_values:
+                tail = line
+                line = scale_quoted(line, factor)
+            if in_values and ")" in QUOTED.sub("", tail):
+                in_values = False
+            depth += line.count("{") - line.count("}")
+            if depth <= 0 and "}" in line:
+                in_group = False
+                in_values = False
+        out.append(line)
+    if not renamed:
+        raise SystemExit("derate_views: no library group found")
+    if not scaled:
+        raise SystemExit("derate_views: no cell_rise or cell_fall table found")
+    return out, scaled
+
+
+def derate_spef(lines, factor):
+    """Scale the last field of every line in the *RES sections."""
+    out = []
+    in_res = False
+    scaled = 0
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("*"):
+            in_res = stripped.startswith("*RES")
+        elif in_res and stripped:
+            fields = line.split()
+            fields[-1] = f"{float(fields[-1]) * factor:.6g}"
+            line = " ".join(fields) + "\n"
+            scaled += 1
+        out.append(line)
+    if not scaled:
+        raise SystemExit("derate_views: no resistor found")
+    return out, scaled
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=["liberty", "spef"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--name", help="library name of the copy")
+    args = parser.parse_args()
+
+    with open(args.source) as source:
+        lines = source.readlines()
+    if args.kind == "liberty":
+        if not args.name:
+            parser.error("a library copy needs --name")
+        lines, scaled = derate_liberty(lines, args.factor, args.name)
+    else:
+        lines, scaled = derate_spef(lines, args.factor)
+    with open(args.output, "w") as output:
+        output.writelines(lines)
+    print(f"derate_views: {args.kind} {args.source} x{args.factor}: {scaled} scaled")
+
+
+if __name__ == "__main__":
+    main()
