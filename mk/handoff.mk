@@ -6,7 +6,7 @@ TOP_VIEWS = $(TOP)/views
 PART_VIEW_FILES = $(PART_VIEWS)/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/trf_part_$(corner).lib)
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff top-views
+.PHONY: handoff top-views handoff-readback
 
 # TOP VIEWS
 # One session a corner, from the constraints without port drivers, as for the partition.
@@ -21,6 +21,38 @@ $(TOP_VIEWS)/trf_top.lef: $(TOP)/stamps/views.inputs
 	done
 
 top-views: $(TOP_VIEWS)/trf_top.lef
+
+# HAND-OFF CONSTRAINTS
+# The project's constraints source a procedure of the sign-off installation for the mean clock arrival.
+# Integration gets them as the timer writes them back, once they have been applied to the extracted
+# layout, so that every port budget names its reference register. The derates differ by corner, so
+# each corner has a file of its own.
+corner_cells_slow = slow_1p08V_125C
+corner_cells_typ = typ_1p20V_25C
+corner_cells_fast = fast_1p32V_m40C
+corner_memories_slow = slow_1p08V_125C
+corner_memories_typ = typ_1p20V_25C
+corner_memories_fast = fast_1p32V_m55C
+corner_cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_cells_$1).lib
+trf_part_handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+trf_top_handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART_VIEWS)/trf_part.lef
+trf_part_handoff_libs = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_64)_$(corner_memories_$1).lib \
+  $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib
+trf_top_handoff_libs = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib \
+  $(PART_VIEWS)/trf_part_$1.lib
+
+define newline
+
+
+endef
+
+# $(call handoff_sdc,level,mode,corner)
+handoff_sdc = TRF_CORNER=$3 $(if $(filter shift,$2),SIGNOFF_MODE=shift) HANDOFF_TOP=$1 \
+  HANDOFF_LEFS="$($1_handoff_lefs)" HANDOFF_LIBS="$(call $1_handoff_libs,$3)" \
+  HANDOFF_NETLIST=$(BUILD)/$1/final/$1.v HANDOFF_SDC=constraints/$1.$2.sdc \
+  HANDOFF_SPEF=$(SIGNOFF_OUT)/$1/parasitics/$(corner_cells_$3).spef HANDOFF_OUT=$(HANDOFF)/$1.$2.$3.sdc \
+  $(PNR_RUN) -log $(BUILD)/handoff_logs/$1.$2.$3.sdc.log scripts/handoff_sdc.tcl > /dev/null \
+  || { tail -5 $(BUILD)/handoff_logs/$1.$2.$3.sdc.log; exit 1; }
 
 # COLLECTION
 # The parasitics come from the last whole sign-off run of each level, which make does not start. They must
@@ -37,12 +69,14 @@ handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_
 	    fi; \
 	  done; \
 	done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) $(BUILD)/handoff_logs
+	mkdir -p $(HANDOFF) $(BUILD)/handoff_logs
 	cp $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP_VIEWS)/trf_top.lef $(HANDOFF)/
 	cp $(PART)/final/trf_part.gds $(PART)/final/trf_part.v $(PART_VIEW_FILES) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/trf_top_$(corner).lib) $(HANDOFF)/
 	cp $(trf_top_SDC_FILES) $(HANDOFF)/
+	$(foreach level,trf_part trf_top,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+	  $(call handoff_sdc,$(level),$(mode),$(corner))$(newline))))
 	for level in trf_part trf_top; do \
 	  for corner in $(SPEF_CORNERS); do \
 	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$${corner%%_*}.spef; \
@@ -54,3 +88,45 @@ handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_
 	cat $(HANDOFF)/clock_trunks.txt
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# READ-BACK
+# Every view of the collection read once more in a fresh session of the open timer, as integration would:
+# the partition as a Liberty cell inside the top's netlist with the top's constraints and parasitics, each
+# level's netlist with its own constraints and parasitics, the top's abstract and Liberty alone, and the
+# layouts in the layout viewer.
+READBACK = $(HANDOFF)/readback.txt
+READBACK_RUN = openroad -no_init -no_splash -threads 1 -exit
+readback_cells = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib
+
+# $(call readback,label,variables)
+readback = { env READBACK_LABEL=$1 $2 $(READBACK_RUN) scripts/readback_timing.tcl > $(BUILD)/handoff_logs/readback_$1.log 2>&1 \
+  && grep '^readback ' $(BUILD)/handoff_logs/readback_$1.log; } \
+  || { echo "readback $1 FAIL see $(BUILD)/handoff_logs/readback_$1.log"; status=1; }
+
+handoff-readback:
+	@test -s $(HANDOFF)/SHA256SUMS || { echo "handoff-readback: run 'make handoff' first"; exit 1; }
+	@cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS || { echo "handoff-readback: the collection differs from SHA256SUMS"; exit 1; }
+	@mkdir -p $(BUILD)/handoff_logs
+	@status=0; { \
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(call readback,trf_part_in_top_func_$(corner),READBACK_CELL=trf_part READBACK_TOP=trf_top \
+	    READBACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(HANDOFF)/trf_part.lef" \
+	    READBACK_LIBS="$(call readback_cells,$(corner)) $(HANDOFF)/trf_part_$(corner).lib" \
+	    READBACK_NETLIST=$(HANDOFF)/trf_top.v READBACK_SDC=$(HANDOFF)/trf_top.func.$(corner).sdc \
+	    READBACK_SPEF=$(HANDOFF)/trf_top_$(corner).spef); \
+	  $(call readback,trf_top_shift_$(corner),READBACK_TOP=trf_top \
+	    READBACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(HANDOFF)/trf_part.lef" \
+	    READBACK_LIBS="$(call readback_cells,$(corner)) $(HANDOFF)/trf_part_$(corner).lib" \
+	    READBACK_NETLIST=$(HANDOFF)/trf_top.v READBACK_SDC=$(HANDOFF)/trf_top.shift.$(corner).sdc \
+	    READBACK_SPEF=$(HANDOFF)/trf_top_$(corner).spef); \
+	  $(foreach mode,func shift,\
+	    $(call readback,trf_part_$(mode)_$(corner),READBACK_TOP=trf_part \
+	      READBACK_LEFS="$(trf_part_handoff_lefs)" READBACK_LIBS="$(call trf_part_handoff_libs,$(corner))" \
+	      READBACK_NETLIST=$(HANDOFF)/trf_part.v READBACK_SDC=$(HANDOFF)/trf_part.$(mode).$(corner).sdc \
+	      READBACK_SPEF=$(HANDOFF)/trf_part_$(corner).spef);) \
+	  $(call readback,trf_top_views_$(corner),READBACK_CELL=trf_top \
+	    READBACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(HANDOFF)/trf_top.lef" READBACK_LIBS=$(HANDOFF)/trf_top_$(corner).lib);) \
+	$(PYTHON_EXE) scripts/readback_gds.py --gds trf_part=$(HANDOFF)/trf_part.gds --gds trf_top=$(HANDOFF)/trf_top.gds \
+	  || status=1; \
+	echo "readback not read: the clock-trunk report and the project's own constraints, which source the sign-off installation"; \
+	} > $(READBACK); cat $(READBACK); exit $$status
