@@ -31,7 +31,10 @@ target is an open item, not a reason to hold the views back.
      - ``trf_top.v``, ``trf_part.v``
    * - Parasitics
      - ``trf_top_{slow,typ,fast}.spef``, ``trf_part_{slow,typ,fast}.spef``
-   * - Constraints
+   * - Constraints for integration
+     - ``trf_top.{func,shift}.{slow,typ,fast}.sdc``,
+       ``trf_part.{func,shift}.{slow,typ,fast}.sdc``
+   * - Project constraints
      - ``trf_top.func.sdc``, ``trf_top.shift.sdc``, the clock file they
        read, ``trf_top.clocks.sdc``, and the long-life limits and derates
        that it reads, ``longlife.sdc``
@@ -46,10 +49,29 @@ several loaded corners give every view the slow clock-to-output. The views
 are written from constraints without port drivers, since a driving cell
 would be counted into every arc.
 
-The functional and shift constraints take their port budgets from the mean
-clock arrival, through the procedure ``at_mean_arrival`` that they source
-from the sign-off installation (``/opt/signoff/sdc.tcl``). They can only be
-read where that file exists.
+Constraints
+~~~~~~~~~~~
+
+The project's constraints take their port budgets from the mean clock
+arrival, through the procedure ``at_mean_arrival`` that they source from
+the sign-off installation (``/opt/signoff/sdc.tcl``). They go out as they
+are, for reference, and can only be read where that file exists.
+
+Integration reads the files named ``LEVEL.MODE.CORNER.sdc`` instead. Each
+is written by the timer after it has read the level's netlist, the
+parasitics of that corner and the project's constraints with propagated
+clocks. They hold plain SDC commands only. Every port budget counts from
+the clock pin of one named register, the one nearest the mean arrival, so
+the budgets follow the clock tree at every corner. The derates differ by
+corner, and each corner therefore has a file of its own. The shift files
+hold ``scan_en`` and ``test_mode`` at 1, as sign-off does, and the
+functional files hold them at 0. ``make handoff-readback`` reads each of
+them back with its netlist and parasitics and writes
+``build/handoff/readback.txt``.
+
+The Liberty views already carry the long-life derates. A chip-level
+session that derates every cell must therefore leave these cells out, or
+their arcs are derated twice.
 
 Clocks and resets
 -----------------
