@@ -32,12 +32,9 @@ if {$block ne "none"} {
     error "readback: no Liberty cell $block"
   }
   set roles {}
-  set arcs [$cell timing_arc_set_iterator]
-  while {[$arcs has_next]} {
-    set role [[$arcs next] role]
-    dict incr roles [$role name]
+  foreach arc_set [$cell timing_arc_sets] {
+    dict incr roles [string map {" " _} [$arc_set role]]
   }
-  $arcs finish
   set master [[ord::get_db] findMaster $block]
   if {$master eq "NULL"} {
     error "readback: no LEF macro $block"
