@@ -4,14 +4,17 @@
 HANDOFF = $(BUILD)/handoff
 TOP_VIEWS = $(TOP)/views
 PART_VIEW_FILES = $(PART_VIEWS)/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/trf_part_$(corner).lib)
+PART_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/handoff/trf_part_$(corner).lib)
+TOP_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/handoff/trf_top_$(corner).lib)
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff top-views handoff-readback
 
 # TOP VIEWS
-# One session a corner, from the constraints without port drivers, as for the partition.
+# One session a corner, from the constraints without port drivers, as for the partition. The derated
+# hand-off view of the top takes the partition's derated hand-off view.
 $(TOP)/stamps/views.inputs: $(TOP)/6_1_eco.odb $(PART)/views/trf_part.lef FORCE
-	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(PART_HANDOFF_LIBS) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl scripts/derate_views.py,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(TOP_VIEWS)/trf_top.lef: $(TOP)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
@@ -56,7 +59,9 @@ handoff_sdc = TRF_CORNER=$3 $(if $(filter shift,$2),SIGNOFF_MODE=shift) HANDOFF_
 
 # COLLECTION
 # The parasitics come from the last whole sign-off run of each level, which make does not start. They must
-# be there and newer than the final layout they were extracted from.
+# be there and newer than the final layout they were extracted from. The partition's flow views go with
+# the top's netlist and constraints, which derate them. The derated views (*_derated.lib) stand for a
+# level as one cell, and carry the derates in their arcs.
 handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef
 	@for level in trf_part trf_top; do \
 	  for corner in $(SPEF_CORNERS); do \
@@ -73,7 +78,8 @@ handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_
 	mkdir -p $(HANDOFF) $(BUILD)/handoff_logs
 	cp $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP_VIEWS)/trf_top.lef $(HANDOFF)/
 	cp $(PART)/final/trf_part.gds $(PART)/final/trf_part.v $(PART_VIEW_FILES) $(HANDOFF)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/trf_top_$(corner).lib) $(HANDOFF)/
+	$(foreach library,$(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS),\
+	  cp $(library) $(HANDOFF)/$(basename $(notdir $(library)))_derated.lib$(newline))
 	cp $(trf_top_SDC_FILES) $(HANDOFF)/
 	$(foreach level,trf_part trf_top,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_sdc,$(level),$(mode),$(corner))$(newline))))
@@ -92,8 +98,8 @@ handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_
 # READ-BACK
 # Every view of the collection read once more in a fresh session of the open timer, as integration would:
 # the partition as a Liberty cell inside the top's netlist with the top's constraints and parasitics, each
-# level's netlist with its own constraints and parasitics, the top's abstract and Liberty alone, and the
-# layouts in the layout viewer.
+# level's netlist with its own constraints and parasitics, each level's abstract and derated Liberty
+# alone, and the layouts in the layout viewer.
 READBACK = $(HANDOFF)/readback.txt
 READBACK_RUN = openroad -no_init -no_splash -threads 1 -exit
 readback_cells = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib
@@ -124,8 +130,9 @@ handoff-readback:
 	      READBACK_LEFS="$(trf_part_handoff_lefs)" READBACK_LIBS="$(call trf_part_handoff_libs,$(corner))" \
 	      READBACK_NETLIST=$(HANDOFF)/trf_part.v READBACK_SDC=$(HANDOFF)/trf_part.$(mode).$(corner).sdc \
 	      READBACK_SPEF=$(HANDOFF)/trf_part_$(corner).spef);) \
-	  $(call readback,trf_top_views_$(corner),READBACK_CELL=trf_top \
-	    READBACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(HANDOFF)/trf_top.lef" READBACK_LIBS=$(HANDOFF)/trf_top_$(corner).lib);) \
+	  $(foreach level,trf_part trf_top,\
+	    $(call readback,$(level)_views_$(corner),READBACK_CELL=$(level) \
+	      READBACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(HANDOFF)/$(level).lef" READBACK_LIBS=$(HANDOFF)/$(level)_$(corner)_derated.lib);)) \
 	$(PYTHON_EXE) scripts/readback_gds.py --gds trf_part=$(HANDOFF)/trf_part.gds --gds trf_top=$(HANDOFF)/trf_top.gds \
 	  || status=1; \
 	echo "readback not read: the clock-trunk report and the project's own constraints, which source the sign-off installation"; \
