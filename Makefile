@@ -19,7 +19,7 @@ KIT_DIR := $(BUILD)/kit
 LONGLIFE := $(KIT_DIR)/longlife.tcl
 LONGLIFE_SDC ?= constraints/longlife.sdc
 
-export THREADS PYTHON PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF KIT_DIR
+export THREADS PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF KIT_DIR
 export PART_VIEWS = $(BUILD)/trf_part/views
 export TRF_CORNER ?= slow
 
@@ -141,12 +141,11 @@ $(PART)/2_2_floorplan.odb: $(PART)/stamps/floorplan.inputs
 
 $(eval $(call layout_rules,trf_part))
 
-# Views of the routed partition for the top, and the derated hand-off views: one session a corner, from
-# constraints without drivers.
+# Views of the routed partition for the top: one session a corner, from constraints without drivers.
 VIEW_CORNERS := slow fast typ
 
 $(PART)/stamps/views.inputs: $(PART)/6_1_eco.odb FORCE
-	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl scripts/derate_views.py,$(VIEW_CORNERS) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(PART)/views/trf_part.lef: $(PART)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \

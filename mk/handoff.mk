@@ -8,13 +8,12 @@ PART_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/handoff/trf_p
 TOP_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/handoff/trf_top_$(corner).lib)
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff top-views handoff-readback
+.PHONY: handoff top-views handoff-views handoff-readback
 
 # TOP VIEWS
-# One session a corner, from the constraints without port drivers, as for the partition. The derated
-# hand-off view of the top takes the partition's derated hand-off view.
+# One session a corner, from the constraints without port drivers, as for the partition.
 $(TOP)/stamps/views.inputs: $(TOP)/6_1_eco.odb $(PART)/views/trf_part.lef FORCE
-	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(PART_HANDOFF_LIBS) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl scripts/derate_views.py,$(VIEW_CORNERS) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(TOP_VIEWS)/trf_top.lef: $(TOP)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
@@ -44,6 +43,25 @@ trf_part_handoff_libs = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_64)_$(
 trf_top_handoff_libs = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib \
   $(PART_VIEWS)/trf_part_$1.lib
 
+# HAND-OFF VIEWS
+# The derated Liberty views that stand for a level as one cell, on sign-off's parasitics of the corner,
+# one session a corner. The top's session reads the partition's flow views, as the top's own flow does.
+handoff_spef = $(SIGNOFF_OUT)/$1/parasitics/$(corner_cells_$2).spef
+
+define handoff_view_rules
+$(BUILD)/$1/stamps/handoff_view_$2.inputs: $(BUILD)/$1/6_1_eco.odb $(call handoff_spef,$1,$2) FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$1/6_1_eco.odb $(call handoff_spef,$1,$2) $$($1_SDC_FILES) $$(FLOW_SCRIPTS) $$($1_BLOCK) flow/stages/handoff_views.tcl scripts/derate_views.py $(if $(filter trf_top,$1),$$(PART_VIEW_FILES)),$$(TOOLS_SEEN))
+
+$(BUILD)/$1/views/handoff/$1_$2.lib: $(BUILD)/$1/stamps/handoff_view_$2.inputs
+	PYTHON=$$(PYTHON) TRF_CORNER=$2 HANDOFF_SPEF=$(call handoff_spef,$1,$2) FLOW_BLOCK=$1 FLOW_DIR=$(BUILD)/$1 FLOW_SDC=constraints/$1.func.sdc \
+	  $$(PNR_RUN) -log $(BUILD)/$1/logs/handoff_view_$2.log flow/stages/handoff_views.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$1/logs/handoff_view_$2.log; exit 1; }
+endef
+
+$(foreach level,trf_part trf_top,$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view_rules,$(level),$(corner)))))
+
+handoff-views: $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS)
+
 define newline
 
 
@@ -62,7 +80,8 @@ handoff_sdc = TRF_CORNER=$3 $(if $(filter shift,$2),SIGNOFF_MODE=shift) HANDOFF_
 # be there and newer than the final layout they were extracted from. The partition's flow views go with
 # the top's netlist and constraints, which derate them. The derated views (*_derated.lib) stand for a
 # level as one cell, and carry the derates in their arcs.
-handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef
+handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef \
+  $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS)
 	@for level in trf_part trf_top; do \
 	  for corner in $(SPEF_CORNERS); do \
 	    spef=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef; \

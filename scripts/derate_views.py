@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scale a cell library's delays or a SPEF file's wire resistances by a derate."""
+"""Scale a cell library's delays, a timing model's delay arcs or a SPEF file's wire resistances by a derate."""
 
 import argparse
 import re
@@ -8,6 +8,8 @@ NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 QUOTED = re.compile(r'"[^"]*"')
 DELAY_GROUP = re.compile(r"^\s*cell_(rise|fall)\s*\(")
 LIBRARY = re.compile(r"^(\s*library\s*\(\s*)([^)\s]+)(\s*\))")
+TIMING_GROUP = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)")
 
 
 def scale_numbers(text, factor):
@@ -18,13 +20,13 @@ def scale_quoted(line, factor):
     return QUOTED.sub(lambda match: scale_numbers(match.group(0), factor), line)
 
 
-def derate_liberty(lines, factor, name):
-    """Scale the values of every cell_rise and cell_fall table, and rename the library."""
+def derate_liberty(lines, factor, name, tables_required=True):
+    """Scale the values of every cell_rise and cell_fall table, and rename the library (unless name is None)."""
     out = []
     depth = 0
     in_group = False
     in_values = False
-    renamed = False
+    renamed = name is None
     scaled = 0
     for line in lines:
         if not renamed:
@@ -53,8 +55,43 @@ def derate_liberty(lines, factor, name):
         out.append(line)
     if not renamed:
         raise SystemExit("derate_views: no library group found")
-    if not scaled:
+    if tables_required and not scaled:
         raise SystemExit("derate_views: no cell_rise or cell_fall table found")
+    return out, scaled
+
+
+def derate_model(lines, early, late, name):
+    """Scale the delay tables of a timing model's clock-to-output and clock-tree arcs, early or late.
+
+    The model writes its early arcs in the groups with an sdf_cond, and the earliest clock-tree path as
+    min_clock_tree_path. Setup and hold arcs are left as they are.
+    """
+    out = []
+    group = None
+    depth = 0
+    scaled = 0
+    for line in lines:
+        if group is None and TIMING_GROUP.match(line):
+            group = []
+            depth = 0
+        if group is None:
+            out.append(line)
+            continue
+        group.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth > 0:
+            continue
+        kinds = [match.group(1) for match in map(TIMING_TYPE.match, group) if match]
+        kind = kinds[0] if kinds else "combinational"
+        if kind in ("rising_edge", "falling_edge", "combinational", "max_clock_tree_path", "min_clock_tree_path"):
+            is_early = kind == "min_clock_tree_path" or any("sdf_cond" in text for text in group)
+            group, count = derate_liberty(group, early if is_early else late, None)
+            scaled += count
+        out.extend(group)
+        group = None
+    out, _ = derate_liberty(out, 1.0, name, tables_required=False)
+    if not scaled:
+        raise SystemExit("derate_views: no clock-to-output or clock-tree arc found")
     return out, scaled
 
 
@@ -80,16 +117,24 @@ def derate_spef(lines, factor):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["liberty", "spef"])
+    parser.add_argument("kind", choices=["liberty", "model", "spef"])
     parser.add_argument("source")
     parser.add_argument("output")
-    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--factor", type=float, help="derate of a library or of wires")
+    parser.add_argument("--early", type=float, help="early derate of a model's delay arcs")
+    parser.add_argument("--late", type=float, help="late derate of a model's delay arcs")
     parser.add_argument("--name", help="library name of the copy")
     args = parser.parse_args()
 
     with open(args.source) as source:
         lines = source.readlines()
-    if args.kind == "liberty":
+    if args.kind == "model":
+        if not args.name or args.early is None or args.late is None:
+            parser.error("a model needs --name, --early and --late")
+        lines, scaled = derate_model(lines, args.early, args.late, args.name)
+    elif args.factor is None:
+        parser.error(f"{args.kind} needs --factor")
+    elif args.kind == "liberty":
         if not args.name:
             parser.error("a library copy needs --name")
         lines, scaled = derate_liberty(lines, args.factor, args.name)
@@ -97,7 +142,8 @@ def main():
         lines, scaled = derate_spef(lines, args.factor)
     with open(args.output, "w") as output:
         output.writelines(lines)
-    print(f"derate_views: {args.kind} {args.source} x{args.factor}: {scaled} scaled")
+    factors = f"x{args.factor}" if args.kind != "model" else f"early x{args.early} late x{args.late}"
+    print(f"derate_views: {args.kind} {args.source} {factors}: {scaled} scaled")
 
 
 if __name__ == "__main__":
