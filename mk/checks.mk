@@ -14,7 +14,7 @@ need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names
 
 .PHONY: own-checks own-checks-fast test-checks check-flat-timing $(FLAT_CHECKS) check-hold check-ir \
   check-trunks check-scan-final check-scan-placed check-xprop check-chains-final check-sram-pins check-longlife \
-  check-clock-transition
+  check-clock-transition check-liberty
 
 OWN_CHECKS := $(FLAT_CHECKS) check-hold check-ir check-trunks check-scan-final check-xprop \
   check-chains-final check-sram-pins check-clock-transition
@@ -137,3 +137,26 @@ check-chains-final:
 
 test-checks:
 	$(PYTHON) -m pytest -q tests/test_own_checks.py
+
+# LIBERTY AGAINST LAYOUT
+# Each level's hand-off Liberty view against its routed netlist on sign-off's parasitics, port by port, at
+# the slow and fast corners. The tolerance is derived in the integration notes.
+LIBERTY_TOLERANCE := 0.010
+liberty_layout_libs_trf_part = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_64)_$(corner_memories_$1).lib \
+  $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib
+liberty_layout_libs_trf_top = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib \
+  $(PART_VIEWS)/trf_part_$1.lib
+liberty_layout_lefs_trf_part = $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef
+liberty_layout_lefs_trf_top = $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART_VIEWS)/trf_part.lef
+
+# $(call liberty_vs_layout,level,corner)
+liberty_vs_layout = $(PYTHON) scripts/liberty_vs_layout.py --name liberty_$1_$2 --level $1 --corner $2 \
+  --netlist $(BUILD)/$1/final/$1.v --spef $(call flat_spef,$1,$2) --sdc constraints/$1.func.sdc \
+  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(liberty_layout_lefs_$1)) \
+  $(addprefix --lib ,$(call liberty_layout_libs_$1,$2)) --cell-lib $(BUILD)/$1/views/handoff/$1_$2.lib \
+  --cell-lef $(BUILD)/$1/views/$1.lef --tolerance $(LIBERTY_TOLERANCE) --timer "$(PNR_RUN)" --work $(CHECKS)/liberty_$1_$2
+
+check-liberty:
+	@status=0; \
+	$(foreach level,trf_part trf_top,$(foreach corner,slow fast,$(call liberty_vs_layout,$(level),$(corner)) || status=1; )) \
+	exit $$status

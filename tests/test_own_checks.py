@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -273,3 +274,84 @@ def test_chain_count_fails_on_missing_chain():
     code, verdict, out = chain_count("chain_targets_two.json")
     assert (code, verdict) == (1, "FAIL")
     assert "1 chains on clk, target 2" in out
+
+
+# LIBERTY AGAINST LAYOUT
+# The small partition's view is written as the hand-off stage writes a level's: bare from the constraints
+# with their derates, then the clock-to-output arcs derated.
+LIBERTY_MODEL = """
+read_lef $::env(CASE_TECH_LEF)
+read_lef $::env(CASE_CELL_LEF)
+read_liberty $::env(CASE_LIB)
+read_verilog $::env(CASE_NETLIST)
+link_design case_part
+read_spef $::env(CASE_SPEF)
+read_sdc $::env(CASE_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name case_part_slow_derated $::env(CASE_OUT)
+"""
+
+
+@pytest.fixture(scope="module")
+def case_liberty(tmp_path_factory):
+    work = tmp_path_factory.mktemp("liberty_case")
+    script = work / "model.tcl"
+    script.write_text(LIBERTY_MODEL)
+    bare = work / "case_part_bare.lib"
+    env = {"CASE_TECH_LEF": str(TECH_LEF), "CASE_CELL_LEF": str(CELL_LEF), "CASE_LIB": str(SLOW_CELLS),
+           "CASE_NETLIST": str(CASES / "flat_part.v"), "CASE_SPEF": str(CASES / "flat_part.spef"),
+           "CASE_SDC": str(CASES / "liberty_part.sdc"), "CASE_OUT": str(bare)}
+    command = tool_command("PNR_RUN").split() + ["-log", str(work / "model.log"), str(script)]
+    subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env={**os.environ, **env})
+    assert bare.is_file(), (work / "model.log").read_text()
+    view = work / "case_part_slow.lib"
+    subprocess.run([sys.executable, str(SCRIPTS / "derate_views.py"), "model", str(bare), str(view),
+                    "--early", "0.95", "--late", "1.1", "--name", "case_part_slow_derated"], check=True, cwd=ROOT)
+    return view
+
+
+def liberty_vs_layout(tmp_path, view):
+    return python("liberty_vs_layout.py", "--name", "liberty_case", "--level", "case_part", "--corner", "slow",
+                  "--netlist", CASES / "flat_part.v", "--spef", CASES / "flat_part.spef",
+                  "--sdc", CASES / "liberty_part.sdc", "--lef", TECH_LEF, "--lef", CELL_LEF, "--lib", SLOW_CELLS,
+                  "--cell-lib", view, "--cell-lef", CASES / "case_part.lef", "--tolerance", "0.010",
+                  "--timer", tool_command("PNR_RUN"), "--work", tmp_path / "work")
+
+
+def shifted_setup(view, path, shift):
+    """A copy of the view with every value of the d pin's setup arc raised by shift (ns)."""
+    lines = view.read_text().splitlines(keepends=True)
+    out, in_pin, in_setup = [], False, False
+    for line in lines:
+        if 'pin("d")' in line:
+            in_pin = True
+        elif in_pin and line.strip().startswith("pin("):
+            in_pin = False
+        if in_pin and "timing_type : setup_rising" in line:
+            in_setup = True
+        if in_setup and ("values" in line or line.lstrip().startswith('"')):
+            line = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group(0)) + shift:.5f}", line)
+        if in_setup and line.strip() == "}" and "constraint" not in line and out and out[-1].strip() == "}":
+            in_setup = False
+        out.append(line)
+    path.write_text("".join(out))
+    assert path.read_text() != view.read_text()
+    return path
+
+
+def test_liberty_matches_layout(tmp_path, case_liberty):
+    code, verdict, text = liberty_vs_layout(tmp_path, case_liberty)
+    assert (code, verdict) == (0, "PASS"), text
+
+
+def test_liberty_fails_on_shifted_setup_arc(tmp_path, case_liberty):
+    bad = shifted_setup(case_liberty, tmp_path / "case_part_bad.lib", 0.05)
+    code, verdict, text = liberty_vs_layout(tmp_path, bad)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert "over table d setup" in text and "over between d setup" in text, text
+    assert "over table d hold" not in text, text
+
+
+def test_liberty_fails_on_missing_view(tmp_path):
+    code, verdict, text = liberty_vs_layout(tmp_path, tmp_path / "missing.lib")
+    assert (code, verdict) == (1, "FAIL"), text
