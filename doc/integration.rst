@@ -25,8 +25,11 @@ target is an open item, not a reason to hold the views back.
      - ``trf_top.gds``, ``trf_part.gds``
    * - Abstract
      - ``trf_top.lef``, ``trf_part.lef``
-   * - Timing at end of life
-     - ``trf_top_{slow,typ,fast}.lib``, ``trf_part_{slow,typ,fast}.lib``
+   * - Timing at end of life, a level as one cell
+     - ``trf_top_{slow,typ,fast}_derated.lib``,
+       ``trf_part_{slow,typ,fast}_derated.lib``
+   * - Partition timing for the top's netlist
+     - ``trf_part_{slow,typ,fast}.lib``
    * - Netlist
      - ``trf_top.v``, ``trf_part.v``
    * - Parasitics
@@ -43,11 +46,52 @@ target is an open item, not a reason to hold the views back.
    * - Checksums
      - ``SHA256SUMS``
 
-The Liberty views carry the long-life derates, so the block's arcs are its
-end-of-life delays. Each corner is written in its own session, because
-several loaded corners give every view the slow clock-to-output. The views
-are written from constraints without port drivers, since a driving cell
-would be counted into every arc.
+The derated Liberty views carry the end-of-life derates in their arcs, so
+the chip must not derate these cells again. They are written from each
+level's layout on the parasitics of its last sign-off run. The partition's
+other views (``trf_part_CORNER.lib``) are the ones that the top's flow and
+sign-off read. They go with ``trf_top.v`` and the top's constraints, which
+derate them once. Their setup and hold arcs already hold the partition's
+derates, because the model writer applies the session's derates to those,
+while the top's derates act on delay arcs only.
+
+Each corner is written in its own session, because several loaded corners
+give every view the slow clock-to-output. The views are written from
+constraints without port drivers, since a driving cell would be counted
+into every arc.
+
+Liberty against layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-liberty`` compares each level's derated view with its routed
+netlist on sign-off's parasitics, at the slow and fast corners. One session
+times the layout with the level's constraints and derates, and reads per
+input port the setup and hold requirement against the clock pin and per
+output port the clock-to-output time. Another reads the same figures from
+the view alone in a one-cell wrapper. Both use the same input slews and
+output load, once at a point on every table (0.0966 ns, 0.039 pF) and once
+between table points (0.25 ns, 0.1 pF).
+
+A Liberty arc takes a single derate. The clock-to-output arcs are therefore
+scaled by the cell derate, wires included, and they may lie anywhere between
+the layout's figure and the figure with the cell derate on the wires too.
+
+The tolerance is 10 ps. On the partition the view and the layout agree
+within 0.8 ps on setup and hold at table points and within 3.3 ps between
+them, so the model's own error, interpolation included, is under 5 ps.
+The tolerance is twice that. A view copy with one setup arc raised by
+50 ps fails the check, on the partition and on the small case of the tests.
+
+Open items of the check:
+
+- The top's view asks up to 12.8 ps less setup than the layout at table
+  points (25 ports at slow, 21 at fast, on ``mask_data`` and ``scan_in``)
+  and up to 26.8 ps less between them, so the check fails on the top. The
+  cause is not found yet.
+- Where a maximum-delay exception ends the worst path (setup of ``rst_n``,
+  ``presetn`` and ``test_mode`` at the top), the layout has no
+  requirement against the clock pin, and the port is listed as not
+  compared.
 
 Constraints
 ~~~~~~~~~~~
@@ -69,9 +113,9 @@ functional files hold them at 0. ``make handoff-readback`` reads each of
 them back with its netlist and parasitics and writes
 ``build/handoff/readback.txt``.
 
-The Liberty views already carry the long-life derates. A chip-level
-session that derates every cell must therefore leave these cells out, or
-their arcs are derated twice.
+The derated Liberty views already carry the long-life derates. A
+chip-level session that derates every cell must therefore leave these
+cells out, or their arcs are derated twice.
 
 Clocks and resets
 -----------------
