@@ -34,6 +34,7 @@ top-13   top    GDS               -0.147     -0.332      +0.063     not kept    
 part-8   part   GDS               +1.046     0           +0.076     0 (2,173)         0      550,288
 top-14   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
 top-15   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
+top-16   top    GDS               +0.255     0           +0.064     3 (49,600)        0      511,706
 =======  =====  ================  =========  ==========  =========  ================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -59,6 +60,10 @@ was named through the partitions' pins; its DEF is the same. ``part-8`` and ``to
 in place, and both passed a whole sign-off run. ``top-14`` has 3 tracks of global-route overflow
 at one gcell edge of the east strip, which detailed routing resolved (0 markers).
 
+``top-16`` is ``top-15``'s route with the ECO stage that balances the clock over both levels'
+flip-flops. It and ``part-8`` were built again from a clean checkout for the closure run, and the
+partition's DEF came out the same.
+
 Records
 -------
 
@@ -77,3 +82,5 @@ Records
 - ``part-7-reset-nets.rst``: part-7 and part-8, reset and tie nets after the reset moved to a register.
 - ``top-13-config-bus.rst``: top-13 and top-14, the configuration bus, the mask inputs and the hold cells.
 - ``signoff-part-8-top-15.rst``: the whole sign-off of both levels on the second review's RTL.
+- ``top-16-flat-clock.rst``: top-16 and its trials, the clock balanced over both levels and the clock pins' transition.
+- ``closure-part-8-top-16.rst``: the closure run, a whole sign-off of both levels from a clean checkout.
