@@ -101,7 +101,7 @@ Layouts
 -------
 
 ``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
-``part-6`` and ``top-7``.
+``part-8`` and ``top-16``.
 
 .. image:: images/trf_part.png
    :width: 800

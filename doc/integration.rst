@@ -122,7 +122,10 @@ Clocks and resets
 
 - ``clk`` (7.14 ns) enters at the middle of the west edge. The chip's clock
   must arrive there with the block's own insertion delay, since every port
-  budget counts from the mean clock arrival at the block's registers.
+  budget counts from the mean clock arrival at the block's registers. Flat,
+  the flip-flops of both levels are clocked 2.93 to 3.48 ns after the pin at
+  the slow corner and 1.18 to 1.61 ns after it at the fast corner (run
+  ``top-16`` on ``part-8``).
 - ``pclk`` (20 ns) enters on the south edge and is asynchronous to ``clk``.
 - ``rst_n`` and ``presetn`` may change at any time and pass the block's own
   synchronizers. ``presetn`` acts at once and ``rst_n`` on the third ``clk``
