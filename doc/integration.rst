@@ -3,7 +3,441 @@ Integration notes
 
 Semois-TRF is handed to chip integration as one hard block, ``trf_top``,
 with the four ``trf_part`` partitions already placed inside it. These notes
-say what the block needs from the chip and what comes with it.
+say what the block needs from the chip and what comes with it. The figures
+are read from the layouts of ``part-8`` and ``top-16``, as the closure run
+built them, unless another run is named.
+
+Outline
+-------
+
+The die of ``trf_top`` is 2071.20 um wide and 3107.16 um tall
+(6,435,550 um2). Its origin is the south-west corner of the die, and the
+abstract (``FOREIGN trf_top 0 0``), the DEF and the GDS all share it. The
+GDS top cell is ``trf_top`` with its bounding box exactly on the die. All
+coordinates in these notes are in um from that origin with the block in R0
+(DEF ``N``), so the hit inputs are on the west edge and the scan ports on the
+north edge. The abstract declares no symmetry, and the block was drawn and
+checked in R0 only.
+
+The core is inset 4.8 um at the west and east edges and 7.56 um at the south
+and north edges. Rows are 3.78 um high on a 0.48 um site.
+
+.. list-table:: Macros inside the block
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Origin (um)
+     - Orientation
+   * - ``u_part0`` to ``u_part3``
+     - ``trf_part``, 1809.12 x 687.96 um
+     - (132.00, 196.56), (132.00, 922.32), (132.00, 1648.08),
+       (132.00, 2373.84)
+     - R0
+   * - ``u_calo_inner.u_mem``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - (1223.04, 7.56)
+     - MX
+   * - ``u_calo_outer.u_mem``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - (1649.76, 7.56)
+     - MX
+
+The partitions stand in one column from ``u_part0`` in the south to
+``u_part3`` in the north, with 37.8 um channels between them. The west strip
+holds the slice units, the east strip the merge and road logic, and the south
+strip (below y 158.76) the APB slave and the calorimeter tables
+(*Floorplan derivation*, Result).
+
+Pins
+----
+
+Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the
+die from its edge. West and east pins are on Metal3 and Metal5, and north
+and south pins on Metal2 and Metal4. Pins of one layer are at least 0.84 um apart on the west and east
+edges and 0.96 um on the north and south edges (two routing tracks), and a
+pin of each layer may share one position. The pin placer chose the
+positions inside the region that the floorplan gave each group, so the bits
+of a bus are not in index order and their spacing is uneven. The abstract and
+the DEF give each pin. The tables give the side, the layers and the range of
+positions along the edge.
+
+Outputs come straight from flip-flops and inputs go straight into them, so
+the chip sees one register stage at every port. Port budgets count from the
+mean clock arrival at the block's registers (see Clock entry). Outputs are
+timed with a 20 fF load on ``road_*`` and 10 fF on the others.
+
+.. list-table:: Core clock and reset, west edge
+   :header-rows: 1
+
+   * - Port
+     - Layer
+     - y (um)
+   * - ``clk``
+     - Metal3
+     - 1534.68
+   * - ``rst_n``
+     - Metal3
+     - 1559.88
+
+Each partition's 96 ``hit_data`` bits enter on the west edge beside it.
+Partition ``p`` takes ``hit_data[128*l + w]`` for lanes ``l`` = 0 to 2 and
+wires ``w`` = ``32p`` to ``32p+31`` (*Semois-TRF specification*, Slicing).
+The hit inputs have a budget of 3.2 ns outside the block.
+
+.. list-table:: Hit input, west edge
+   :header-rows: 1
+
+   * - Ports
+     - Beside
+     - Layers
+     - y (um)
+   * - ``hit_data`` of wires 0 to 31
+     - ``u_part0``, y 196.56 to 884.52
+     - 49 Metal3, 47 Metal5
+     - 404.04 to 884.52
+   * - ``hit_data`` of wires 32 to 63
+     - ``u_part1``, y 922.32 to 1610.28
+     - 54 Metal3, 42 Metal5
+     - 924.00 to 1609.44
+   * - ``hit_data`` of wires 64 to 95
+     - ``u_part2``, y 1648.08 to 2336.04
+     - 50 Metal3, 46 Metal5
+     - 1650.60 to 2333.52
+   * - ``hit_data`` of wires 96 to 127
+     - ``u_part3``, y 2373.84 to 3061.80
+     - 47 Metal3, 49 Metal5
+     - 2374.68 to 2906.40
+   * - ``hit_valid``, ``hit_sob``
+     - middle of the edge
+     - Metal3, Metal5
+     - 1533.84 (both)
+
+The mask input has a budget of 4.65 ns outside the block. The calorimeter
+fields enter at the south end of the east edge, near the tables.
+
+.. list-table:: Mask input, east edge
+   :header-rows: 1
+
+   * - Ports
+     - Layers
+     - y (um)
+   * - ``mask_data[31:0]`` (hodoscope)
+     - 15 Metal3, 17 Metal5
+     - 1972.32 to 2159.64
+   * - ``mask_data[63:32]`` (inner calorimeter)
+     - 19 Metal3, 13 Metal5
+     - 158.76 to 426.72
+   * - ``mask_data[95:64]`` (outer calorimeter)
+     - 17 Metal3, 15 Metal5
+     - 161.28 to 427.56
+   * - ``mask_valid``
+     - Metal3
+     - 1441.44
+
+The road output has a budget of 4.65 ns outside the block.
+
+.. list-table:: Road and trigger output, east edge
+   :header-rows: 1
+
+   * - Ports
+     - Layers
+     - y (um)
+   * - ``road_data[127:0]``
+     - 59 Metal3, 69 Metal5
+     - 1491.00 to 1878.24
+   * - ``road_first``
+     - Metal5
+     - 1806.84
+   * - ``road_valid``
+     - Metal5
+     - 1887.48
+
+The APB pins lie at the south edge just west of the calorimeter tables, with
+a budget of 8 ns in and out against ``pclk``. ``paddr[1:0]`` and
+``pprot[2:0]`` are not read and have no wire inside the block. They sit at
+the south-west corner, and the chip can drive them or tie them.
+
+.. list-table:: APB, south edge
+   :header-rows: 1
+
+   * - Ports
+     - Layers
+     - x (um)
+   * - ``pclk``
+     - Metal2
+     - 1158.72
+   * - ``presetn``
+     - Metal2
+     - 1139.52
+   * - ``psel``, ``penable``, ``pwrite``
+     - Metal2
+     - 1152.00, 1152.96, 1202.88
+   * - ``paddr[15:2]``
+     - 7 Metal2, 7 Metal4
+     - 1149.12 to 1202.88
+   * - ``pwdata[31:0]``
+     - 18 Metal2, 14 Metal4
+     - 1149.12 to 1201.92
+   * - ``pstrb[3:0]``
+     - 2 Metal2, 2 Metal4
+     - 1133.76 to 1134.72
+   * - ``prdata[31:0]``
+     - 16 Metal2, 16 Metal4
+     - 1164.48 to 1198.08
+   * - ``pready``, ``pslverr``
+     - Metal2
+     - 1162.56, 1167.36
+   * - ``paddr[1:0]``, ``pprot[2:0]`` (unread)
+     - 3 Metal2, 2 Metal4
+     - 15.36 to 17.28
+
+In the functional mode the scan ports have a budget of 40% of the clock
+period of their chain, and in the shift mode every port has 40% of the 50 ns
+shift period. The partitions' 128 scan pins fill every position of both
+layers between x 101.76 and 162.24. The top's chain inputs sit at the two
+north corners, within 7 um of the corner.
+
+.. list-table:: Scan and test controls, north edge
+   :header-rows: 1
+
+   * - Ports
+     - Layers
+     - x (um)
+   * - ``scan_in[63:0]``, ``scan_out[63:0]`` (partitions)
+     - 64 Metal2, 64 Metal4
+     - 101.76 to 162.24
+   * - ``scan_in[67:64]``
+     - 2 Metal2, 2 Metal4
+     - 2065.92 to 2066.88
+   * - ``scan_in[79:68]``
+     - 6 Metal2, 6 Metal4
+     - 1.92 to 6.72
+   * - ``scan_out[79:64]``
+     - Metal2
+     - 1022.40 to 1039.68
+   * - ``test_mode``
+     - Metal2
+     - 270.72
+   * - ``scan_en``
+     - Metal2
+     - 1508.16
+
+Routing over the block
+----------------------
+
+The top's signals route on Metal1 to Metal5 only (Metal1 118 mm, Metal2
+850 mm, Metal3 737 mm, Metal4 934 mm, Metal5 384 mm, none on TopMetal1 or
+TopMetal2). Each partition's abstract blocks Metal1 to TopMetal1 over its
+whole outline. The top's grid uses TopMetal1 outside the partitions and
+TopMetal2 everywhere, over the partitions too, so the TopMetal2 straps over
+the partitions are the top's grid.
+
+The top's abstract is written from the routed layout with every used layer
+blocked in full. We read one written in that way from ``top-16``. It has an
+obstruction over the whole outline on every layer from Metal1 to TopMetal2,
+and the DEF has no routing blockage besides. The chip therefore routes
+nothing over the block. On TopMetal2 the straps leave gaps of 21.2 um
+between them, but the abstract does not offer those gaps.
+
+Power
+-----
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to
+``VSS``. The block's power pins are its TopMetal2 straps, 62 shapes of
+``VDD`` and 63 of ``VSS``.
+
+.. list-table:: Power grid of the top
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Centres (um)
+     - Extent
+   * - TopMetal2
+     - horizontal
+     - 4.0 um
+     - 50.4 um
+     - ``VSS`` at y = 32.76 + 50.4k, ``VDD`` at y = 57.96 + 50.4k
+     - x 4.8 to 2066.4, over the partitions too
+   * - TopMetal1
+     - vertical
+     - 2.2 um
+     - 50.4 um
+     - ``VSS`` at x = 17.4 + 50.4k, ``VDD`` at x = 42.6 + 50.4k
+     - strips, channels and the north margin, cut at the partitions
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 8.0 um
+     - ``VSS`` at y = 9.56 + 8k, ``VDD`` at y = 13.56 + 8k, up to y 125.56
+     - over the calorimeter tables, to their Metal4 supply pins
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 7.56 um
+     - ``VSS`` at y = 7.56 + 7.56k, ``VDD`` at y = 11.34 + 7.56k
+     - the top's rows, outside the macros
+
+Three shorter TopMetal2 straps of the same width lie at y = 1634.0
+(``VSS``), 2362.0 (``VDD``) and 3090.0 (``VSS``), from about x 92 to 1984.
+They do not reach an edge and are fed through the block's grid. Each
+partition's grid is Metal5 and TopMetal1, and the top's TopMetal2 straps join
+the partitions' TopMetal1 pins.
+
+The chip connects to ``VDD`` and ``VSS`` on the TopMetal2 straps. The block
+uses TopMetal1 and has no layer above TopMetal2, so the chip's TopMetal2
+straps must meet the block's straps in line at the west and east edges, at
+the same y and width, and reach the pin shapes, which end 4.8 um inside the
+edge. The static IR drop is 0.087% (1.04 mV) at the top and
+0.032% in the partition (sign-off of ``top-16`` and ``part-8``), and the
+shared check of the closure run gives 0.117% on ``VDD`` for both levels
+together. The limit is 1% for each level and 2% in all. Sign-off held each
+pin shape at the supply along its whole length, so the chip's analysis must
+include the straps from the edge inwards.
+
+Clock entry
+-----------
+
+``clk`` (7.14 ns) enters at the middle of the west edge and ``pclk`` (20 ns)
+on the south edge, asynchronous to ``clk``. Every port budget counts from
+the mean clock arrival at the block's registers, so the chip's clock must
+reach the ``clk`` pin ahead of the chip's own registers by the block's
+insertion delay. Flat, over every flip-flop of both levels, the block clocks
+its flip-flops 2.93 to 3.48 ns after the ``clk`` pin at the slow corner and
+1.18 to 1.61 ns after it at the fast corner (``top-16``). The table gives
+the figures by corner.
+
+.. list-table:: Clock insertion after the pin
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Run
+   * - ``clk``, flat, 25,760 flip-flops of both levels
+     - 2.933 to 3.475 ns, skew 0.543 ns
+     - 1.184 to 1.614 ns, skew 0.431 ns
+     - ``top-16``, flat check of the closure run
+   * - ``clk``, the top's registers, latency (mean arrival) and skew
+     - 2.860 ns, 0.515 ns
+     - 1.205 ns latency
+     - ``top-16``, sign-off
+   * - ``clk``, SRAM clock pins
+     - 2.805 to 2.940 ns in the partitions, 3.025 to 3.080 ns at the top
+     - 
+     - ``top-16``, closure run
+   * - ``pclk``, flat, 89 flip-flops
+     - 0.833 to 0.844 ns
+     - 0.333 to 0.351 ns
+     - ``top-16``, flat check of the closure run
+
+The limits are 0.6 ns of skew and 5.1 ns of insertion over every flip-flop
+of the block (*Semois-TRF specification*, Clocks, clock gating and scan).
+
+Resets
+------
+
+Both reset pins are active low and may change at any time. Either can be
+asserted alone (*Semois-TRF specification*, Resets, and *Semois-TRF
+interface*, Where requests meet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Clock needed
+   * - ``rst_n``
+     - Synchronized on ``clk``. The SRAM enables go off on the second
+       ``clk`` edge after the fall and the registers clear on the third. A
+       road beat may still leave in the two cycles after the fall.
+     - On the second ``clk`` edge after the rise the SRAMs may run again, and
+       on the third the registers leave reset. APB transfers end with
+       ``pslverr`` for at most 5 ``clk`` cycles plus 3 ``pclk`` cycles after
+       the rise.
+     - ``clk`` must run for at least three cycles while ``rst_n`` is low.
+       Outside ``test_mode`` the pin has no effect without ``clk``.
+   * - ``presetn``
+     - Clears the APB slave and the handshake at once.
+     - The slave leaves reset on the second rising ``pclk`` edge after the
+       rise and its synchronizers need two more. A transfer whose setup phase
+       is in the first cycle after the rise takes three more cycles.
+     - ``pclk`` must run for the release.
+
+At power-up we hold both pins low with both clocks running, ``rst_n`` for at
+least three ``clk`` cycles. After the release the block is idle with run
+enable clear. SRAM contents are not reset, so software loads the
+dictionaries, the attribute tables and the calorimeter tables over APB while
+the block is idle, then the thresholds and trigger conditions, and then sets
+``CONTROL.RUN``. Hits and masks are ignored until then. A later core reset
+keeps the SRAM contents. In ``test_mode`` both pins drive the resets directly,
+without the synchronizers.
+
+Test
+----
+
+There are 80 scan chains, each on one clock, none crossing a partition
+boundary. Every flip-flop is a scan flip-flop, and every clock gate is
+enabled by ``scan_en``. The SRAMs are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flip-flops per chain
+     - Run
+   * - 0 to 63, 16 per partition
+     - ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]`` for partition ``p``
+     - ``clk``
+     - 332 or 333
+     - ``part-8``
+   * - 64 to 78
+     - ``scan_in[78:64]``, ``scan_out[78:64]``
+     - ``clk``
+     - 299 or 300
+     - ``top-16``
+   * - 79
+     - ``scan_in[79]``, ``scan_out[79]``
+     - ``pclk``
+     - 89
+     - ``top-16``
+
+The longest chain holds 333 flip-flops against the limit of 450, and all 80
+chains shifted intact through the final netlist (closure run).
+
+- In the functional mode ``test_mode`` and ``scan_en`` are held at 0 and do
+  not change.
+- In the shift mode both are held at 1 and both clocks run at 50 ns.
+  Sign-off times this mode with each port at 40% of the period.
+- ``test_mode`` at 1 takes the resets straight from the pins. ``scan_en`` at
+  1 selects the scan path and opens the clock gates.
+
+Only these two modes are timed. The equivalence check leaves a change of
+``test_mode`` unchecked (see Open items). Until it is checked, we recommend
+changing ``test_mode`` only after both reset pins have been low for at least
+three cycles of their clocks, so that both inputs of the reset bypass are
+low.
+
+Memories
+--------
+
+The block holds 14 SRAMs, all behind the wrappers ``trf_sram_64x64`` and
+``trf_sram_256x32``: in each partition two 64x64 dictionary banks and one
+256x32 attribute table, and at the top two 256x32 calorimeter tables. Each
+wrapper ties ``A_DLY`` high, as the macro's datasheet asks, and every BIST
+input (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) low, through
+tie cells in the netlist. No BIST port reaches the block's pins. The tables
+can be written and read back over APB while the block is idle
+(*Semois-TRF interface*, Address map), and that is the only access to the
+memories from outside.
 
 Views
 -----
@@ -46,6 +480,12 @@ target is an open item, not a reason to hold the views back.
    * - Checksums
      - ``SHA256SUMS``
 
+``make handoff`` writes ``SHA256SUMS`` over every other file of the
+collection, and ``make handoff-readback`` checks the collection against it
+before it reads the views back. The release build is not final, so no
+checksum is given here. The values are those of ``SHA256SUMS`` in the
+release collection.
+
 The derated Liberty views carry the end-of-life derates in their arcs, so
 the chip must not derate these cells again. They are written from each
 level's layout on the parasitics of its last sign-off run. The partition's
@@ -76,22 +516,15 @@ A Liberty arc takes a single derate. The clock-to-output arcs are therefore
 scaled by the cell derate, wires included, and they may lie anywhere between
 the layout's figure and the figure with the cell derate on the wires too.
 
-The tolerance is 10 ps. On the partition the view and the layout agree
-within 0.8 ps on setup and hold at table points and within 3.3 ps between
-them, so the model's own error, interpolation included, is under 5 ps.
-The tolerance is twice that. A view copy with one setup arc raised by
-50 ps fails the check, on the partition and on the small case of the tests.
-
-Open items of the check:
-
-- The top's view asks up to 12.8 ps less setup than the layout at table
-  points (25 ports at slow, 21 at fast, on ``mask_data`` and ``scan_in``)
-  and up to 26.8 ps less between them, so the check fails on the top. The
-  cause is not found yet.
-- Where a maximum-delay exception ends the worst path (setup of ``rst_n``,
-  ``presetn`` and ``test_mode`` at the top), the layout has no
-  requirement against the clock pin, and the port is listed as not
-  compared.
+The tolerance is 10 ps. On the partition (``part-8``) the view and the
+layout agree within 0.8 ps on setup and hold at table points and within
+3.3 ps between them, so the model's own error, interpolation included, is
+under 5 ps. The tolerance is twice that. A view copy with one setup arc
+raised by 50 ps fails the check, on the partition and on the small case of
+the tests. The check fails on the top (see Open items). Where a
+maximum-delay exception ends the worst path (setup of ``rst_n``,
+``presetn`` and ``test_mode`` at the top), the layout has no requirement
+against the clock pin, and the port is listed as not compared.
 
 Constraints
 ~~~~~~~~~~~
@@ -117,65 +550,24 @@ The derated Liberty views already carry the long-life derates. A
 chip-level session that derates every cell must therefore leave these
 cells out, or their arcs are derated twice.
 
-Clocks and resets
------------------
+Open items
+----------
 
-- ``clk`` (7.14 ns) enters at the middle of the west edge. The chip's clock
-  must arrive there with the block's own insertion delay, since every port
-  budget counts from the mean clock arrival at the block's registers. Flat,
-  the flip-flops of both levels are clocked 2.93 to 3.48 ns after the pin at
-  the slow corner and 1.18 to 1.61 ns after it at the fast corner (run
-  ``top-16`` on ``part-8``).
-- ``pclk`` (20 ns) enters on the south edge and is asynchronous to ``clk``.
-- ``rst_n`` and ``presetn`` may change at any time and pass the block's own
-  synchronizers. ``presetn`` acts at once and ``rst_n`` on the third ``clk``
-  edge after it falls, so ``clk`` must run for at least three cycles while
-  ``rst_n`` is low. Either can be asserted alone (*Semois-TRF
-  specification*, Resets).
-- In scan shift both clocks run at 50 ns, with ``test_mode`` and ``scan_en``
-  high.
+Both levels give SIGNOFF PASS in the closure run. These items remain open:
 
-Ports and budgets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Side
-     - Budget outside the block
-   * - ``hit_*``
-     - west, each partition's 96 ``hit_data`` bits beside it
-     - 3.2 ns input delay
-   * - ``mask_*``
-     - east
-     - 4.65 ns input delay
-   * - ``road_*``
-     - east
-     - 4.65 ns output delay
-   * - APB
-     - south
-     - 8 ns input and output delay
-   * - ``scan_*``, ``test_mode``
-     - north
-     - 40% of the period
-
-Outputs come straight from flip-flops and inputs go straight into them, so
-the chip sees one register stage at every port.
-
-Power
------
-
-The top's grid is on TopMetal1 and TopMetal2, and the chip feeds ``VDD`` and
-``VSS`` on the top's TopMetal2 straps. The static IR-drop budget is 2% per
-rail, of which 1% is the top's and 1% the partitions'. Signals route on
-Metal1 to Metal5 only, so the chip may route over the block on TopMetal1
-and TopMetal2 where it leaves the straps free.
-
-Test
-----
-
-There are 80 scan chains of at most 450 flip-flops, none crossing a
-partition boundary: ``scan_in[16p+15:16p]`` and ``scan_out[16p+15:16p]`` for
-partition ``p``, and 64 to 79 for the top (79 on ``pclk``, the others on
-``clk``). Every clock gate is enabled by ``scan_en``.
+- The equivalence check of the placed partition (``part-8``) passes with
+  ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
+  without an answer, so a pulse on the clears while ``test_mode`` changes is
+  not checked (*Team tools*, Equivalence).
+- The top's derated Liberty view asks up to 12.8 ps less setup than the
+  routed layout at table points, on 25 input ports at the slow corner and 21
+  at the fast corner (``mask_data`` and ``scan_in``), and up to 26.8 ps less
+  between table points, against the 10 ps tolerance of ``make
+  check-liberty``. This was measured on ``top-15`` and has not been repeated
+  on ``top-16``. The cause is not found. The partition's views pass.
+- The DRC of the whole top with the kit's extra rules is running on the GDS
+  of ``top-16``, and its result is not in yet. Sign-off of the top ran the
+  kit's main rules only. The partition's GDS passed the extra rules in its
+  own sign-off (``part-8``).
+- The density rules were not run at either level.
+- Timing at the pads of a chip was not run.
