@@ -482,8 +482,10 @@ Where requests meet
        already seen the request, and not otherwise (the order is free).
    * - First transfer after a core reset
      - Ends with ``pslverr`` while core ready is not yet seen high, which
-       takes at most 5 core cycles plus 3 ``pclk`` cycles after ``rst_n``
-       rises. Transfers started later complete normally.
+       takes at most 5 core cycles plus 4 ``pclk`` cycles after ``rst_n``
+       rises (5 core cycles plus 3 ``pclk`` cycles after a reset long
+       enough for the APB side to have seen core ready low). Transfers
+       started later complete normally.
    * - First transfer after an APB reset
      - Completes normally. ``pready`` stays low until any acknowledge left
        up by the cut transfer has dropped.
