@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scale a cell library's delays, a timing model's delay arcs or a SPEF file's wire resistances by a derate."""
+"""Scale a cell library's delays, a timing model's delay arcs or a SPEF file's wire resistances by a derate, and
+list or raise a timing model's setup arcs by the setup that the layout asks at the data slews of their tables."""
 
 import argparse
 import re
@@ -10,6 +11,12 @@ DELAY_GROUP = re.compile(r"^\s*cell_(rise|fall)\s*\(")
 LIBRARY = re.compile(r"^(\s*library\s*\(\s*)([^)\s]+)(\s*\))")
 TIMING_GROUP = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
 TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)")
+PIN_GROUP = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
+RELATED_PIN = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
+CONSTRAINT = re.compile(r"^\s*(rise|fall)_constraint\s*\(\s*(\w+)\s*\)")
+SETUP_TYPES = ("setup_rising", "setup_falling")
+# Differences under 1 ps are left alone, since the model writer and the session round apart by up to 0.2 ps.
+RAISE_FLOOR = 0.001
 
 
 def scale_numbers(text, factor):
@@ -95,6 +102,142 @@ def derate_model(lines, early, late, name):
     return out, scaled
 
 
+def templates(lines):
+    """{name: {variable: index values}} of every lu_table_template group."""
+    found = {}
+    name = None
+    variables = {}
+    for line in lines:
+        match = re.match(r"^\s*lu_table_template\s*\(\s*(\w+)\s*\)", line)
+        if match:
+            name, variables = match.group(1), {}
+            found[name] = {}
+            continue
+        if name is None:
+            continue
+        match = re.match(r"^\s*variable_(\d)\s*:\s*(\w+)", line)
+        if match:
+            variables[match.group(1)] = match.group(2)
+        match = re.match(r'^\s*index_(\d)\s*\(\s*"([^"]*)"', line)
+        if match:
+            found[name][variables[match.group(1)]] = [float(value) for value in match.group(2).split(",")]
+        if "}" in line:
+            name = None
+    return found
+
+
+def setup_tables(lines):
+    """(line number of the values, pin, related pin, timing type, rise or fall, template) of every setup table."""
+    tables = []
+    pin = related = kind = None
+    for number, line in enumerate(lines):
+        match = PIN_GROUP.match(line)
+        if match:
+            pin, related, kind = match.group(1), None, None
+        if TIMING_GROUP.match(line):
+            related, kind = None, None
+        match = RELATED_PIN.match(line)
+        if match:
+            related = match.group(1).strip()
+        match = TIMING_TYPE.match(line)
+        if match:
+            kind = match.group(1)
+        match = CONSTRAINT.match(line)
+        if match and kind in SETUP_TYPES:
+            if pin is None or related is None:
+                raise SystemExit(f"derate_views: setup table without pin or related pin at line {number + 1}")
+            tables.append((number, pin, related, kind, match.group(1), match.group(2)))
+    return tables
+
+
+def data_axes(lines):
+    """{pin: (clock slew of the first table row, data slews of the columns)} over every setup table of a pin."""
+    found = templates(lines)
+    axes = {}
+    for _, pin, _, _, _, template in setup_tables(lines):
+        indices = found.get(template)
+        if not indices or "constrained_pin_transition" not in indices or "related_pin_transition" not in indices:
+            raise SystemExit(f"derate_views: template {template} of pin {pin} has no clock and data slew axes")
+        axis = (indices["related_pin_transition"][0], indices["constrained_pin_transition"])
+        if axes.setdefault(pin, axis) != axis:
+            raise SystemExit(f"derate_views: the setup tables of pin {pin} differ in their slew axes")
+    return axes
+
+
+def read_values(lines, start):
+    """The rows of the values group that starts at line start, and the number of the line after it."""
+    text = ""
+    number = start
+    while True:
+        text += lines[number]
+        number += 1
+        if ")" in QUOTED.sub("", text.partition("values")[2]):
+            break
+    rows = [[float(value) for value in row.strip('"').split(",")] for row in QUOTED.findall(text.partition("values")[2])]
+    return rows, number
+
+
+def write_values(indent, rows):
+    quoted = [f'"{",".join(f"{value:.6g}" for value in row)}"' for row in rows]
+    return [f"{indent}values({quoted[0]}" + (",\\\n" if len(quoted) > 1 else ");\n")] + \
+        [f" {row}" + (",\\\n" if index < len(quoted) - 1 else ");\n") for index, row in enumerate(quoted[1:], 1)]
+
+
+def raise_setup(lines, figures):
+    """Raise each setup table column by the amount, above RAISE_FLOOR, that the layout's figure at its data slew
+    exceeds the first row.
+
+    figures holds {(pin, related pin, timing type, rise or fall, column): ns}. A column that the layout asks less
+    of is left as it is, and so is a table that the layout has no figure for (a port whose paths to that clock
+    all end in a maximum-delay exception)."""
+    found = templates(lines)
+    out = list(lines)
+    raised = []
+    unmeasured = []
+    for number, pin, related, kind, edge, template in reversed(setup_tables(lines)):
+        indices = found[template]
+        start = number
+        while "values" not in out[start]:
+            start += 1
+        rows, end = read_values(out, start)
+        data_first = next(iter(indices)) == "constrained_pin_transition"
+        if data_first:
+            rows = [list(column) for column in zip(*rows)]
+        columns = len(rows[0])
+        keys = [(pin, related, kind, edge, column) for column in range(columns)]
+        measured = [key in figures for key in keys]
+        if not any(measured):
+            unmeasured.append((pin, related, kind, edge))
+            continue
+        if not all(measured):
+            raise SystemExit(f"derate_views: layout figures for only some columns of {kind} {edge} of pin {pin}")
+        offsets = [figures[key] - rows[0][column] for column, key in enumerate(keys)]
+        offsets = [offset if offset > RAISE_FLOOR else 0.0 for offset in offsets]
+        if not any(offsets):
+            continue
+        rows = [[value + offsets[column] for column, value in enumerate(row)] for row in rows]
+        if data_first:
+            rows = [list(column) for column in zip(*rows)]
+        indent = out[start][:len(out[start]) - len(out[start].lstrip())]
+        out[start:end] = write_values(indent, rows)
+        raised.append((max(offsets), pin, kind, edge))
+    return out, raised, unmeasured
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) != 6:
+                raise SystemExit(f"derate_views: cannot read '{line.strip()}' in {path}")
+            pin, related, kind, edge, column, value = fields
+            figures[(pin, related, kind, edge, int(column))] = float(value)
+    if not figures:
+        raise SystemExit(f"derate_views: {path} holds no figure")
+    return figures
+
+
 def derate_spef(lines, factor):
     """Scale the last field of every line in the *RES sections."""
     out = []
@@ -117,21 +260,41 @@ def derate_spef(lines, factor):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["liberty", "model", "spef"])
+    parser.add_argument("kind", choices=["liberty", "model", "spef", "axes"])
     parser.add_argument("source")
-    parser.add_argument("output")
+    parser.add_argument("output", help="the copy, or for axes the list of each pin's setup slews")
     parser.add_argument("--factor", type=float, help="derate of a library or of wires")
     parser.add_argument("--early", type=float, help="early derate of a model's delay arcs")
     parser.add_argument("--late", type=float, help="late derate of a model's delay arcs")
     parser.add_argument("--name", help="library name of the copy")
+    parser.add_argument("--setup-figures", help="setup that the layout asks at each data slew of a model's setup tables")
     args = parser.parse_args()
 
     with open(args.source) as source:
         lines = source.readlines()
+    if args.kind == "axes":
+        axes = data_axes(lines)
+        if not axes:
+            raise SystemExit("derate_views: no setup table found")
+        with open(args.output, "w") as output:
+            for pin, (clock_slew, slews) in sorted(axes.items()):
+                output.write(f"{pin} {clock_slew:g} {' '.join(f'{slew:g}' for slew in slews)}\n")
+        print(f"derate_views: axes {args.source}: {len(axes)} pins with setup tables")
+        return
     if args.kind == "model":
         if not args.name or args.early is None or args.late is None:
             parser.error("a model needs --name, --early and --late")
         lines, scaled = derate_model(lines, args.early, args.late, args.name)
+        if args.setup_figures:
+            lines, raised, unmeasured = raise_setup(lines, read_figures(args.setup_figures))
+            if raised:
+                worst = max(raised)
+                print(f"derate_views: {len(raised)} setup tables raised, most {worst[0] * 1000:.1f} ps at {worst[1]} "
+                      f"{worst[2]} {worst[3]}")
+            else:
+                print("derate_views: no setup table raised")
+            for pin, related, kind, edge in unmeasured:
+                print(f"derate_views: {kind} {edge} of {pin} against {related} left as written, no layout figure")
     elif args.factor is None:
         parser.error(f"{args.kind} needs --factor")
     elif args.kind == "liberty":

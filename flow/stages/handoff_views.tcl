@@ -33,7 +33,57 @@ set handoff [file join $::env(FLOW_DIR) views handoff]
 file mkdir $handoff
 set bare [file join $handoff ${design}_${corner}_bare.lib]
 write_timing_model -library_name ${design}_${corner}_derated $bare
+
+# INPUT WIRES
+# The model writer times the wire behind an input at its delay for a step, whatever the slew at the pin,
+# while the session's late delay of that wire grows with the slew towards the wire's Elmore delay. Behind
+# the long mask and scan inputs of the top the model thus asked less setup than the layout. Each column of
+# a setup table is raised to the setup that the session asks at its data slew, with every data input at
+# the same column and the clock pins at the table's first clock slew.
+set axes_file [file join $handoff ${design}_${corner}_axes.txt]
+set figures_file [file join $handoff ${design}_${corner}_setup.txt]
+puts [exec $::env(PYTHON) scripts/derate_views.py axes $bare $axes_file]
+set axes {}
+set file [open $axes_file]
+foreach line [split [string trim [read $file]] "\n"] {
+  dict set axes [lindex $line 0] [lrange $line 2 end]
+  lappend clock_slews [lindex $line 1]
+}
+close $file
+if {[llength [lsort -unique $clock_slews]] != 1} {
+  error "handoff_views: the setup tables start at different clock slews"
+}
+set_input_transition [lindex $clock_slews 0] \
+  [get_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]]
+
+set out [open $figures_file w]
+for {set column 0} {$column < [llength [lindex [dict values $axes] 0]]} {incr column} {
+  dict for {pin slews} $axes {
+    set_input_transition [lindex $slews $column] [get_ports $pin]
+  }
+  dict for {pin slews} $axes {
+    foreach edge {rise fall} {
+      set worst {}
+      foreach end [find_timing_paths -${edge}_from [get_ports $pin] -path_delay max -group_path_count 100000 \
+          -endpoint_path_count 1] {
+        if {[$end is_unconstrained] || [$end is_path_delay] || [$end check_role] ne "setup"} continue
+        set clock_pin [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+        set kind [expr {[[$end target_clk_edge] transition] eq "^" ? "setup_rising" : "setup_falling"}]
+        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+        set figure [expr {($data + [$end margin] - [$end target_clk_delay]) * 1e9}]
+        if {![dict exists $worst "$clock_pin $kind"] || $figure > [dict get $worst "$clock_pin $kind"]} {
+          dict set worst "$clock_pin $kind" $figure
+        }
+      }
+      dict for {key figure} $worst {
+        puts $out [format "%s %s %s %d %.6f" $pin $key $edge $column $figure]
+      }
+    }
+  }
+}
+close $out
+
 puts [exec $::env(PYTHON) scripts/derate_views.py model $bare [file join $handoff ${design}_$corner.lib] \
   --early [dict get $::derates early cell_delay] --late [dict get $::derates late cell_delay] \
-  --name ${design}_${corner}_derated]
-file delete $bare
+  --name ${design}_${corner}_derated --setup-figures $figures_file]
+file delete $bare $axes_file $figures_file
