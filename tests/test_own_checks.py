@@ -356,3 +356,71 @@ def test_liberty_fails_on_shifted_setup_arc(tmp_path, case_liberty):
 def test_liberty_fails_on_missing_view(tmp_path):
     code, verdict, text = liberty_vs_layout(tmp_path, tmp_path / "missing.lib")
     assert (code, verdict) == (1, "FAIL"), text
+
+
+# HAND-OFF VIEW SETUP TABLES
+# A model with one setup table, rows by clock slew and columns by data slew, raised column by column, and one
+# clock-to-output arc.
+SETUP_MODEL = """library (case_part_slow) {
+  lu_table_template(template_1) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,0.1,0.3");
+    index_2("0,0.1,0.3");
+  }
+  cell ("case_part") {
+    pin("d") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+ values("0.10000,0.12000,0.15000",\\
+ "0.09000,0.11000,0.14000",\\
+ "0.08000,0.10000,0.13000");
+        }
+      }
+    }
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+ values("0.50000");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def setup_model(tmp_path, figures):
+    model = tmp_path / "model.lib"
+    model.write_text(SETUP_MODEL)
+    figures_file = tmp_path / "figures.txt"
+    figures_file.write_text("".join(f"d clk setup_rising rise {column} {value}\n" for column, value in figures))
+    result = subprocess.run([sys.executable, str(SCRIPTS / "derate_views.py"), "model", str(model), str(tmp_path / "out.lib"),
+                             "--early", "1", "--late", "1", "--name", "case_part_slow_derated",
+                             "--setup-figures", str(figures_file)], cwd=ROOT, capture_output=True, text=True)
+    return result
+
+
+def test_setup_columns_raised_to_layout(tmp_path):
+    axes = tmp_path / "axes.txt"
+    (tmp_path / "model.lib").write_text(SETUP_MODEL)
+    subprocess.run([sys.executable, str(SCRIPTS / "derate_views.py"), "axes", str(tmp_path / "model.lib"), str(axes)],
+                   check=True, cwd=ROOT)
+    assert axes.read_text().split() == ["d", "0", "0", "0.1", "0.3"]
+    result = setup_model(tmp_path, [(0, 0.1), (1, 0.13), (2, 0.1)])
+    assert result.returncode == 0, result.stderr
+    assert "1 setup tables raised, most 10.0 ps at d" in result.stdout
+    text = (tmp_path / "out.lib").read_text()
+    assert '"0.1,0.13,0.15"' in text and '"0.09,0.12,0.14"' in text and '"0.08,0.11,0.13"' in text, text
+
+
+def test_setup_raise_fails_on_partial_figures(tmp_path):
+    result = setup_model(tmp_path, [(0, 0.1), (1, 0.13)])
+    assert result.returncode != 0
+    assert "only some columns" in result.stderr
