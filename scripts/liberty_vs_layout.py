@@ -86,7 +86,8 @@ def compare(layout, liberty, tolerance):
         bound = bounds.get((key[0], key[1] + "_cell_derate"))
         if bound:
             low, high = min(low, bound[0]), max(high, bound[0])
-        excess = max(low - tolerance - theirs[0], theirs[0] - high - tolerance, 0.0)
+        # Figures come to 0.1 ps, so a difference of exactly the tolerance must not count as over it.
+        excess = round(max(low - tolerance - theirs[0], theirs[0] - high - tolerance, 0.0), 4)
         differences.append((ours[0] - theirs[0], key, ours[0], theirs[0], excess))
     return differences, misses, exceptions
 

@@ -358,6 +358,18 @@ def test_liberty_fails_on_missing_view(tmp_path):
     assert (code, verdict) == (1, "FAIL"), text
 
 
+def test_liberty_difference_at_tolerance_is_not_over():
+    sys.path.insert(0, str(SCRIPTS))
+    import liberty_vs_layout
+    layout = {("q", "clock_to_output_min"): (5.4922, "clk")}
+    liberty = {("q", "clock_to_output_min"): (5.4822, "clk")}
+    differences, misses, _ = liberty_vs_layout.compare(layout, liberty, 0.010)
+    assert not misses and differences[0][4] == 0.0
+    liberty = {("q", "clock_to_output_min"): (5.4821, "clk")}
+    differences, _, _ = liberty_vs_layout.compare(layout, liberty, 0.010)
+    assert differences[0][4] == 0.0001
+
+
 # HAND-OFF VIEW SETUP TABLES
 # A model with one setup table, rows by clock slew and columns by data slew, raised column by column, and one
 # clock-to-output arc.
