@@ -516,12 +516,22 @@ A Liberty arc takes a single derate. The clock-to-output arcs are therefore
 scaled by the cell derate, wires included, and they may lie anywhere between
 the layout's figure and the figure with the cell derate on the wires too.
 
+The model writer times the wire behind an input at one delay, whatever the
+slew at the port, where the layout's late delay of a long wire grows with
+that slew. The view step therefore raises each setup table, column by
+column, to the setup that the layout asks at the column's data slew. At the
+top this raised the tables of the long inputs (``mask_data``,
+``mask_valid``, ``scan_in``) by up to 44 ps at slow (``mask_data[77]``), and
+no partition table. A timer that, like the model writer, keeps such a wire
+at one delay reads these inputs up to that much pessimistic.
+
 The tolerance is 10 ps. On the partition (``part-8``) the view and the
 layout agree within 0.8 ps on setup and hold at table points and within
 3.3 ps between them, so the model's own error, interpolation included, is
 under 5 ps. The tolerance is twice that. A view copy with one setup arc
 raised by 50 ps fails the check, on the partition and on the small case of
-the tests. The check fails on the top (see Open items). Where a
+the tests. The check fails on the top at the slow corner (see Open items).
+Where a
 maximum-delay exception ends the worst path (setup of ``rst_n``,
 ``presetn`` and ``test_mode`` at the top), the layout has no requirement
 against the clock pin, and the port is listed as not compared.
@@ -559,12 +569,14 @@ Both levels give SIGNOFF PASS in the closure run. These items remain open:
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
-- The top's derated Liberty view asks up to 12.8 ps less setup than the
-  routed layout at table points, on 25 input ports at the slow corner and 21
-  at the fast corner (``mask_data`` and ``scan_in``), and up to 26.8 ps less
-  between table points, against the 10 ps tolerance of ``make
-  check-liberty``. This was measured on ``top-15`` and has not been repeated
-  on ``top-16``. The cause is not found. The partition's views pass.
+- ``make check-liberty`` fails on the top's view at the slow corner: between
+  table points (0.25 ns, 0.1 pF) the view asks a later clock-to-output than
+  the layout on 20 ``scan_out`` ports, up to 1.5 ps past the 10 ps
+  tolerance (``top-16``). The reading session seems to add the output pin's
+  own capacitance to the load, which is not confirmed. Setup, hold and the
+  fast corner pass, as do the partition's views. Before the setup tables
+  were raised the top's view asked up to 12.8 ps less setup than the layout
+  at table points and 31.5 ps between them.
 - The DRC of the whole top with the kit's extra rules is running on the GDS
   of ``top-16``, and its result is not in yet. Sign-off of the top ran the
   kit's main rules only. The partition's GDS passed the extra rules in its
