@@ -577,9 +577,11 @@ Both levels give SIGNOFF PASS in the closure run. These items remain open:
   fast corner pass, as do the partition's views. Before the setup tables
   were raised the top's view asked up to 12.8 ps less setup than the layout
   at table points and 31.5 ps between them.
-- The DRC of the whole top with the kit's extra rules is running on the GDS
-  of ``top-16``, and its result is not in yet. Sign-off of the top ran the
-  kit's main rules only. The partition's GDS passed the extra rules in its
-  own sign-off (``part-8``).
+- The kit's extra DRC rules are not judged on the whole top. Sign-off of the
+  top ran the kit's main rules only. The kit's deck on the GDS of ``top-16``
+  found no marker in the main rules and the angle table, and 3,072 off-grid
+  markers, all on Metal1 pin shapes of the SRAM macros; its extra-rules
+  table had not ended after 2 h 40 min. The partition's GDS passed the extra
+  rules in its own sign-off (``part-8``).
 - The density rules were not run at either level.
 - Timing at the pads of a chip was not run.

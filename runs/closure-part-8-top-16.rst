@@ -92,11 +92,32 @@ The "before" flat figures were read by the current flat check on the layouts of 
 clock pins into the skew. The flat checks now run in both modes at both corners, and fail on any
 loaded net without parasitics on either side of a partition pin.
 
+Release bars
+------------
+
+After the closure run, ``signoff run --release`` ran on the same build at both levels, each into a
+folder of its own, with every check and the release bars:
+
+::
+
+  SIGNOFF PASS trf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` passed at both levels (21 and 23 items), since the figures are those of this run. This is
+not release 1.0: the release commit, its own clean build and the hand-off views are still to come.
+
 What was not run
 ----------------
 
 - The top's drc ran the kit's main rules only (``[decks] extra_rules = false``), as in every run
-  before. A run of the kit's deck with the extra rules on the GDS of ``top-16`` was started beside
-  this record and is reported in the README when it ends.
+  before. The kit's deck was also run on the GDS of ``top-16`` with the extra rules and without the
+  density rules, four parts at a time. Every table of the main rules and the angle table ended with
+  no marker. The off-grid table gave 3,072 markers, all on Metal1 pin shapes of the SRAM macros: 512
+  in the kit's 256x32 layout and 512 in its mirrored copy at the top, and 2,048 at the 64x64
+  macros' pins in the partitions (y = 37.72 to 38.32 um and 645.96 to 646.56 um of the partition,
+  along the pin rows of ``u_dict1`` and ``u_dict0``). None lies on the block's own wires or cells.
+  The extra rules' table (``sg13g2_maximal``) had run for 2 h 40 min on one part and not ended when
+  this record was written, so the extra rules are not judged.
 - The density rules and timing at a chip's pads were not run.
-- ``make check-liberty`` was not part of this run.
+- ``make check-liberty`` was not part of this run; it ran afterwards on the same build (see the
+  integration notes, Liberty against layout).
