@@ -581,7 +581,7 @@ Both levels give SIGNOFF PASS in the closure run. These items remain open:
   top ran the kit's main rules only. The kit's deck on the GDS of ``top-16``
   found no marker in the main rules and the angle table, and 3,072 off-grid
   markers, all on Metal1 pin shapes of the SRAM macros; its extra-rules
-  table had not ended after 2 h 40 min. The partition's GDS passed the extra
+  table had not ended after two hours. The partition's GDS passed the extra
   rules in its own sign-off (``part-8``).
 - The density rules were not run at either level.
 - Timing at the pads of a chip was not run.

@@ -116,7 +116,7 @@ What was not run
   in the kit's 256x32 layout and 512 in its mirrored copy at the top, and 2,048 at the 64x64
   macros' pins in the partitions (y = 37.72 to 38.32 um and 645.96 to 646.56 um of the partition,
   along the pin rows of ``u_dict1`` and ``u_dict0``). None lies on the block's own wires or cells.
-  The extra rules' table (``sg13g2_maximal``) had run for 2 h 40 min on one part and not ended when
+  The extra rules' table (``sg13g2_maximal``) had run for over two hours on one part and not ended when
   this record was written, so the extra rules are not judged.
 - The density rules and timing at a chip's pads were not run.
 - ``make check-liberty`` was not part of this run; it ran afterwards on the same build (see the
