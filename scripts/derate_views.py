@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Scale a cell library's delays, a timing model's delay arcs or a SPEF file's wire resistances by a derate, and
-list or raise a timing model's setup arcs by the setup that the layout asks at the data slews of their tables."""
+"""Scale a cell library's delays, a timing model's delay arcs or a SPEF file's wire resistances by a derate, list
+or raise a timing model's setup arcs by the setup that the layout asks at the data slews of their tables, and list
+or rewrite its clock-to-output tables with the layout's arrival at their table points."""
 
 import argparse
 import re
@@ -15,6 +16,12 @@ PIN_GROUP = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
 RELATED_PIN = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
 CONSTRAINT = re.compile(r"^\s*(rise|fall)_constraint\s*\(\s*(\w+)\s*\)")
 SETUP_TYPES = ("setup_rising", "setup_falling")
+OUTPUT_TYPES = ("rising_edge", "falling_edge")
+DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)")
+PIN_CAPACITANCE = re.compile(r"^\s*(rise|fall)_capacitance\s*:\s*([-+0-9.eE]+)")
+DELAY_TABLE = re.compile(r"^\s*cell_(rise|fall)\s*\(\s*(\w+)\s*\)")
+SLEW_AXIS = "input_net_transition"
+LOAD_AXIS = "total_output_net_capacitance"
 # Differences under 1 ps are left alone, since the model writer and the session round apart by up to 0.2 ps.
 RAISE_FLOOR = 0.001
 
@@ -224,6 +231,119 @@ def raise_setup(lines, figures):
     return out, raised, unmeasured
 
 
+def output_tables(lines):
+    """(line number of the table's head, pin, related pin, timing type, early or late, rise or fall, template, pin
+    capacitance of that edge) of every clock-to-output delay table of an output pin.
+
+    The model writes its early arcs in the groups with an sdf_cond."""
+    tables = []
+    pin = direction = None
+    capacitance = {}
+    group = None
+    depth = 0
+    for number, line in enumerate(lines):
+        if group is None:
+            match = PIN_GROUP.match(line)
+            if match:
+                pin, direction, capacitance = match.group(1), None, {}
+            match = DIRECTION.match(line)
+            if match:
+                direction = match.group(1)
+            match = PIN_CAPACITANCE.match(line)
+            if match:
+                capacitance[match.group(1)] = float(match.group(2))
+            if TIMING_GROUP.match(line):
+                group = []
+                depth = 0
+        if group is None:
+            continue
+        group.append((number, line))
+        depth += line.count("{") - line.count("}")
+        if depth > 0:
+            continue
+        texts = [text for _, text in group]
+        kinds = [match.group(1) for match in map(TIMING_TYPE.match, texts) if match]
+        related = [match.group(1).strip() for match in map(RELATED_PIN.match, texts) if match]
+        if direction == "output" and kinds and kinds[0] in OUTPUT_TYPES:
+            if not related:
+                raise SystemExit(f"derate_views: clock-to-output arc of pin {pin} without related pin")
+            side = "early" if any("sdf_cond" in text for text in texts) else "late"
+            for head, text in group:
+                match = DELAY_TABLE.match(text)
+                if match:
+                    edge = match.group(1)
+                    if edge not in capacitance:
+                        raise SystemExit(f"derate_views: output pin {pin} has no {edge}_capacitance")
+                    tables.append((head, pin, related[0], kinds[0], side, edge, match.group(2), capacitance[edge]))
+        group = None
+    return tables
+
+
+def output_axes(lines):
+    """(pin, related pin, timing type, early or late, rise or fall, pin capacitance, clock slews, loads) of every
+    clock-to-output table, the loads counting the pin's own capacitance as the library's tables do."""
+    found = templates(lines)
+    axes = []
+    for _, pin, related, kind, side, edge, template, capacitance in output_tables(lines):
+        indices = found.get(template)
+        if not indices or set(indices) != {SLEW_AXIS, LOAD_AXIS}:
+            raise SystemExit(f"derate_views: template {template} of output {pin} has no clock slew and load axes")
+        axes.append((pin, related, kind, side, edge, capacitance, indices[SLEW_AXIS], indices[LOAD_AXIS]))
+    return axes
+
+
+def replace_outputs(lines, figures):
+    """Write every clock-to-output table with the layout's arrival at each of its points.
+
+    figures holds {(pin, related pin, timing type, early or late, rise or fall, slew row, load column): ns}. A
+    table without a figure at every point stops the run. Returns the lines, the number of tables written and
+    the largest change (ns, pin)."""
+    found = templates(lines)
+    out = list(lines)
+    written = 0
+    largest = (0.0, "")
+    for number, pin, related, kind, side, edge, template, _ in reversed(output_tables(lines)):
+        indices = found[template]
+        slews, loads = len(indices[SLEW_AXIS]), len(indices[LOAD_AXIS])
+        keys = [[(pin, related, kind, side, edge, row, column) for column in range(loads)] for row in range(slews)]
+        missing = [key for row in keys for key in row if key not in figures]
+        if missing:
+            raise SystemExit(f"derate_views: no layout figure for {len(missing)} points of the {side} {edge} "
+                             f"clock-to-output table of {pin}")
+        start = number
+        while "values" not in out[start]:
+            start += 1
+        rows, end = read_values(out, start)
+        slew_first = next(iter(indices)) == SLEW_AXIS
+        if not slew_first:
+            rows = [list(column) for column in zip(*rows)]
+        if len(rows) != slews or any(len(row) != loads for row in rows):
+            raise SystemExit(f"derate_views: the {side} {edge} clock-to-output table of {pin} does not fit its axes")
+        new = [[figures[key] for key in row] for row in keys]
+        change = max(abs(value - old) for row, old_row in zip(new, rows) for value, old in zip(row, old_row))
+        largest = max(largest, (change, pin))
+        if not slew_first:
+            new = [list(column) for column in zip(*new)]
+        indent = out[start][:len(out[start]) - len(out[start].lstrip())]
+        out[start:end] = write_values(indent, new)
+        written += 1
+    return out, written, largest
+
+
+def read_arrivals(path):
+    figures = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) != 8:
+                raise SystemExit(f"derate_views: cannot read '{line.strip()}' in {path}")
+            pin, related, kind, side, edge, row, column, value = fields
+            figures[(pin, related, kind, side, edge, int(row), int(column))] = float(value)
+    if not figures:
+        raise SystemExit(f"derate_views: {path} holds no figure")
+    return figures
+
+
 def read_figures(path):
     figures = {}
     with open(path) as source:
@@ -260,14 +380,15 @@ def derate_spef(lines, factor):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["liberty", "model", "spef", "axes"])
+    parser.add_argument("kind", choices=["liberty", "model", "spef", "axes", "outputs"])
     parser.add_argument("source")
-    parser.add_argument("output", help="the copy, or for axes the list of each pin's setup slews")
+    parser.add_argument("output", help="the copy, or for axes and outputs the list of the tables' axes")
     parser.add_argument("--factor", type=float, help="derate of a library or of wires")
     parser.add_argument("--early", type=float, help="early derate of a model's delay arcs")
     parser.add_argument("--late", type=float, help="late derate of a model's delay arcs")
     parser.add_argument("--name", help="library name of the copy")
     parser.add_argument("--setup-figures", help="setup that the layout asks at each data slew of a model's setup tables")
+    parser.add_argument("--output-figures", help="the layout's arrival at each point of a model's clock-to-output tables")
     args = parser.parse_args()
 
     with open(args.source) as source:
@@ -281,9 +402,23 @@ def main():
                 output.write(f"{pin} {clock_slew:g} {' '.join(f'{slew:g}' for slew in slews)}\n")
         print(f"derate_views: axes {args.source}: {len(axes)} pins with setup tables")
         return
+    if args.kind == "outputs":
+        axes = output_axes(lines)
+        if not axes:
+            raise SystemExit("derate_views: no clock-to-output table found")
+        with open(args.output, "w") as output:
+            for pin, related, kind, side, edge, capacitance, slews, loads in axes:
+                output.write(f"{pin} {related} {kind} {side} {edge} {capacitance:g} "
+                             f"{','.join(f'{slew:g}' for slew in slews)} {','.join(f'{load:g}' for load in loads)}\n")
+        print(f"derate_views: outputs {args.source}: {len(axes)} clock-to-output tables")
+        return
     if args.kind == "model":
         if not args.name or args.early is None or args.late is None:
             parser.error("a model needs --name, --early and --late")
+        if args.output_figures:
+            lines, written, largest = replace_outputs(lines, read_arrivals(args.output_figures))
+            print(f"derate_views: {written} clock-to-output tables written from the layout, largest change "
+                  f"{largest[0] * 1000:.1f} ps at {largest[1]}")
         lines, scaled = derate_model(lines, args.early, args.late, args.name)
         if args.setup_figures:
             lines, raised, unmeasured = raise_setup(lines, read_figures(args.setup_figures))

@@ -10,8 +10,9 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent / "liberty_vs_layout.tcl"
 
-# Input slew on data and clock ports (ns) and output load (pF). The first point lies on every table of the
-# views, the second between table points.
+# Input slew on data and clock ports (ns) and output load (pF). The first point lies on the slew axes of the
+# setup and hold tables, the second between the points of every table. The clock-to-output tables take load
+# points of their own, so both lie between points there on most ports.
 POINTS = {
     "table": (0.0966, 0.0966, 0.039),
     "between": (0.25, 0.25, 0.1),

@@ -436,3 +436,81 @@ def test_setup_raise_fails_on_partial_figures(tmp_path):
     result = setup_model(tmp_path, [(0, 0.1), (1, 0.13)])
     assert result.returncode != 0
     assert "only some columns" in result.stderr
+
+
+# HAND-OFF VIEW CLOCK-TO-OUTPUT TABLES
+# A model with an output whose late and early clock-to-output arcs have tables by clock slew and load, the
+# first load being the pin's own capacitance.
+OUTPUT_MODEL = """library (case_part_slow) {
+  lu_table_template(template_2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("0,0.2");
+    index_2("0.004,0.1");
+  }
+  cell ("case_part") {
+    pin("q") {
+      direction : output;
+      capacitance : 0.004;
+      rise_capacitance : 0.004;
+      fall_capacitance : 0.004;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        sdf_cond : "1'b1";
+        cell_rise(template_2) {
+ values("0.40000,0.50000",\\
+ "0.42000,0.52000");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_2) {
+ values("0.60000,0.70000",\\
+ "0.62000,0.72000");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def output_model(tmp_path, points):
+    model = tmp_path / "model.lib"
+    model.write_text(OUTPUT_MODEL)
+    arrivals = tmp_path / "arrivals.txt"
+    arrivals.write_text("".join(f"q clk rising_edge {side} rise {row} {column} {value}\n"
+                                for side, row, column, value in points))
+    return subprocess.run([sys.executable, str(SCRIPTS / "derate_views.py"), "model", str(model),
+                           str(tmp_path / "out.lib"), "--early", "1", "--late", "2", "--name", "case_part_slow_derated",
+                           "--output-figures", str(arrivals)], cwd=ROOT, capture_output=True, text=True)
+
+
+def test_output_tables_listed_with_loads(tmp_path):
+    (tmp_path / "model.lib").write_text(OUTPUT_MODEL)
+    axes = tmp_path / "outputs.txt"
+    subprocess.run([sys.executable, str(SCRIPTS / "derate_views.py"), "outputs", str(tmp_path / "model.lib"),
+                    str(axes)], check=True, cwd=ROOT)
+    assert axes.read_text().splitlines() == ["q clk rising_edge early rise 0.004 0,0.2 0.004,0.1",
+                                             "q clk rising_edge late rise 0.004 0,0.2 0.004,0.1"]
+
+
+def test_output_tables_written_from_layout(tmp_path):
+    points = [(side, row, column, base + 0.1 * column + 0.01 * row)
+              for side, base in (("early", 0.3), ("late", 0.55)) for row in (0, 1) for column in (0, 1)]
+    result = output_model(tmp_path, points)
+    assert result.returncode == 0, result.stderr
+    assert "2 clock-to-output tables written from the layout, largest change 110.0 ps at q" in result.stdout
+    text = (tmp_path / "out.lib").read_text()
+    # The early table as measured, the late one measured and then doubled by its derate.
+    assert '"0.3,0.4"' in text and '"0.31,0.41"' in text, text
+    assert '"1.1,1.3"' in text and '"1.12,1.32"' in text, text
+
+
+def test_output_tables_fail_on_missing_point(tmp_path):
+    points = [(side, row, column, 0.5) for side in ("early", "late") for row in (0, 1) for column in (0, 1)]
+    result = output_model(tmp_path, points[:-1])
+    assert result.returncode != 0
+    assert "no layout figure for 1 points of the late rise clock-to-output table of q" in result.stderr

@@ -83,7 +83,72 @@ for {set column 0} {$column < [llength [lindex [dict values $axes] 0]]} {incr co
 }
 close $out
 
+# CLOCK-TO-OUTPUT
+# The model writer's latest clock-to-output came out about 10 ps later than this session's timing of the same
+# path on the top's scan outputs, which leave through a partition's arcs, at the tables' own points too; the
+# earliest agreed. Each clock-to-output table is written again with the session's arrival at each of its
+# points, without derates as the writer's arcs are, and takes the cell derate below with the others. A
+# table's load counts the pin's own capacitance, so the port's load is the index less that capacitance.
+set outputs_file [file join $handoff ${design}_${corner}_outputs.txt]
+set arrivals_file [file join $handoff ${design}_${corner}_arrivals.txt]
+puts [exec $::env(PYTHON) scripts/derate_views.py outputs $bare $outputs_file]
+set tables {}
+set file [open $outputs_file]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line pin related kind side edge capacitance slews loads
+  dict lappend tables $related [list $pin $kind $side $edge $capacitance [split $slews ,] [split $loads ,]]
+}
+close $file
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    sdc_set_timing_derate $side $kind 1.0
+  }
+}
+set out [open $arrivals_file w]
+dict for {related list} $tables {
+  set clock ""
+  foreach candidate [all_clocks] {
+    if {[get_full_name [lindex [get_property $candidate sources] 0]] eq $related} {
+      set clock $candidate
+    }
+  }
+  if {$clock eq ""} {
+    error "handoff_views: no clock at $related"
+  }
+  set slews [lsort -real -unique [concat {*}[lmap table $list { lindex $table 5 }]]]
+  set columns [tcl::mathfunc::max {*}[lmap table $list { llength [lindex $table 6] }]]
+  foreach slew $slews {
+    set_input_transition $slew [get_ports $related]
+    foreach variant {{early rise} {early fall} {late rise} {late fall}} {
+      lassign $variant side edge
+      for {set column 0} {$column < $columns} {incr column} {
+        set measured {}
+        foreach table $list {
+          lassign $table pin kind table_side table_edge capacitance table_slews loads
+          set row [lsearch -real -exact $table_slews $slew]
+          if {$table_side ne $side || $table_edge ne $edge || $row < 0 || $column >= [llength $loads]} continue
+          set_load [expr {max(0.0, [lindex $loads $column] - $capacitance)}] [get_ports $pin]
+          lappend measured [list $pin $kind $row]
+        }
+        foreach item $measured {
+          lassign $item pin kind row
+          set from [expr {$kind eq "rising_edge" ? "-rise_from" : "-fall_from"}]
+          set ends [find_timing_paths $from $clock -${edge}_to [get_ports $pin] \
+            -path_delay [expr {$side eq "early" ? "min" : "max"}] -unconstrained -group_path_count 1 \
+            -endpoint_path_count 1]
+          if {![llength $ends]} {
+            error "handoff_views: no path from $related to $pin ($side $edge)"
+          }
+          puts $out [format "%s %s %s %s %s %d %d %.6f" $pin $related $kind $side $edge $row $column \
+            [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]]
+        }
+      }
+    }
+  }
+}
+close $out
+
 puts [exec $::env(PYTHON) scripts/derate_views.py model $bare [file join $handoff ${design}_$corner.lib] \
   --early [dict get $::derates early cell_delay] --late [dict get $::derates late cell_delay] \
-  --name ${design}_${corner}_derated --setup-figures $figures_file]
-file delete $bare $axes_file $figures_file
+  --name ${design}_${corner}_derated --setup-figures $figures_file --output-figures $arrivals_file]
+file delete $bare $axes_file $figures_file $outputs_file $arrivals_file
