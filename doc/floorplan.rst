@@ -3,7 +3,7 @@ Floorplan derivation
 
 The top must be 1.5 times as tall as wide, and its own area must start at 52% utilization while the
 partition starts at 50%. With the channels and the strips fixed by the logic they hold, both rules
-hold for one partition shape only. We derive that shape from the synthesized areas, and both
+hold for one partition shape only. That shape is derived from the synthesized areas, and both
 floorplans read the result, so a change of the RTL moves both outlines together.
 
 ``scripts/outline.py`` does the derivation and writes ``build/outline/outline.tcl``, which the
@@ -47,7 +47,7 @@ The west and east strips run beside the column, so their widths are their areas 
 C\ :sub:`h`. The south strip spans the whole core width W = west + C\ :sub:`w` + east, so its
 height is its area at 52% over W, and at least one calorimeter table and its 10 um halo
 (128.78 um). The core height is H = south + C\ :sub:`h`. The only free
-value left is w, and we solve
+value left is w, which solves
 
   (H + 15.12) = 1.5 (W + 9.6)
 

@@ -234,7 +234,7 @@ TopMetal2 everywhere, over the partitions too, so the TopMetal2 straps over
 the partitions are the top's grid.
 
 The top's abstract is written from the routed layout with every used layer
-blocked in full. We read one written in that way from ``top-16``. It has an
+blocked in full. The one written in that way from ``top-16`` has an
 obstruction over the whole outline on every layer from Metal1 to TopMetal2,
 and the DEF has no routing blockage besides. The chip therefore routes
 nothing over the block. On TopMetal2 the straps leave gaps of 21.2 um
@@ -369,7 +369,7 @@ interface*, Where requests meet).
        is in the first cycle after the rise takes three more cycles.
      - ``pclk`` must run for the release.
 
-At power-up we hold both pins low with both clocks running, ``rst_n`` for at
+At power-up, hold both pins low with both clocks running, ``rst_n`` for at
 least three ``clk`` cycles. After the release the block is idle with run
 enable clear. SRAM contents are not reset, so software loads the
 dictionaries, the attribute tables and the calorimeter tables over APB while
@@ -420,8 +420,8 @@ chains shifted intact through the final netlist (closure run).
   1 selects the scan path and opens the clock gates.
 
 Only these two modes are timed. The equivalence check leaves a change of
-``test_mode`` unchecked (see Open items). Until it is checked, we recommend
-changing ``test_mode`` only after both reset pins have been low for at least
+``test_mode`` unchecked (see Open items). Until it is checked, change
+``test_mode`` only after both reset pins have been low for at least
 three cycles of their clocks, so that both inputs of the reset bypass are
 low.
 

@@ -3,7 +3,7 @@ Hit-history depth from the first synthesis
 
 ``HISTORY_DEPTH`` is the one sizing parameter of the partition. The
 specification sets it at the first synthesis to the value whose partition
-cell count comes nearest the planned 17,000 cells. We synthesized
+cell count comes nearest the planned 17,000 cells. The run synthesized
 ``trf_part`` alone at each of the three accepted values, with the flow's
 synthesis script, the slow-corner libraries and the partition's functional
 constraints, before scan insertion and hold repair.
@@ -32,7 +32,7 @@ constraints, before scan insertion and hold repair.
      - 527,186
      - +714
 
-We set ``HISTORY_DEPTH`` to 3. Each extra bin of history costs 1,230
+``HISTORY_DEPTH`` is set to 3. Each extra bin of history costs 1,230
 flip-flops (six superlayer slices of 216 bits) and 2,800 to 3,400 cells with
 the OR into the segment finder. The test cases were regenerated for depth 3
 and all twelve bench runs pass.

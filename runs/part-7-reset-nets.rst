@@ -62,4 +62,4 @@ Fix
 Setup has about 1 ns more slack than in ``part-6`` (+0.190 ns). Part of
 that is the reset leaving the port, whose 4.8 ns budget bounded the
 recovery paths, and part is a different placement from a changed netlist.
-We did not trace it further.
+It was not traced further.

@@ -65,5 +65,5 @@ Fix
      - 99.7%
 
 The merge path was not changed directly. It met timing in ``top-14``
-without a change of its own, which we read as the effect of the
+without a change of its own, which is read as the effect of the
 placement after the hold cells came out, not as a fix.

@@ -8,7 +8,7 @@ With the reset trees in place, the top met its functional setup after the clock 
   [INFO GRT-9038] Overflow: 38520 tracks on 22652 gcell edges, 19800 edges short of tracks.
   [INFO GRT-9011] Tightest area (1944.0, 1958.4) (1972.8, 1987.2) um: 547% of what detailed routing can fill; 6.5% of the die is above 100%.
 
-We stopped it after the overflow stayed near 37,000 tracks for several rounds.
+It was stopped after the overflow stayed near 37,000 tracks for several rounds.
 
 Diagnosis
 ---------

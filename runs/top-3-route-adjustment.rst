@@ -6,7 +6,7 @@ With the tables in the south strip, global routing still did not converge::
   [INFO GRT-9038] Overflow of the first routes: 118318 tracks on 26281 gcell edges, 20945 edges short of tracks.
   [INFO GRT-9038] Overflow: 32636 tracks on 11975 gcell edges, 545 edges short of tracks.
 
-We stopped it after 25 rounds.
+It was stopped after 25 rounds.
 
 Diagnosis
 ---------
@@ -19,7 +19,7 @@ routing. Without the tables the strip carries no bottleneck any more, so the dem
 east logic itself: the capture registers beside each partition, the mask ring, the merge and the
 configuration bus from the south strip up to each partition.
 
-We tried the adjustments on the placed layout of this run, each with the same placement:
+The adjustments were tried on the placed layout of this run, each with the same placement:
 
 =====================================================  ===================  ==========
 Adjustment (Metal1, Metal2, Metal3, Metal4, Metal5)    Rounds               Congestion

@@ -8,8 +8,8 @@ and ``clocks`` groups (``--only``), with the partition's views as they stood aft
 Where the spread of the tree came from
 --------------------------------------
 
-We read the late arrival of ``clk`` at every clock pin of the routed ``top-7`` at the slow corner and
-traced each pin back through the tree. The top's 4,450 registers on ``clk`` lay between 2.434 and
+The late arrival of ``clk`` was read at every clock pin of the routed ``top-7`` at the slow corner, and
+each pin was traced back through the tree. The top's 4,450 registers on ``clk`` lay between 2.434 and
 3.267 ns:
 
 - The early end is the plain leaves of the tree. 448 registers are below 2.55 ns, among them the read
@@ -87,7 +87,7 @@ What stays open
 - The own check of the clock trunks fails at both levels: 88.3% of the top's trunk length is on
   Metal4 and Metal5 under the long-life rule (88.6% in ``top-7``) and 94.7% of the partition's, against
   95%. ``make handoff`` stops at that check, so no complete hand-off folder was made.
-- Skew across the levels still misses. We ran the flat timing of ``make check-flat-slow`` by hand, with
+- Skew across the levels still misses. The flat timing of ``make check-flat-slow`` was run by hand, with
   the top's parasitics from the ``--only`` runs above and the partition's from its whole sign-off run
   that was still going on. The make target itself found no clock, because ``TOP_SDC`` is not set in
   ``mk/checks.mk``, and reported ``no_clock_sinks``. The figures, at the slow corner:

@@ -3,7 +3,7 @@ trunk-1: why the clock trunks leave Metal4 and Metal5 (trial, not in the flow)
 
 The own clock-trunk report reads 94.7% of the partition's trunk length
 (run ``part-6``) and 88.3% of the top's (``top-10``) on Metal4 and Metal5 at
-double width, against 95%. We traced the rest on a scratch build of both
+double width, against 95%. The rest was traced on a scratch build of both
 levels, outside the build that was signed off.
 
 Causes
