@@ -76,9 +76,3 @@ modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
-
-# The kit's extra DRC rules run on one core and take over an hour on a die of
-# this size; the top is checked with the main rules, as at a release, and each
-# partition's GDS passed the extra rules in its own run.
-[decks]
-extra_rules = false
