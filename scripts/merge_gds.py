@@ -48,5 +48,9 @@ for index in top[0].each_child_cell():
 if empty:
     fail(f"{len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
-layout.write(names["out"])
+# Without time stamps the same layout gives the same file, so the hand-off checksums repeat from build to build.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(names["out"], save)
 print(f"merge_gds: wrote {names['out']} with {layout.cells()} cells, top {top[0].name}")
