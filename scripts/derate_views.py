@@ -330,29 +330,15 @@ def replace_outputs(lines, figures):
     return out, written, largest
 
 
-def read_arrivals(path):
+def read_points(path, width):
+    """{key: ns} from lines of width fields, the last a figure and the others its key (numbers as integers)."""
     figures = {}
     with open(path) as source:
         for line in source:
             fields = line.split()
-            if len(fields) != 8:
+            if len(fields) != width:
                 raise SystemExit(f"derate_views: cannot read '{line.strip()}' in {path}")
-            pin, related, kind, side, edge, row, column, value = fields
-            figures[(pin, related, kind, side, edge, int(row), int(column))] = float(value)
-    if not figures:
-        raise SystemExit(f"derate_views: {path} holds no figure")
-    return figures
-
-
-def read_figures(path):
-    figures = {}
-    with open(path) as source:
-        for line in source:
-            fields = line.split()
-            if len(fields) != 6:
-                raise SystemExit(f"derate_views: cannot read '{line.strip()}' in {path}")
-            pin, related, kind, edge, column, value = fields
-            figures[(pin, related, kind, edge, int(column))] = float(value)
+            figures[tuple(int(field) if field.isdigit() else field for field in fields[:-1])] = float(fields[-1])
     if not figures:
         raise SystemExit(f"derate_views: {path} holds no figure")
     return figures
@@ -416,12 +402,12 @@ def main():
         if not args.name or args.early is None or args.late is None:
             parser.error("a model needs --name, --early and --late")
         if args.output_figures:
-            lines, written, largest = replace_outputs(lines, read_arrivals(args.output_figures))
+            lines, written, largest = replace_outputs(lines, read_points(args.output_figures, 8))
             print(f"derate_views: {written} clock-to-output tables written from the layout, largest change "
                   f"{largest[0] * 1000:.1f} ps at {largest[1]}")
         lines, scaled = derate_model(lines, args.early, args.late, args.name)
         if args.setup_figures:
-            lines, raised, unmeasured = raise_setup(lines, read_figures(args.setup_figures))
+            lines, raised, unmeasured = raise_setup(lines, read_points(args.setup_figures, 6))
             if raised:
                 worst = max(raised)
                 print(f"derate_views: {len(raised)} setup tables raised, most {worst[0] * 1000:.1f} ps at {worst[1]} "

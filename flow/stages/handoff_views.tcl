@@ -19,6 +19,14 @@ proc set_timing_derate {args} {
   sdc_set_timing_derate {*}$args
 }
 
+# The lines of a list that derate_views.py wrote
+proc file_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  return $lines
+}
+
 set corner $::env(TRF_CORNER)
 load_stage 6_1_eco
 read_spef $::env(HANDOFF_SPEF)
@@ -44,12 +52,10 @@ set axes_file [file join $handoff ${design}_${corner}_axes.txt]
 set figures_file [file join $handoff ${design}_${corner}_setup.txt]
 puts [exec $::env(PYTHON) scripts/derate_views.py axes $bare $axes_file]
 set axes {}
-set file [open $axes_file]
-foreach line [split [string trim [read $file]] "\n"] {
+foreach line [file_lines $axes_file] {
   dict set axes [lindex $line 0] [lrange $line 2 end]
   lappend clock_slews [lindex $line 1]
 }
-close $file
 if {[llength [lsort -unique $clock_slews]] != 1} {
   error "handoff_views: the setup tables start at different clock slews"
 }
@@ -93,12 +99,10 @@ set outputs_file [file join $handoff ${design}_${corner}_outputs.txt]
 set arrivals_file [file join $handoff ${design}_${corner}_arrivals.txt]
 puts [exec $::env(PYTHON) scripts/derate_views.py outputs $bare $outputs_file]
 set tables {}
-set file [open $outputs_file]
-foreach line [split [string trim [read $file]] "\n"] {
+foreach line [file_lines $outputs_file] {
   lassign $line pin related kind side edge capacitance slews loads
   dict lappend tables $related [list $pin $kind $side $edge $capacitance [split $slews ,] [split $loads ,]]
 }
-close $file
 foreach side {-early -late} {
   foreach kind {-cell_delay -net_delay} {
     sdc_set_timing_derate $side $kind 1.0
