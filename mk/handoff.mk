@@ -8,7 +8,7 @@ PART_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/handoff/trf_p
 TOP_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/handoff/trf_top_$(corner).lib)
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff top-views handoff-views handoff-readback
+.PHONY: handoff top-views handoff-views handoff-readback handoff-checksums
 
 # TOP VIEWS
 # One session a corner, from the constraints without port drivers, as for the partition.
@@ -156,3 +156,12 @@ handoff-readback:
 	  || status=1; \
 	echo "readback not read: the clock-trunk report and the project's own constraints, which source the sign-off installation"; \
 	} > $(READBACK); cat $(READBACK); exit $$status
+
+# RELEASE CHECKSUMS
+# The collection's checksum list, copied into the documents of a release with a line that says where it
+# came from. Run on the release build after 'make handoff'.
+RELEASE ?= 1.0
+handoff-checksums:
+	@test -s $(HANDOFF)/SHA256SUMS || { echo "handoff-checksums: run 'make handoff' first"; exit 1; }
+	{ echo "# build/handoff/SHA256SUMS of the release $(RELEASE) run, copied by make handoff-checksums"; \
+	  cat $(HANDOFF)/SHA256SUMS; } > doc/handoff-$(RELEASE).sha256
