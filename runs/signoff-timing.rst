@@ -4,13 +4,13 @@ Flow timing against sign-off: the via resistance
 After ``part-4`` and ``top-5`` reached GDS, sign-off's ``slack`` and ``electrical`` groups read
 both levels worse than the flow had.
 
-=========================  ==============  ==============  ==============  ==============
-Figure                     part-4 flow     part-4 sign-off top-5 flow      top-5 sign-off
-=========================  ==============  ==============  ==============  ==============
-Setup slack, slow          +0.618 ns       +0.500 ns       -0.000 ns       -0.777 ns
-Hold slack, fast           +0.002 ns       -0.026 ns       +0.071 ns       -0.077 ns
-Slew over 0.9 ns, slow     none            none            none            68 pins
-=========================  ==============  ==============  ==============  ==============
+=========================  ==============  ===============  ==============  ==============
+Figure                     part-4 flow     part-4 sign-off  top-5 flow      top-5 sign-off
+=========================  ==============  ===============  ==============  ==============
+Setup slack, slow          +0.618 ns       +0.500 ns        -0.000 ns       -0.777 ns
+Hold slack, fast           +0.002 ns       -0.026 ns        +0.071 ns       -0.077 ns
+Slew over 0.9 ns, slow     none            none             none            68 pins
+=========================  ==============  ===============  ==============  ==============
 
 The partition's miss was one scan input::
 
