@@ -4,8 +4,9 @@ Integration notes
 Semois-TRF is handed to chip integration as one hard block, ``trf_top``,
 with the four ``trf_part`` partitions already placed inside it. These notes
 say what the block needs from the chip and what comes with it. The figures
-are read from the layouts of ``part-8`` and ``top-16``, as the closure run
-built them, unless another run is named.
+are read from the layouts of ``part-8`` and ``top-16`` as the release run of
+release 1.0 built them (the same layouts as the closure run, DEF for DEF),
+unless another run is named.
 
 Outline
 -------
@@ -482,9 +483,12 @@ target is an open item, not a reason to hold the views back.
 
 ``make handoff`` writes ``SHA256SUMS`` over every other file of the
 collection, and ``make handoff-readback`` checks the collection against it
-before it reads the views back. The release build is not final, so no
-checksum is given here. The values are those of ``SHA256SUMS`` in the
-release collection.
+before it reads the views back. The checksums of release 1.0 are listed in
+*Semois-TRF release 1.0*, Views, and in ``doc/handoff-1.0.sha256``, both
+copied from the release collection.
+
+The merged GDS files are written without time stamps, so a build of the
+same layout gives the same checksums.
 
 The derated Liberty views carry the end-of-life derates in their arcs, so
 the chip must not derate these cells again. They are written from each
@@ -578,17 +582,17 @@ cells out, or their arcs are derated twice.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the closure run. These items remain open:
+Both levels give SIGNOFF PASS in the release run, and ``signoff run
+--release`` passes at both. These items remain open:
 
 - The equivalence check of the placed partition (``part-8``) passes with
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
-- The kit's extra DRC rules are not judged on the whole top. Sign-off of the
-  top ran the kit's main rules only. The kit's deck on the GDS of ``top-16``
-  found no marker in the main rules and the angle table, and 3,072 off-grid
-  markers, all on Metal1 pin shapes of the SRAM macros; its extra-rules
-  table had not ended after two hours. The partition's GDS passed the extra
-  rules in its own sign-off (``part-8``).
-- The density rules were not run at either level.
+- The kit's density rules were not run at either level, and no fill was
+  added. The chip's fill and density check must cover the block.
 - Timing at the pads of a chip was not run.
+- The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
+  3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM
+  macros (``runs/closure-part-8-top-16.rst``). Sign-off takes the kit's
+  macros as black boxes and does not count them.

@@ -8,34 +8,34 @@ ECO stage and on global routes otherwise. Overflow is the global router's count 
 capacity at the end (at the first routes in brackets). DRC is the router's marker count after
 detailed routing. Cell area excludes fill and macros.
 
-=======  =====  ================  =========  ==========  =========  ================  =====  ===========
-Run      Level  Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow          DRC    Cell area
-=======  =====  ================  =========  ==========  =========  ================  =====  ===========
-part-1   part   GDS               +0.226     0           +0.043     0 (3,177)         0      531,167
-top-1    top    clock tree        -1.830     -23.841     +0.035     not reached       --     411,780
-part-2   part   GDS               +0.592     0           +0.013     0                 0      543,906
-top-2    top    global route      +0.323     0           +0.040     stopped (95,911)  --     411,221
-part-3   part   GDS               +0.561     0           +0.050     0 (4,021)         0      542,482
-top-3    top    global route      --         --          --         stopped (118,318) --     --
-top-4    top    ECO (GDS failed)  +0.058     0           +0.064     0 (44,785)        0      488,917
-part-4   part   GDS               +0.618     0           +0.002     0 (4,169)         0      544,654
-top-5    top    GDS               -0.000     -0.000      +0.071     0 (46,555)        0      491,663
-part-5   part   GDS               +0.288     0           +0.094     0 (3,907)         0      548,070
-top-6    top    GDS               +0.007     0           +0.094     0                 0      519,368
-part-6   part   GDS               +0.269     0           +0.081     0                 0      547,951
-top-7    top    GDS               -0.026     -0.084      +0.069     0 (45,298)        0      526,416
-top-8    top    GDS               +0.017     0           +0.050     0 (45,613)        0      517,786
-top-9    top    GDS               +0.117     0           +0.071     0 (45,298)        0      533,448
-top-10   top    GDS               +0.116     0           +0.071     0 (45,298)        0      533,528
-top-11   top    GDS               +0.050     0           +0.066     0                 0      --
-top-12   top    GDS               +0.073     0           +0.066     0                 0      518,171
-part-7   part   GDS               +1.017     0           +0.082     0                 0      551,416
-top-13   top    GDS               -0.147     -0.332      +0.063     not kept          0      --
-part-8   part   GDS               +1.046     0           +0.076     0 (2,173)         0      550,288
-top-14   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
-top-15   top    GDS               +0.161     0           +0.065     3 (49,600)        0      502,128
-top-16   top    GDS               +0.255     0           +0.064     3 (49,600)        0      511,706
-=======  =====  ================  =========  ==========  =========  ================  =====  ===========
+=======  =====  ================  =========  ==========  =========  =================  =====  ===========
+Run      Level  Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow           DRC    Cell area
+=======  =====  ================  =========  ==========  =========  =================  =====  ===========
+part-1   part   GDS               +0.226     0           +0.043     0 (3,177)          0      531,167
+top-1    top    clock tree        -1.830     -23.841     +0.035     not reached        --     411,780
+part-2   part   GDS               +0.592     0           +0.013     0                  0      543,906
+top-2    top    global route      +0.323     0           +0.040     stopped (95,911)   --     411,221
+part-3   part   GDS               +0.561     0           +0.050     0 (4,021)          0      542,482
+top-3    top    global route      --         --          --         stopped (118,318)  --     --
+top-4    top    ECO (GDS failed)  +0.058     0           +0.064     0 (44,785)         0      488,917
+part-4   part   GDS               +0.618     0           +0.002     0 (4,169)          0      544,654
+top-5    top    GDS               -0.000     -0.000      +0.071     0 (46,555)         0      491,663
+part-5   part   GDS               +0.288     0           +0.094     0 (3,907)          0      548,070
+top-6    top    GDS               +0.007     0           +0.094     0                  0      519,368
+part-6   part   GDS               +0.269     0           +0.081     0                  0      547,951
+top-7    top    GDS               -0.026     -0.084      +0.069     0 (45,298)         0      526,416
+top-8    top    GDS               +0.017     0           +0.050     0 (45,613)         0      517,786
+top-9    top    GDS               +0.117     0           +0.071     0 (45,298)         0      533,448
+top-10   top    GDS               +0.116     0           +0.071     0 (45,298)         0      533,528
+top-11   top    GDS               +0.050     0           +0.066     0                  0      --
+top-12   top    GDS               +0.073     0           +0.066     0                  0      518,171
+part-7   part   GDS               +1.017     0           +0.082     0                  0      551,416
+top-13   top    GDS               -0.147     -0.332      +0.063     not kept           0      --
+part-8   part   GDS               +1.046     0           +0.076     0 (2,173)          0      550,288
+top-14   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
+top-15   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
+top-16   top    GDS               +0.255     0           +0.064     3 (49,600)         0      511,706
+=======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
 of the stages came out the same. ``top-9`` and ``top-10`` changed only the top's ECO stage, and the
@@ -62,7 +62,8 @@ at one gcell edge of the east strip, which detailed routing resolved (0 markers)
 
 ``top-16`` is ``top-15``'s route with the ECO stage that balances the clock over both levels'
 flip-flops. It and ``part-8`` were built again from a clean checkout for the closure run, and the
-partition's DEF came out the same.
+partition's DEF came out the same. Both were built once more from a clean checkout of the release commit for the
+release 1.0 run, and both DEF files came out the same as in the closure run.
 
 Records
 -------
@@ -84,3 +85,4 @@ Records
 - ``signoff-part-8-top-15.rst``: the whole sign-off of both levels on the second review's RTL.
 - ``top-16-flat-clock.rst``: top-16 and its trials, the clock balanced over both levels and the clock pins' transition.
 - ``closure-part-8-top-16.rst``: the closure run, a whole sign-off of both levels from a clean checkout.
+- ``release-1.0.rst``: the release 1.0 run, sign-off, hand-off views and release bars from a clean checkout.
