@@ -30,7 +30,7 @@ What 1.0 contains
   constraints against the kit, and each level's Liberty view against its
   layout.
 - The hand-off views of both levels (below) and the integration notes
-  (*Semois-TRF integration notes*).
+  (*Integration notes*).
 
 Sign-off
 --------
@@ -77,8 +77,8 @@ Views
 Liberty views at slow, typical and fast, the partition's flow views that go
 with the top's netlist, parasitics at the three corners from the sign-off
 run, constraints for integration by level, mode and corner, the project's
-constraints for reference, and the clock-trunk report (*Semois-TRF
-integration notes*, Views). ``make handoff-readback`` read every view back
+constraints for reference, and the clock-trunk report (*Integration
+notes*, Views). ``make handoff-readback`` read every view back
 in fresh sessions (33 lines, none failed); it did not read the clock-trunk
 report or the project's own constraints, which source the sign-off
 installation. ``make check-liberty`` passed at both levels at slow and
