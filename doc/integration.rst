@@ -589,8 +589,15 @@ Both levels give SIGNOFF PASS in the release run, and ``signoff run
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
-- The kit's density rules were not run at either level, and no fill was
-  added. The chip's fill and density check must cover the block.
+- No fill was added, and the kit's density rules fail at both levels
+  (``make density`` on the rebuild of release 1.0, ``runs/rebuild-1.0.rst``).
+  Global densities of the partition and the top: Activ 34.5% and 33.1%
+  (minimum 35%), Metal1 28.4% and 27.2%, Metal2 to Metal5 10.6% to 15.5%
+  (minimum 35%), TopMetal1 8.5% and 8.2%, TopMetal2 0% and 16.0% (minimum
+  25%). The top also breaks the 25% minimum of Metal1 to Metal5 in 800 um
+  windows (148 markers). No maximum is exceeded. The chip's fill must bring every layer
+  over its minimum across the block, and the chip's density check must
+  cover it.
 - Timing at the pads of a chip was not run.
 - The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
   3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM

@@ -162,5 +162,11 @@ Open items
   held at 0 and held at 1; with ``test_mode`` free it ends without an
   answer, so a pulse on the clears while ``test_mode`` changes is not
   checked (``signoff/pending``, ``equivalence_test_mode_change``).
-- The kit's density rules were not run, and no fill is drawn.
+- No fill is drawn, and the kit's density rules fail at both levels on
+  their global minimums (Activ 34.5% at the partition and 33.1% at the top
+  against 35%, Metal1 to Metal5 10.6% to 28.4% against 35%, the top metals
+  0% to 16% against 25%), and at the top on Metal1 to Metal5 in 800 um
+  windows too. They were run after the release, by ``make density`` on the
+  rebuild of release 1.0 (``runs/rebuild-1.0.rst``); the release run did
+  not run them.
 - Timing at the pads of a chip was not run.
