@@ -63,13 +63,13 @@ Sign-off's DRC does not check density (its note: *density was not checked*), and
 fill. ``make density`` runs the kit's density rules on each level's final GDS. Global densities, of
 the whole outline:
 
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========  =============
-Level      Activ   GatPoly M1      M2      M3      M4      M5      TopMetal1  TopMetal2  Run
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========  =============
-Minimum    35%     15%     35%     35%     35%     35%     35%     25%        25%
-trf_part   34.5%   22.6%   28.4%   10.6%   15.5%   10.7%   13.9%   8.5%       0.0%       3.5 minutes
-trf_top    33.1%   22.0%   27.2%   11.6%   15.0%   12.2%   13.1%   8.2%       16.0%      26 minutes
-=========  ======  ======  ======  ======  ======  ======  ======  =========  =========  =============
+========  =====  =======  =====  =====  =====  =====  =====  =========  =========  ===========
+Level     Activ  GatPoly  M1     M2     M3     M4     M5     TopMetal1  TopMetal2  Run
+========  =====  =======  =====  =====  =====  =====  =====  =========  =========  ===========
+Minimum   35%    15%      35%    35%    35%    35%    35%    25%        25%
+trf_part  34.5%  22.6%    28.4%  10.6%  15.5%  10.7%  13.9%  8.5%       0.0%       3.5 minutes
+trf_top   33.1%  22.0%    27.2%  11.6%  15.0%  12.2%  13.1%  8.2%       16.0%      26 minutes
+========  =====  =======  =====  =====  =====  =====  =====  =========  =========  ===========
 
 Both levels miss the global minimum on Activ, Metal1 to Metal5 and both top metals (rules AFil.g,
 M1.j to M5.j, TM1.c, TM2.c). The top also misses the minimum of 25% Metal1 to Metal5 in 800 um
