@@ -97,6 +97,57 @@ pins keep to the bottom edge west of the tables.
 The strips are narrow for the traffic they carry. The top therefore keeps back only Metal1 from
 global routing, where the partition keeps back 0.3 of every layer (run ``top-3``).
 
+Fill
+----
+
+Release 1.0 carried no fill, and the kit's density rules failed at both levels: Activ at 34.5% and
+33.1% against a global minimum of 35%, Metal1 to Metal5 at 10.6% to 28.4% against 35%, and the top
+metals at 0% to 16% against 25%. Release 1.1 fills both levels so that each level's GDS passes the
+density rules on its own, global and 800 um window rules alike, and the top's merged GDS passes
+with the partitions' fill in it. Sign-off's DRC now judges those rules.
+
+Source. We draw a tiled fill of our own rather than the kit's filler script, which fills only inside
+a seal ring and was slow on large dies, or the router's density fill, which knows no keep-outs by
+net. A script reads the level's DEF with the LEF and GDS of every cell and macro, takes the free
+area of each layer, and places rectangles on a grid fixed to the die origin, keeping only those
+that fit whole. Because the grid is fixed, a redraw inside a window gives the same shapes as a full
+draw.
+
+- Metal1 to TopMetal2 are filled in the database as fill shapes, so that the router's checks and
+  sign-off's routing trace see them, and the GDS merge streams them to the fill datatype.
+- Activ and GatPoly fill cannot live in the database and must not lie over a cell. They are drawn
+  into the GDS alone, in the level's top cell, where there are no rows: the SRAM halos, the core
+  margin and the channels. That area is small, so the rows carry most of the Activ. The route stage
+  places decap cells, which hold more Activ and Metal1 than plain filler cells, in the gaps between
+  cells ahead of detailed routing, where the router sees them. After routing only plain filler
+  cells are added, because a decap cell placed next to finished wiring breaks rule M1.b.
+
+Layers that both levels use. The top's TopMetal2 straps (4 um wide at a pitch of 50.4 um) run
+across every partition, and the partition has no TopMetal2 of its own. The partition fills
+TopMetal2 only in lanes between the straps, held at the fill rules' spacing from them, and its
+abstract blocks those lanes on TopMetal2. The lanes come from the top's grid and the four
+partitions' places in the top, in one procedure that both levels read, so the top's straps never
+meet a lane. The top draws no fill over a partition's outline on any layer, since fill inside a
+partition's obstruction would be a short in the routing check.
+
+Keep-outs. Fill keeps away from signal wires by at least the fill rules' distance to non-fill
+metal (1.0 um on Metal1 to Metal5, 4.9 um on the top metals), which bounds the coupling that it
+adds. The clock nets, trunks and tree alike, keep twice that distance on their own layer and have
+no fill over or under them on the neighbouring layers. The SRAM pins and the level's own pins have
+a keep-out of their own, so that the top's wires can still reach the partition's pins.
+
+Order. Fill is drawn right after detailed routing, in a stage of its own that saves its database,
+and the last timing ECO starts from the filled layout. The repairs and the top's clock balancing
+therefore see the fill. After the ECO only the fill round the changed nets is removed and drawn
+again.
+
+Timing. Sign-off's extraction leaves fill shapes out, so its parasitics are those of the unfilled
+layout. Our own extraction follows sign-off's rules, via resistances and corner scaling and adds
+the fill as grounded metal. Setup and transition are judged on the filled extraction, and hold
+both with and without fill, because fill can slow a capture branch more than its launch branch.
+The ECO stages, the partition's views for the top and the hand-off views use the filled
+extraction too.
+
 Layouts
 -------
 

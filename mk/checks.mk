@@ -160,19 +160,3 @@ check-liberty:
 	@status=0; \
 	$(foreach level,trf_part trf_top,$(foreach corner,slow fast,$(call liberty_vs_layout,$(level),$(corner)) || status=1; )) \
 	exit $$status
-
-# DENSITY
-# The kit's density rules on each level's final GDS, which sign-off's DRC leaves out. The block has no fill
-# of its own, so the global minimum densities are expected to fail until the chip fills it (Integration
-# notes, Open items); the run's log gives each layer's density. The call fails on any violation.
-KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-DENSITY := $(BUILD)/density
-density_run = rm -rf $(DENSITY)/$1 && mkdir -p $(DENSITY)/$1 && \
-  $(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BUILD)/$1/final/$1.gds) --topcell=$1 --density_only \
-  --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY)/$1) > $(DENSITY)/$1/density.log 2>&1; \
-  status=$$?; grep -E 'Density %|Violated rules' $(DENSITY)/$1/density.log | sed 's/^.*Usage ([0-9]*K) : //; s/^.*| ERROR *| //; s/^/$1: /' \
-  || echo "$1: no density figures, see $(DENSITY)/$1/density.log"; exit $$status
-
-.PHONY: density
-density: $(PART_FINAL)/trf_part.gds $(TOP_FINAL)/trf_top.gds
-	@status=0; $(foreach level,trf_part trf_top,( $(call density_run,$(level)) ) || status=1; ) exit $$status

@@ -28,3 +28,7 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "die_area_um2"
 max = 1245000.0
+
+# Release 1.1: the block is handed over filled, so the kit's density rules hold at each level
+[decks]
+density = true

@@ -96,3 +96,7 @@ max = 0.0
 [[goal]]
 figure = "die_area_um2"
 max = 6436000.0
+
+# Release 1.1: the block is handed over filled, so the kit's density rules hold at each level
+[decks]
+density = true
