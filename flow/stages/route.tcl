@@ -54,7 +54,7 @@ report_corner_timing 5_1_grt
 # ANTENNAS AND FILL
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
-filler_placement $filler_cells
+filler_placement $route_filler_cells
 global_connect
 check_placement -verbose
 save_stage 5_1_grt

@@ -14,7 +14,7 @@ if {[string trim $limits] ne ""} {
 }
 if {$misses} {
   puts "eco: misses in $misses checks, repairing"
-  remove_fillers
+  remove_plain_fillers $filler_cells
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin

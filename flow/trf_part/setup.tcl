@@ -42,12 +42,14 @@ set sram_hold_margin 0.1
 set hold_buffer_share_limit 0.10
 
 # Cells the placement steps must not choose.
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 
 # ROUTING
 # A third of each signal layer is kept back from global routing, which speeds detailed routing on
 # tracks that the kit lays off the cells' grid.
 set route_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_margin 10
-# No decap cells, which break rule M1.b.
+# Decap cells go in only ahead of detailed routing, where the router sees them. Filled in after
+# routing, they break rule M1.b, so the ECO fills with plain filler cells.
+set route_filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

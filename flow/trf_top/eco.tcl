@@ -402,7 +402,7 @@ proc strip_hold_cells {} {
   puts "eco: [llength $removed] hold cells taken out, [llength $restored] port buffers restored"
 }
 
-remove_fillers
+remove_plain_fillers $filler_cells
 global_route -start_incremental
 # New clock nets read unrouted, so the repeaters are routed and extracted before the tree is balanced.
 if {[repeat_slow_clock_pins]} {
