@@ -131,6 +131,7 @@ proc stitch_scan_chains {chains limit report} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $twins} continue
+    if {[is_spare $inst]} continue  ;# SPARE CELLS stay off the chains
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} {
       error "scan: no clock port behind [$inst getName]"

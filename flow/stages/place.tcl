@@ -4,6 +4,11 @@ load_stage 2_2_floorplan
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SPARE CELLS
+place_spare_cells $spare_groups $spare_mix $spare_clock
+global_connect
+
 check_unconstrained
 check_macros
 check_supplies 0

@@ -15,6 +15,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set_dont_touch [get_nets rst_n]
 
+# SPARE CELLS
+# Each spare tie cell keeps up to eight inputs of its group, so its net is kept from the tie repair below.
+keep_spare_tie_nets
+
 # TIE CELLS
 # Registers without a reset take RESET_B from a tie cell. Repair had put buffers behind some ties,
 # and at the top one drove seven registers 660 um away (1.8 ns of slew at sign-off, which the
