@@ -292,6 +292,7 @@ proc remove_tie_buffers {} {
   set tie_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst]} continue  ;# SPARE CELLS: their inverters and buffers are no repair buffers
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend tie_nets [$iterm getNet]
