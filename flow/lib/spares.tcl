@@ -88,7 +88,8 @@ proc spare_group_centres {count} {
   return $centres
 }
 
-# A tie net of the group for one value, with room for one more load.
+# A tie net of the group for one value, with room for one more load. The net is not named as its tie
+# cell, since a netlist reader refuses a cell and a net of one name.
 proc spare_tie_net {group value} {
   upvar #0 spare_ties ties
   set cell [expr {$value ? "tiehi" : "tielo"}]
@@ -102,10 +103,9 @@ proc spare_tie_net {group value} {
     }
     incr number
   }
-  set name spare_g${group}_${cell}_$number
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_$cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_$cell] spare_g${group}_${cell}_$number]
+  set net [odb::dbNet_create $block spare_g${group}_[expr {$value ? "high" : "low"}]_$number]
   [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
   $inst setDoNotTouch 1
   lappend ::spare_new $inst
