@@ -248,6 +248,19 @@ early: $(PART)/3_3_dplace.odb $(TOP)/synth/trf_top.v
 	signoff run signoff/trf_part.toml --early $(PART)/3_3_dplace.def
 	signoff run signoff/trf_top.toml --early $(TOP)/synth/trf_top.v
 
+# SPARE CELLS
+# The nearest free spares of a kind to a point of a level's final database, such as
+# make spares-near LEVEL=trf_part KIND=nand2 AT="120.5 340.0" COUNT=4
+COUNT ?= 4
+
+.PHONY: spares-near
+spares-near:
+	@$(if $(filter $(LEVEL),trf_part trf_top),,$(error LEVEL must be trf_part or trf_top, not '$(LEVEL)'))
+	@mkdir -p $(BUILD)/$(LEVEL)/logs; \
+	FLOW_BLOCK=$(LEVEL) FLOW_DIR=$(BUILD)/$(LEVEL) SPARE_KIND="$(KIND)" SPARE_AT="$(AT)" SPARE_COUNT="$(COUNT)" \
+	  $(PNR_RUN) -log $(BUILD)/$(LEVEL)/logs/spares_near.log flow/stages/spares_near.tcl > /dev/null; status=$$?; \
+	grep -v -e '^\[INFO' -e '^generated-by' $(BUILD)/$(LEVEL)/logs/spares_near.log; exit $$status
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
