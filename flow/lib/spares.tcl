@@ -2,7 +2,7 @@ proc is_spare {inst} {
   string match spare_g* [$inst getName]
 }
 
-# Spare instances of one kind (a key of spare_mix), all kinds for "".
+# Spare instances of one kind of spare_mix, or of every kind, without their tie cells.
 proc spare_instances {{kind ""}} {
   set pattern [expr {$kind eq "" ? "spare_g*" : "spare_g*_${kind}_*"}]
   set found {}
@@ -63,21 +63,21 @@ proc spare_group_centres {count} {
   set centres {}
   foreach run $runs {
     set area 0.0
-    set sx 0.0
-    set sy 0.0
+    set moment_x 0.0
+    set moment_y 0.0
     foreach cell $run {
-      lassign $cell x y a
-      set sx [expr {$sx + $x * $a}]
-      set sy [expr {$sy + $y * $a}]
-      set area [expr {$area + $a}]
+      lassign $cell x y cell_area
+      set moment_x [expr {$moment_x + $x * $cell_area}]
+      set moment_y [expr {$moment_y + $y * $cell_area}]
+      set area [expr {$area + $cell_area}]
     }
-    set mx [expr {$sx / $area}]
-    set my [expr {$sy / $area}]
+    set centre_x [expr {$moment_x / $area}]
+    set centre_y [expr {$moment_y / $area}]
     set best ""
     set nearest inf
     foreach cell $run {
       lassign $cell x y
-      set distance [expr {abs($x - $mx) + abs($y - $my)}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
       if {$distance < $nearest} {
         set nearest $distance
         set best [list $x $y]
