@@ -259,7 +259,7 @@ spares-near:
 	@mkdir -p $(BUILD)/$(LEVEL)/logs; \
 	FLOW_BLOCK=$(LEVEL) FLOW_DIR=$(BUILD)/$(LEVEL) SPARE_KIND="$(KIND)" SPARE_AT="$(AT)" SPARE_COUNT="$(COUNT)" \
 	  $(PNR_RUN) -log $(BUILD)/$(LEVEL)/logs/spares_near.log flow/stages/spares_near.tcl > /dev/null; status=$$?; \
-	grep -v -e '^\[INFO' -e '^generated-by' $(BUILD)/$(LEVEL)/logs/spares_near.log; exit $$status
+	grep -v -e '^\[INFO' -e '^generated-by' -e '^read ' $(BUILD)/$(LEVEL)/logs/spares_near.log; exit $$status
 
 tool-versions:
 	@$(TOOL_VERSIONS)
