@@ -384,7 +384,8 @@ Test
 
 There are 80 scan chains, each on one clock, none crossing a partition
 boundary. Every flip-flop is a scan flip-flop, and every clock gate is
-enabled by ``scan_en``. The SRAMs are not on the chains.
+enabled by ``scan_en``. The SRAMs and the spare flip-flops (see Spare cells)
+are not on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +426,65 @@ Only these two modes are timed. The equivalence check leaves a change of
 ``test_mode`` only after both reset pins have been low for at least
 three cycles of their clocks, so that both inputs of the reset bypass are
 low.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only ECOs, spread over the
+standard-cell area in proportion to the logic and kept off the macros and
+their halos. Each group holds two inverters, two NAND2, two NOR2, one
+``a21oi``, one 2:1 multiplexer, one buffer, one scan flip-flop with reset and
+one clock gate, with their own tie cells. The mix, the tie values and the
+names are given in *Semois-TRF specification*, Spare cells.
+The figures are those of runs ``part-9`` and ``top-17``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Tie cells
+     - Spare and tie cells among the final cells
+   * - ``trf_part``, each of the four
+     - 24
+     - 264
+     - 96
+     - 1.3% of 28,168
+   * - ``trf_top``, own logic
+     - 16
+     - 176
+     - 64
+     - 0.8% of 28,977
+
+The final netlists list the spares like any other cell. Their outputs drive
+no net, and a spare is free while that holds. The spare flip-flops are
+clocked from ``clk`` through the tree and have no reset unless an ECO
+connects one. A spare flip-flop that an ECO uses stays off the scan chains.
+
+A metal-only ECO reaches the spares in three steps:
+
+1. ``make spares-near LEVEL=trf_part KIND=nand2 AT="120.5 340.0" COUNT=4``
+   reads the level's last database (``6_1_eco.odb``) and lists the free
+   spares of that kind nearest to the point, with cell, centre and
+   Manhattan distance in um. It fails on an unknown level or kind, a point
+   that is not two numbers, or a count below 1.
+2. The change is a script in the level's ECO file (``flow/trf_part/eco.tcl``
+   or ``flow/trf_top/eco.tcl``), which the ECO stage runs on the routed
+   database. It takes the chosen spare's inputs off their tie net, connects
+   them and its output to the logic, and routes the touched nets
+   incrementally between ``global_route -start_incremental`` and
+   ``-end_incremental`` and with ``detailed_route``, as the stage does for
+   its own repairs. The stage's repair, placement and filler steps move and
+   add cells, so they must not run in a metal-only change.
+3. Sign-off's frozen check, with the routed database before the change as
+   its start and the base layers kept, shows that only metal and vias
+   changed.
+
+Note that the make rules rebuild the top from its floorplan whenever the
+partition's views change. A metal-only change inside a partition therefore
+needs the top's layout kept as it is and its GDS merged again with the new
+partition, which the flow does not do yet.
 
 Memories
 --------
@@ -599,6 +659,11 @@ Both levels give SIGNOFF PASS in the release run, and ``signoff run
   over its minimum across the block, and the chip's density check must
   cover it.
 - Timing at the pads of a chip was not run.
+- With the spare cells, the top of ``top-17`` misses setup at the slow
+  corner in sign-off by 0.198 ns (9 endpoints on the merge paths of the east
+  strip, none through a spare), so the layouts with spares are not signed
+  off. The partition of ``part-9`` meets every check that was run on it
+  (``runs/spares-part-9-top-17.rst``).
 - The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
   3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM
   macros (``runs/closure-part-8-top-16.rst``). Sign-off takes the kit's

@@ -646,7 +646,8 @@ Clocks, clock gating and scan
 ``clk`` enters at the middle of the top's west edge. ``pclk`` has a small tree
 of its own in the south strip. In the scan shift mode both clocks run at
 50 ns. Register banks with an enable are clocked through ``trf_clock_gate``,
-which is enabled by ``scan_en`` in test. Every flip-flop is a scan flip-flop.
+which is enabled by ``scan_en`` in test. Every flip-flop is a scan flip-flop,
+and every one but the spares (Spare cells) is on a chain.
 Chains hold at most 450 flip-flops, one clock each, and never cross a
 partition boundary. Each partition has 16 chains on its own ``scan_in[15:0]``
 and ``scan_out[15:0]``, brought out as top ports 0 to 63. The top's own 16
@@ -721,6 +722,93 @@ Metal5.
   as wide). A change that grows either needs a reason from a report.
 - The static IR-drop limit of 2% is shared as 1% for each level, because the
   drops of the levels add.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only ECOs. Every group
+holds the same mix, with each input tied and each output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Inputs
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 2
+     - low
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 2
+     - low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - ``RESET_B`` high, ``D``, ``SCD`` and ``SCE`` low, ``CLK`` on ``clk``
+   * - ``clockgate``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - low, ``CLK`` included
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Their tie cells
+     - Spare cells against the synthesized cells
+   * - ``trf_part``
+     - 24
+     - 264
+     - 96
+     - 1.5% of 17,677
+   * - ``trf_top``
+     - 16
+     - 176
+     - 64
+     - 1.9% of 9,488 (own logic)
+
+- The groups are placed after global placement and follow the logic. The
+  placed standard cells, taken in the order of the Hilbert curve that the
+  scan chains follow, are cut into one run of equal cell area for each
+  group, and the group is put on the cell nearest the area centre of its
+  run. Global placement keeps cells off the macros and their 10 um halos, so
+  the groups stay off them too. Detailed placement legalises the spares
+  with the other cells.
+- Each group has its own tie cells, each with at most eight spare inputs,
+  the fanout limit of the constraints.
+- The combinational spares, the clock gates and the spares' tie cells and
+  nets are dont_touch, so that no repair step sizes, removes or buffers them
+  and the tie repair of the route stage leaves them as placed.
+- The spare flip-flops are not dont_touch, because the tree builder stops
+  on a flip-flop that it may not touch. They are sinks of the ``clk`` tree,
+  so that an ECO finds them clocked like the other flip-flops. They are scan
+  flip-flops on no chain. Their other inputs are constant, so no timing
+  check ends at them and hold repair has nothing to mend there.
+- Instances are named ``spare_g<group>_<kind>_<number>``, their tie cells
+  ``spare_g<group>_tielo_<number>`` and ``spare_g<group>_tiehi_<number>``,
+  and the tie nets ``spare_g<group>_low_<number>`` and
+  ``spare_g<group>_high_<number>``.
 
 Sizes and margins
 -----------------
