@@ -35,6 +35,9 @@ part-8   part   GDS               +1.046     0           +0.076     0 (2,173)   
 top-14   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
 top-15   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
 top-16   top    GDS               +0.255     0           +0.064     3 (49,600)         0      511,706
+part-9   part   GDS               +1.071     0           +0.089     5 (2,758)          0      555,451
+top-17   top    GDS               +0.017     0           +0.083     6 (52,211)         0      533,635
+top-18   top    GDS               -0.102     -0.102      +0.054     250 (51,487)       0      546,343
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -65,6 +68,9 @@ flip-flops. It and ``part-8`` were built again from a clean checkout for the clo
 partition's DEF came out the same. Both were built once more from a clean checkout of the release commit for the
 release 1.0 run, and both DEF files came out the same as in the closure run.
 
+``part-9`` and ``top-17`` add the spare cells of release 1.1, 24 groups in the partition and 16 at
+the top. ``top-18`` is ``top-17`` with 12 groups at the top. ``top-17`` misses setup at sign-off.
+
 Records
 -------
 
@@ -87,3 +93,4 @@ Records
 - ``closure-part-8-top-16.rst``: the closure run, a whole sign-off of both levels from a clean checkout.
 - ``release-1.0.rst``: the release 1.0 run, sign-off, hand-off views and release bars from a clean checkout.
 - ``rebuild-1.0.rst``: release 1.0 built again on a new machine, the views' checksums, and the kit's density rules.
+- ``spares-part-9-top-17.rst``: part-9, top-17 and top-18, the spare cells and the top's setup miss.
