@@ -259,3 +259,4 @@ clean-top:
 include mk/checks.mk
 include mk/ci.mk
 include mk/handoff.mk
+include mk/parasitics.mk

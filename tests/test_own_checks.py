@@ -514,3 +514,40 @@ def test_output_tables_fail_on_missing_point(tmp_path):
     result = output_model(tmp_path, points[:-1])
     assert result.returncode != 0
     assert "no layout figure for 1 points of the late rise clock-to-output table of q" in result.stderr
+
+
+# FILL AGAINST WIRES
+def small_spef(tmp_path, name, capacitances):
+    """A SPEF file of two-pin nets with the given total capacitances in pF, the first one by name map."""
+    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "case"', "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "",
+             "*NAME_MAP", "*1 a", ""]
+    for index, (net, capacitance) in enumerate(capacitances.items()):
+        lines += [f"*D_NET {'*1' if index == 0 else net} {capacitance}", "*CAP", f"1 {net}:1 {capacitance}", "*END", ""]
+    path = tmp_path / name
+    path.write_text("\n".join(lines))
+    return path
+
+
+def fill_capacitance(tmp_path, filled):
+    bare = small_spef(tmp_path, "bare.spef", {"a": 0.010, "b": 0.020})
+    return python("fill_capacitance.py", "--name", "fill_case", "--bare", bare,
+                  "--filled", small_spef(tmp_path, "filled.spef", filled))
+
+
+def test_fill_capacitance_passes_on_grounded_neighbours(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012, "b": 0.020})
+    assert (code, verdict) == (0, "PASS"), out
+    assert "gain: a 10.00 fF to 12.00 fF" in out
+
+
+def test_fill_capacitance_fails_on_fill_over_wire(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012, "b": 0.016})
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "loss: b 20.00 fF to 16.00 fF" in out
+    assert "FAIL: 1 nets lose capacitance with fill" in out
+
+
+def test_fill_capacitance_fails_on_missing_net(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012})
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: 1 nets in one file only, such as b" in out
