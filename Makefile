@@ -256,7 +256,7 @@ clean-part:
 clean-top:
 	rm -rf $(TOP)
 
+include mk/parasitics.mk
 include mk/checks.mk
 include mk/ci.mk
 include mk/handoff.mk
-include mk/parasitics.mk

@@ -17,7 +17,8 @@ need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names
   check-clock-transition check-liberty
 
 OWN_CHECKS := $(FLAT_CHECKS) check-hold check-ir check-trunks check-scan-final check-xprop \
-  check-chains-final check-sram-pins check-clock-transition
+  check-chains-final check-sram-pins check-clock-transition check-fill-capacitance $(FILLED_FLAT_CHECKS) \
+  check-clock-transition-fill
 FAST_CHECKS := check-scan-placed check-xprop check-sram-pins
 
 # -k runs every check, and the call fails if any of them failed.
@@ -44,35 +45,64 @@ check-sram-pins:
 # One session a corner, since several loaded corners mix their clock latencies.
 flat_libs = $(if $(filter slow,$1),$(SLOW_CELLS) $(SLOW_MEMORIES),$(FAST_CORNER_CELLS) $(FAST_MEMORIES))
 flat_spef = $(SIGNOFF_OUT)/$1/parasitics/$(if $(filter slow,$2),slow_1p08V_125C,fast_1p32V_m40C).spef
-flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=flat_timing_$1_$2 FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_TOP=trf_top \
+# $(call flat_timing,mode,corner,name,top's SPEF,partition's SPEF)
+flat_timing = mkdir -p $(CHECKS) && FLAT_NAME=$3 FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_TOP=trf_top \
   FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_64).lef $(SRAM_DIR)/lef/$(SRAM_256).lef" \
   FLAT_LIBS="$(call flat_libs,$2)" FLAT_NETLISTS="$(TOP_FINAL)/trf_top.v $(PART_FINAL)/trf_part.v" \
-  FLAT_SDC=constraints/trf_top.$1.sdc \
-  FLAT_TOP_SPEF=$(call flat_spef,trf_top,$2) FLAT_BLOCK_SPEF=$(call flat_spef,trf_part,$2) \
+  FLAT_SDC=constraints/trf_top.$1.sdc FLAT_TOP_SPEF=$4 FLAT_BLOCK_SPEF=$5 \
   FLAT_BLOCK_INSTANCES="u_part0 u_part1 u_part2 u_part3" FLAT_MACRO_CLOCK_PINS="RM_IHPSG13_* A_CLK" \
-  $(PNR_RUN) -log $(CHECKS)/flat_timing_$1_$2.log scripts/flat_timing.tcl > /dev/null; \
-  status=$$?; grep -E '^(CHECK|FAIL:|clock |setup |hold |unannotated|partially|unloaded|boundary:|Found|flat_timing:)' $(CHECKS)/flat_timing_$1_$2.log \
-  || echo "CHECK flat_timing_$1_$2 FAIL no_result see_$(CHECKS)/flat_timing_$1_$2.log"; exit $$status
+  $(PNR_RUN) -log $(CHECKS)/$3.log scripts/flat_timing.tcl > /dev/null; \
+  status=$$?; grep -E '^(CHECK|FAIL:|clock |setup |hold |transition |unannotated|partially|unloaded|boundary:|Found|flat_timing:)' $(CHECKS)/$3.log \
+  || echo "CHECK $3 FAIL no_result see_$(CHECKS)/$3.log"; exit $$status
 
 check-flat-timing:
 	@$(MAKE) --no-print-directory -k $(FLAT_CHECKS)
 
 $(FLAT_CHECKS): check-flat-%:
-	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+	@$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),flat_timing_$(subst -,_,$*),$(call flat_spef,trf_top,$(word 2,$(subst -, ,$*))),$(call flat_spef,trf_part,$(word 2,$(subst -, ,$*))))
 
 # CLOCK TRANSITION
 # Every pin of the clock networks, each level alone at the slow corner on sign-off's extracted wires.
-clock_transition = (mkdir -p $(CHECKS) && TRANSITION_NAME=clock_transition_$1 TRANSITION_TOP=$1 TRANSITION_LIMIT=0.45 \
+# $(call clock_transition,level,netlist,more LEFs,more libraries,name,SPEF)
+clock_transition = (mkdir -p $(CHECKS) && TRANSITION_NAME=$5 TRANSITION_TOP=$1 TRANSITION_LIMIT=0.45 \
   TRANSITION_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $3" TRANSITION_LIBS="$(SLOW_CELLS) $(SLOW_MEMORIES) $4" \
   TRANSITION_NETLIST=$2 TRANSITION_SDC=constraints/$1.func.sdc \
-  TRANSITION_SPEF=$(call flat_spef,$1,slow) \
-  $(PNR_RUN) -log $(CHECKS)/clock_transition_$1.log scripts/clock_transition.tcl > /dev/null; \
-  status=$$?; grep -E '^(CHECK|FAIL:|clock |over: |annotation: |clock_transition:)' $(CHECKS)/clock_transition_$1.log \
-  || echo "CHECK clock_transition_$1 FAIL no_result see_$(CHECKS)/clock_transition_$1.log"; exit $$status)
+  TRANSITION_SPEF=$6 $(PNR_RUN) -log $(CHECKS)/$5.log scripts/clock_transition.tcl > /dev/null; \
+  status=$$?; grep -E '^(CHECK|FAIL:|clock |over: |annotation: |clock_transition:)' $(CHECKS)/$5.log \
+  || echo "CHECK $5 FAIL no_result see_$(CHECKS)/$5.log"; exit $$status)
 
 check-clock-transition:
-	@$(call clock_transition,trf_part,$(PART_FINAL)/trf_part.v); part=$$?; \
-	$(call clock_transition,trf_top,$(TOP_FINAL)/trf_top.v,$(PART_VIEWS)/trf_part.lef,$(PART_VIEWS)/trf_part_slow.lib); \
+	@$(call clock_transition,trf_part,$(PART_FINAL)/trf_part.v,,,clock_transition_trf_part,$(call flat_spef,trf_part,slow)); \
+	part=$$?; $(call clock_transition,trf_top,$(TOP_FINAL)/trf_top.v,$(PART_VIEWS)/trf_part.lef,$(PART_VIEWS)/trf_part_slow.lib,clock_transition_trf_top,$(call flat_spef,trf_top,slow)); \
+	exit $$(( part || $$? ))
+
+# TIMING WITH FILL
+# The flat checks and the clock pins again on the project's own extraction (make parasitics), once
+# without fill and once with it, printed side by side. Setup, transition, insertion and skew are judged
+# with fill, and hold both with and without it, because fill slows the launching wires of short paths
+# only in part. Either run failing fails the check.
+FILLED_FLAT_CHECKS := check-flat-fill-func-slow check-flat-fill-func-fast check-flat-fill-shift-slow \
+  check-flat-fill-shift-fast
+own_spef = $(PARASITICS)/$1/$2/$3.spef
+OWN_PARASITICS = $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef $(PARASITICS)/$(level)/bare/slow.spef)
+
+# $(call flat_with_fill,mode,corner)
+flat_with_fill = $(foreach kind,bare filled,( $(call flat_timing,$1,$2,flat_$(kind)_$1_$2,$(call own_spef,trf_top,$(kind),$2),$(call own_spef,trf_part,$(kind),$2)) ) > /dev/null;) \
+  $(PYTHON) scripts/fill_side_by_side.py --name flat_fill_$1_$2 --target 'slack>=0,transition_slack>=0,insertion<=5.1ns,skew<=0.6ns' \
+  --without $(CHECKS)/flat_bare_$1_$2.log --with $(CHECKS)/flat_filled_$1_$2.log
+
+$(FILLED_FLAT_CHECKS): check-flat-fill-%: $(OWN_PARASITICS)
+	@$(call flat_with_fill,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# $(call clock_transition_with_fill,level,netlist,more LEFs,more libraries)
+clock_transition_with_fill = $(foreach kind,bare filled,$(call clock_transition,$1,$2,$3,$4,clock_transition_$(kind)_$1,$(call own_spef,$1,$(kind),slow)) > /dev/null;) \
+  $(PYTHON) scripts/fill_side_by_side.py --name clock_transition_fill_$1 --target 'clock_pin_transition<=0.45ns' \
+  --without $(CHECKS)/clock_transition_bare_$1.log --with $(CHECKS)/clock_transition_filled_$1.log
+
+.PHONY: $(FILLED_FLAT_CHECKS) check-clock-transition-fill
+check-clock-transition-fill: $(OWN_PARASITICS)
+	@$(call clock_transition_with_fill,trf_part,$(PART_FINAL)/trf_part.v); part=$$?; \
+	$(call clock_transition_with_fill,trf_top,$(TOP_FINAL)/trf_top.v,$(PART_VIEWS)/trf_part.lef,$(PART_VIEWS)/trf_part_slow.lib); \
 	exit $$(( part || $$? ))
 
 # HOLD BUFFERS

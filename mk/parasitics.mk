@@ -5,8 +5,8 @@ PARASITICS := $(BUILD)/parasitics
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 PARASITIC_CORNERS := slow typ fast
-trf_part_PARASITICS_DEF ?= $(PART_FINAL)/trf_part.def
-trf_top_PARASITICS_DEF ?= $(TOP_FINAL)/trf_top.def
+trf_part_PARASITICS_DEF ?= $(PART)/final/trf_part.def
+trf_top_PARASITICS_DEF ?= $(TOP)/final/trf_top.def
 trf_part_PARASITICS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 trf_top_PARASITICS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART_VIEWS)/trf_part.lef
 

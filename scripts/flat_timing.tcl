@@ -103,6 +103,27 @@ puts "hold WNS $hold_wns ns, TNS $hold_tns ns"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# TRANSITION
+# The constraints' limits at every pin, 0.9 ns on data and 0.45 ns on clock paths. The timer reports the
+# pin of least slack, with its limit, and each violator.
+with_output_to_variable text {report_check_types -max_slew -digits 4}
+set slew_worst ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew slack]} {
+    set slew_worst [list $pin $limit $slew $slack]
+    break
+  }
+}
+if {$slew_worst eq ""} {
+  puts $text
+  result FAIL "unread_transition_report"
+}
+with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+set slew_violators [regexp -all -line {\(VIOLATED\)\s*$} $text]
+lassign $slew_worst pin limit slew slack
+puts [format "transition worst slack %.4f ns at %s (%.4f ns against %.4f ns), %d pins over their limit" \
+  $slack $pin $slew $limit $slew_violators]
+
 # ANNOTATION
 # The timer counts a driver whose net has no load (an unread input port) as unannotated, although
 # extraction has no wire to give it. Such drivers are printed apart, and every other one is a miss.
@@ -335,6 +356,9 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
   lappend faults "hold WNS $hold_wns ns"
 }
+if {$slew_violators} {
+  lappend faults "$slew_violators pins over their transition limit"
+}
 # A net that crosses a partition's edge takes its wires from both levels' files; a part missing counts as a miss.
 set unannotated 0
 foreach {kind words} {unannotated "without parasitics" {partially unannotated} "with part of their parasitics"} {
@@ -362,6 +386,6 @@ if {[llength $unextracted]} {
 foreach fault $faults {
   puts "FAIL: $fault"
 }
-set figure [format "setup=%.3f/%.3f,hold=%.3f/%.3f,insertion=%.3f,skew=%.3f,unannotated=%d" \
-  $setup_wns $setup_tns $hold_wns $hold_tns $worst_latency $worst_skew $unannotated]
+set figure [format "setup=%.3f/%.3f,hold=%.3f/%.3f,transition_slack=%.3f,insertion=%.3f,skew=%.3f,unannotated=%d" \
+  $setup_wns $setup_tns $hold_wns $hold_tns [lindex $slew_worst 3] $worst_latency $worst_skew $unannotated]
 result [expr {[llength $faults] ? "FAIL" : "PASS"}] $figure

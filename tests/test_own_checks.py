@@ -52,11 +52,11 @@ def timing_check(script, log, env):
 
 
 # FLAT TIMING
-def flat_timing(tmp_path, part="flat_part", part_spef=None):
+def flat_timing(tmp_path, part="flat_part", part_spef=None, sdc=None):
     log = tmp_path / "flat.log"
     env = {"FLAT_NAME": "flat_case", "FLAT_CORNER": "slow", "FLAT_TOP": "case_top",
            "FLAT_LEFS": f"{TECH_LEF} {CELL_LEF}", "FLAT_LIBS": str(SLOW_CELLS),
-           "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(CASES / "flat_top.sdc"),
+           "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(sdc or CASES / "flat_top.sdc"),
            "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
            "FLAT_BLOCK_SPEF": str(part_spef or CASES / (part + ".spef")), "FLAT_BLOCK_INSTANCES": "u_part0",
            "FLAT_MACRO_CLOCK_PINS": "RM_IHPSG13_* A_CLK"}
@@ -66,6 +66,15 @@ def flat_timing(tmp_path, part="flat_part", part_spef=None):
 def test_flat_timing_passes_on_balanced_case(tmp_path):
     code, verdict, text = flat_timing(tmp_path)
     assert (code, verdict) == (0, "PASS"), text
+
+
+def test_flat_timing_fails_on_slow_transition(tmp_path):
+    sdc = tmp_path / "tight.sdc"
+    sdc.write_text((CASES / "flat_top.sdc").read_text() + "set_max_transition 0.01 [current_design]\n")
+    code, verdict, text = flat_timing(tmp_path, sdc=sdc)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert re.search(r"^transition worst slack -\S+ ns at \S+ \(\S+ ns against 0.0100 ns\), [1-9]\d* pins", text, re.M), text
+    assert re.search(r"^FAIL: [1-9]\d* pins over their transition limit", text, re.M), text
 
 
 def test_flat_timing_fails_on_skewed_partition(tmp_path):
@@ -551,3 +560,34 @@ def test_fill_capacitance_fails_on_missing_net(tmp_path):
     code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012})
     assert (code, verdict) == (1, "FAIL"), out
     assert "FAIL: 1 nets in one file only, such as b" in out
+
+
+# TIMING WITH FILL
+def side_by_side(tmp_path, without, filled):
+    logs = []
+    for name, text in (("bare.log", without), ("filled.log", filled)):
+        if text is not None:
+            (tmp_path / name).write_text(text)
+        logs.append(tmp_path / name)
+    return python("fill_side_by_side.py", "--name", "fill_case", "--target", "slack>=0", "--without", logs[0],
+                  "--with", logs[1])
+
+
+def test_side_by_side_passes_when_both_pass(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "CHECK a PASS setup=0.085/0.000,hold=0.023/0.000 slack>=0\n",
+                                      "CHECK b PASS setup=0.050/0.000,hold=0.014/0.000 slack>=0\n")
+    assert (code, verdict) == (0, "PASS"), out
+    assert re.search(r"^setup\s+0.085/0.000\s+0.050/0.000$", out, re.M), out
+
+
+def test_side_by_side_fails_on_hold_without_fill(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "FAIL: hold WNS -0.004 ns\nCHECK a FAIL setup=0.085/0.000,hold=-0.004/-0.004 slack>=0\n",
+                                      "CHECK b PASS setup=0.050/0.000,hold=0.010/0.000 slack>=0\n")
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: without fill: hold WNS -0.004 ns" in out
+
+
+def test_side_by_side_fails_on_missing_run(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "CHECK a PASS setup=0.085/0.000 slack>=0\n", None)
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: with fill:" in out and "cannot be read" in out
