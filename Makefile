@@ -2,6 +2,7 @@ THREADS ?= 8
 PYTHON ?= python3
 RTL_DIR ?= rtl
 BUILD := build
+PARASITICS := $(BUILD)/parasitics
 
 include tools/tools.mk
 
@@ -141,15 +142,17 @@ $(PART)/2_2_floorplan.odb: $(PART)/stamps/floorplan.inputs
 
 $(eval $(call layout_rules,trf_part))
 
-# Views of the routed partition for the top: one session a corner, from constraints without drivers.
+# Views of the routed partition for the top: one session a corner, from constraints without drivers, on the
+# partition's own extraction with fill.
 VIEW_CORNERS := slow fast typ
 
-$(PART)/stamps/views.inputs: $(PART)/6_1_eco.odb FORCE
-	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
+$(PART)/stamps/views.inputs: $(PART)/6_1_eco.odb $(PARASITICS)/trf_part/filled/slow.spef FORCE
+	$(call hash_inputs,$@,$< $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/trf_part/filled/$(corner).spef) $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(PART)/views/trf_part.lef: $(PART)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
-	  TRF_CORNER=$$corner FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=constraints/trf_part.func.sdc \
+	  TRF_CORNER=$$corner VIEW_SPEF=$(PARASITICS)/trf_part/filled/$$corner.spef \
+	  FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=constraints/trf_part.func.sdc \
 	  $(PNR_RUN) -log $(PART)/logs/abstract_$$corner.log flow/stages/abstract.tcl > /dev/null \
 	  || { tail -20 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
 	done

@@ -12,12 +12,13 @@ SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # TOP VIEWS
 # One session a corner, from the constraints without port drivers, as for the partition.
-$(TOP)/stamps/views.inputs: $(TOP)/6_1_eco.odb $(PART)/views/trf_part.lef FORCE
-	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
+$(TOP)/stamps/views.inputs: $(TOP)/6_1_eco.odb $(PART)/views/trf_part.lef $(PARASITICS)/trf_top/filled/slow.spef FORCE
+	$(call hash_inputs,$@,$(TOP)/6_1_eco.odb $(PART_VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/trf_top/filled/$(corner).spef) $(trf_top_SDC_FILES) $(FLOW_SCRIPTS) $(trf_top_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(TOP_VIEWS)/trf_top.lef: $(TOP)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
-	  TRF_CORNER=$$corner FLOW_BLOCK=trf_top FLOW_DIR=$(TOP) FLOW_SDC=constraints/trf_top.func.sdc \
+	  TRF_CORNER=$$corner VIEW_SPEF=$(PARASITICS)/trf_top/filled/$$corner.spef \
+	  FLOW_BLOCK=trf_top FLOW_DIR=$(TOP) FLOW_SDC=constraints/trf_top.func.sdc \
 	  $(PNR_RUN) -log $(TOP)/logs/abstract_$$corner.log flow/stages/abstract.tcl > /dev/null \
 	  || { tail -20 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
 	done

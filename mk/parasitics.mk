@@ -1,7 +1,6 @@
 # PARASITICS
 # Each level's final DEF extracted as sign-off extracts it, once with its fill as grounded metal and once
 # without fill, at the slow, typ and fast corners. The top reads the partitions' and SRAMs' abstracts.
-PARASITICS := $(BUILD)/parasitics
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 PARASITIC_CORNERS := slow typ fast

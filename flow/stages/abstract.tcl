@@ -4,7 +4,11 @@ source flow/stages/start.tcl
 set ::env(TRF_ABSTRACT) 1
 set ::clock_tree_built 1
 load_stage 6_1_eco
-tool_extract_for_timing [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
+
+# PARASITICS
+# The views time the layout on sign-off's extraction with the fill as grounded metal (make parasitics),
+# at the session's corner, so that the next level is timed on the block as it will be built.
+read_spef $::env(VIEW_SPEF)
 
 set views [file join $::env(FLOW_DIR) views]
 file mkdir $views
