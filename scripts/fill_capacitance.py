@@ -71,7 +71,7 @@ def main():
     print(f"total {bare_total:.3f} pF without fill, {filled_total:.3f} pF with fill, "
           f"{100 * (filled_total / bare_total - 1):+.2f}% over {len(common)} nets")
     print(f"nets: {gained} gain over {arguments.limit * 1e3:g} fF, {len(lost)} lose over it")
-    for change, net in changes[:arguments.show]:
+    for change, net in [row for row in changes if row[0] > arguments.limit][:arguments.show]:
         print(f"gain: {net} {bare[net] * 1e3:.2f} fF to {filled[net] * 1e3:.2f} fF")
     for change, net in sorted(lost)[:arguments.show]:
         print(f"loss: {net} {bare[net] * 1e3:.2f} fF to {filled[net] * 1e3:.2f} fF")

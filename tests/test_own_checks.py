@@ -591,3 +591,56 @@ def test_side_by_side_fails_on_missing_run(tmp_path):
     code, verdict, out = side_by_side(tmp_path, "CHECK a PASS setup=0.085/0.000 slack>=0\n", None)
     assert (code, verdict) == (1, "FAIL"), out
     assert "FAIL: with fill:" in out and "cannot be read" in out
+
+
+# EXTRACTION WITH FILL
+# The trunk case with a ground net and one Metal5 fill shape, either 1.6 um beside the Metal5 wire of
+# clknet_0_clk or across it.
+RCX_RULES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+
+
+def filled_case(tmp_path, fill):
+    # The open reader refuses a rule without every layer, so the wires take the default width.
+    text = (CASES / "trunk_good.def").read_text()
+    text = re.sub(r"NONDEFAULTRULES.*?END NONDEFAULTRULES\n", "", text, flags=re.S)
+    text = text.replace(" + NONDEFAULTRULE trf_clock_trunk", "")
+    text = text.replace("END DESIGN", f"SPECIALNETS 1 ;\n    - VSS + USE GROUND ;\nEND SPECIALNETS\n"
+                                      f"FILLS 1 ;\n    - LAYER Metal5 RECT {fill} ;\nEND FILLS\nEND DESIGN")
+    path = tmp_path / "filled.def"
+    path.write_text(text)
+    return path
+
+
+def extract(tmp_path, def_file, with_fill):
+    out = tmp_path / ("filled" if with_fill else "bare")
+    env = {"PARASITICS_LEFS": f"{TECH_LEF} {CELL_LEF}", "PARASITICS_DEF": str(def_file),
+           "PARASITICS_RULES": str(RCX_RULES), "PARASITICS_FILL": str(int(with_fill)), "PARASITICS_OUT": str(out)}
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                             str(SCRIPTS / "filled_parasitics.tcl")], cwd=ROOT, capture_output=True, text=True,
+                            env={**os.environ, **env})
+    assert result.returncode == 0, result.stdout + result.stderr
+    return out, result.stdout
+
+
+def test_fill_beside_wire_adds_capacitance(tmp_path):
+    def_file = filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )")
+    filled, log = extract(tmp_path, def_file, True)
+    assert "1 fill shapes on VSS: Metal5 1" in log
+    bare, log = extract(tmp_path, def_file, False)
+    assert "1 fill shapes removed: Metal5 1" in log
+    for corner, unit in (("slow", "1.12"), ("typ", "1"), ("fast", "0.88")):
+        assert f"*C_UNIT {unit} PF" in (filled / f"{corner}.spef").read_text()
+    code, verdict, out = python("fill_capacitance.py", "--name", "fill_case", "--bare", bare / "slow.spef",
+                                "--filled", filled / "slow.spef")
+    assert (code, verdict) == (0, "PASS"), out
+    assert re.search(r"^gain: clknet_0_clk ", out, re.M), out
+
+
+def test_fill_across_wire_fails_capacitance_check(tmp_path):
+    def_file = filled_case(tmp_path, "( 150000 200000 ) ( 250000 202000 )")
+    filled, _ = extract(tmp_path, def_file, True)
+    bare, _ = extract(tmp_path, def_file, False)
+    code, verdict, out = python("fill_capacitance.py", "--name", "fill_case", "--bare", bare / "slow.spef",
+                                "--filled", filled / "slow.spef")
+    assert (code, verdict) == (1, "FAIL"), out
+    assert re.search(r"^loss: clknet_0_clk ", out, re.M), out
