@@ -360,7 +360,7 @@ proc route_changes {} {
   set report [file join $::env(FLOW_DIR) reports 6_1_eco_drc.rpt]
   detailed_route -output_drc $report -verbose 1
   puts "eco: [router_markers $report] router markers"
-  tool_extract_for_timing $::extraction_rules
+  extract_with_fill
 }
 
 proc worst_hold {} {
@@ -434,14 +434,14 @@ repair_timing -setup -setup_margin $eco_setup_margin
 read_mode_constraints shift
 define_mode_scenes shift
 set_mode func_slow
-tool_extract_for_timing $extraction_rules
+extract_with_fill
 repair_design -slew_margin $eco_slew_margin {*}[tool_case_port_options]
 route_changes
 
 # Port budgets count from the mean clock arrival, which the balance above moved, so the constraints
 # are read again on the routed tree before hold is repaired.
 reread_constraints {func shift}
-tool_extract_for_timing $extraction_rules
+extract_with_fill
 
 # HOLD CELLS ANEW
 # The hold cells of the earlier stages went in on estimates, before the late clock branches were sped up,
