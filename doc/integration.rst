@@ -445,11 +445,9 @@ Views
 
 ``make handoff`` writes the top's abstract and timing views and collects
 the views of both levels from a full build into ``build/handoff/``. The
-parasitics come from the last whole sign-off run of each level. The target
-does not start that run, and it stops with a message when the parasitics
-are missing or older than the final layout. The clock-trunk report is the
-output of ``make check-trunks``, copied as measured. A share under its
-target is an open item, not a reason to hold the views back.
+clock-trunk report is the output of ``make check-trunks``, copied as
+measured. A share under its target is an open item, not a reason to hold the
+views back.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +489,7 @@ The merged GDS files are written without time stamps, so a build of the
 same layout gives the same checksums.
 
 The derated Liberty views carry the end-of-life derates in their arcs, so
-the chip must not derate these cells again. They are written from each
-level's layout on the parasitics of its last sign-off run. The partition's
+the chip must not derate these cells again. The partition's
 other views (``trf_part_CORNER.lib``) are the ones that the top's flow and
 sign-off read. They go with ``trf_top.v`` and the top's constraints, which
 derate them once. Their setup and hold arcs already hold the partition's
@@ -504,11 +501,48 @@ give every view the slow clock-to-output. The views are written from
 constraints without port drivers, since a driving cell would be counted
 into every arc.
 
+Parasitics
+~~~~~~~~~~
+
+Every timing view is written on the level's own extraction with fill
+(``make parasitics``, in ``build/parasitics/LEVEL/filled/``). It reads the
+level's final DEF, with the abstracts of the partitions and SRAMs at the
+top, and turns each fill shape into a shape of the ground net (VSS). It then
+extracts once with sign-off's rules and via resistances, and writes the
+three corners, whose files differ only in their capacitance unit: 1.12 pF
+at slow, 1 pF at typ and 0.88 pF at fast. Sign-off's extractor skips fill
+shapes, so its parasitics leave the fill out. Without fill the two
+extractions give the same file but for its date line, and
+``build/parasitics/LEVEL/bare/`` holds that version. Fill that touches a
+wire would merge with it and lower the net's capacitance, so ``make
+check-fill-capacitance`` fails when a net loses capacitance with fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or step
+     - Extraction
+   * - Partition timing for the top (``trf_part_CORNER.lib``) and its clock
+       arrivals
+     - The partition's own with fill, at the view's corner
+   * - Derated views, parasitics and constraints for integration
+     - The level's own with fill, at the file's corner
+   * - ``make check-liberty``
+     - The level's own with fill, as the views it checks
+   * - Decisions of the ECO stage, the top's clock balance included
+     - Both levels' own with fill, of the layout as it stands, every corner
+   * - Flat timing (``make check-flat-timing``), clock pins
+       (``make check-clock-transition``)
+     - Sign-off's
+   * - The same with fill (``check-flat-fill-*``,
+       ``check-clock-transition-fill``)
+     - The levels' own, without and with fill side by side
+
 Liberty against layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-liberty`` compares each level's derated view with its routed
-netlist on sign-off's parasitics, at the slow and fast corners. One session
+netlist on the parasitics that wrote the view, at the slow and fast corners. One session
 times the layout with the level's constraints and derates, and reads per
 input port the setup and hold requirement against the clock pin and per
 output port the clock-to-output time. Another reads the same figures from

@@ -83,7 +83,6 @@ check-clock-transition:
 # only in part. Either run failing fails the check.
 FILLED_FLAT_CHECKS := check-flat-fill-func-slow check-flat-fill-func-fast check-flat-fill-shift-slow \
   check-flat-fill-shift-fast
-own_spef = $(PARASITICS)/$1/$2/$3.spef
 OWN_PARASITICS = $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef $(PARASITICS)/$(level)/bare/slow.spef)
 
 # $(call flat_with_fill,mode,corner)
@@ -169,8 +168,8 @@ test-checks:
 	$(PYTHON) -m pytest -q tests/test_own_checks.py
 
 # LIBERTY AGAINST LAYOUT
-# Each level's hand-off Liberty view against its routed netlist on sign-off's parasitics, port by port, at
-# the slow and fast corners. The tolerance is derived in the integration notes.
+# Each level's hand-off Liberty view against its routed netlist on the extraction with fill that wrote it,
+# port by port, at the slow and fast corners. The tolerance is derived in the integration notes.
 LIBERTY_TOLERANCE := 0.010
 liberty_layout_libs_trf_part = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_64)_$(corner_memories_$1).lib \
   $(SRAM_DIR)/lib/$(SRAM_256)_$(corner_memories_$1).lib
@@ -181,12 +180,12 @@ liberty_layout_lefs_trf_top = $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART_VIEWS)/trf_
 
 # $(call liberty_vs_layout,level,corner)
 liberty_vs_layout = $(PYTHON) scripts/liberty_vs_layout.py --name liberty_$1_$2 --level $1 --corner $2 \
-  --netlist $(BUILD)/$1/final/$1.v --spef $(call flat_spef,$1,$2) --sdc constraints/$1.func.sdc \
+  --netlist $(BUILD)/$1/final/$1.v --spef $(call own_spef,$1,filled,$2) --sdc constraints/$1.func.sdc \
   --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(liberty_layout_lefs_$1)) \
   $(addprefix --lib ,$(call liberty_layout_libs_$1,$2)) --cell-lib $(BUILD)/$1/views/handoff/$1_$2.lib \
   --cell-lef $(BUILD)/$1/views/$1.lef --tolerance $(LIBERTY_TOLERANCE) --timer "$(PNR_RUN)" --work $(CHECKS)/liberty_$1_$2
 
-check-liberty:
+check-liberty: $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef)
 	@status=0; \
 	$(foreach level,trf_part trf_top,$(foreach corner,slow fast,$(call liberty_vs_layout,$(level),$(corner)) || status=1; )) \
 	exit $$status

@@ -6,7 +6,6 @@ TOP_VIEWS = $(TOP)/views
 PART_VIEW_FILES = $(PART_VIEWS)/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/trf_part_$(corner).lib)
 PART_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/handoff/trf_part_$(corner).lib)
 TOP_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/handoff/trf_top_$(corner).lib)
-SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff top-views handoff-views handoff-readback handoff-checksums
 
@@ -45,12 +44,13 @@ trf_top_handoff_libs = $(call corner_cell_lib,$1) $(SRAM_DIR)/lib/$(SRAM_256)_$(
   $(PART_VIEWS)/trf_part_$1.lib
 
 # HAND-OFF VIEWS
-# The derated Liberty views that stand for a level as one cell, on sign-off's parasitics of the corner,
-# one session a corner. The top's session reads the partition's flow views, as the top's own flow does.
-handoff_spef = $(SIGNOFF_OUT)/$1/parasitics/$(corner_cells_$2).spef
+# The derated Liberty views that stand for a level as one cell, on the level's own extraction with fill at
+# the corner, one session a corner. The top's session reads the partition's flow views, as the top's own
+# flow does.
+handoff_spef = $(PARASITICS)/$1/filled/$2.spef
 
 define handoff_view_rules
-$(BUILD)/$1/stamps/handoff_view_$2.inputs: $(BUILD)/$1/6_1_eco.odb $(call handoff_spef,$1,$2) FORCE
+$(BUILD)/$1/stamps/handoff_view_$2.inputs: $(BUILD)/$1/6_1_eco.odb $(PARASITICS)/$1/filled/slow.spef FORCE
 	$$(call hash_inputs,$$@,$(BUILD)/$1/6_1_eco.odb $(call handoff_spef,$1,$2) $$($1_SDC_FILES) $$(FLOW_SCRIPTS) $$($1_BLOCK) flow/stages/handoff_views.tcl scripts/derate_views.py $(if $(filter trf_top,$1),$$(PART_VIEW_FILES)),$$(TOOLS_SEEN))
 
 $(BUILD)/$1/views/handoff/$1_$2.lib: $(BUILD)/$1/stamps/handoff_view_$2.inputs
@@ -72,28 +72,17 @@ endef
 handoff_sdc = TRF_CORNER=$3 $(if $(filter shift,$2),SIGNOFF_MODE=shift) HANDOFF_TOP=$1 \
   HANDOFF_LEFS="$($1_handoff_lefs)" HANDOFF_LIBS="$(call $1_handoff_libs,$3)" \
   HANDOFF_NETLIST=$(BUILD)/$1/final/$1.v HANDOFF_SDC=constraints/$1.$2.sdc \
-  HANDOFF_SPEF=$(SIGNOFF_OUT)/$1/parasitics/$(corner_cells_$3).spef HANDOFF_OUT=$(HANDOFF)/$1.$2.$3.sdc \
+  HANDOFF_SPEF=$(call handoff_spef,$1,$3) HANDOFF_OUT=$(HANDOFF)/$1.$2.$3.sdc \
   $(PNR_RUN) -log $(BUILD)/handoff_logs/$1.$2.$3.sdc.log scripts/handoff_sdc.tcl > /dev/null \
   || { tail -5 $(BUILD)/handoff_logs/$1.$2.$3.sdc.log; exit 1; }
 
 # COLLECTION
-# The parasitics come from the last whole sign-off run of each level, which make does not start. They must
-# be there and newer than the final layout they were extracted from. The partition's flow views go with
-# the top's netlist and constraints, which derate them. The derated views (*_derated.lib) stand for a
-# level as one cell, and carry the derates in their arcs.
+# The parasitics are each level's own extraction with fill (make parasitics), which sign-off's extraction
+# would give only without fill. The partition's flow views go with the top's netlist and constraints,
+# which derate them. The derated views (*_derated.lib) stand for a level as one cell, and carry the
+# derates in their arcs.
 handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef \
-  $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS)
-	@for level in trf_part trf_top; do \
-	  for corner in $(SPEF_CORNERS); do \
-	    spef=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef; \
-	    if [ ! -s $$spef ]; then \
-	      echo "handoff: $$spef is missing; run 'signoff run signoff/$$level.toml' first"; exit 1; \
-	    fi; \
-	    if [ $$spef -ot $(BUILD)/$$level/final/$$level.def ]; then \
-	      echo "handoff: $$spef is older than $(BUILD)/$$level/final/$$level.def; run 'signoff run signoff/$$level.toml' again"; exit 1; \
-	    fi; \
-	  done; \
-	done
+  $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS) $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef)
 	rm -rf $(HANDOFF) $(BUILD)/handoff_logs
 	mkdir -p $(HANDOFF) $(BUILD)/handoff_logs
 	cp $(TOP)/final/trf_top.gds $(TOP)/final/trf_top.v $(TOP_VIEWS)/trf_top.lef $(HANDOFF)/
@@ -103,11 +92,8 @@ handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_
 	cp $(trf_top_SDC_FILES) $(HANDOFF)/
 	$(foreach level,trf_part trf_top,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_sdc,$(level),$(mode),$(corner))$(newline))))
-	for level in trf_part trf_top; do \
-	  for corner in $(SPEF_CORNERS); do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$${corner%%_*}.spef; \
-	  done; \
-	done
+	$(foreach level,trf_part trf_top,$(foreach corner,$(VIEW_CORNERS),\
+	  cp $(call handoff_spef,$(level),$(corner)) $(HANDOFF)/$(level)_$(corner).spef$(newline)))
 	# A trunk share under target is an open item with its figure, and the report goes out as measured.
 	$(MAKE) --no-print-directory -k check-trunks > $(HANDOFF)/clock_trunks.txt 2>&1 \
 	  || echo "handoff: the clock-trunk report shows a miss, which signoff/pending lists"

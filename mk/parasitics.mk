@@ -3,11 +3,16 @@
 # without fill, at the slow, typ and fast corners. The top reads the partitions' and SRAMs' abstracts.
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
-PARASITIC_CORNERS := slow typ fast
+# $(call own_spef,level,filled|bare,corner)
+own_spef = $(PARASITICS)/$1/$2/$3.spef
 trf_part_PARASITICS_DEF ?= $(PART)/final/trf_part.def
 trf_top_PARASITICS_DEF ?= $(TOP)/final/trf_top.def
 trf_part_PARASITICS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 trf_top_PARASITICS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(PART_VIEWS)/trf_part.lef
+
+# The final stage writes the DEF beside the GDS.
+$(PART)/final/trf_part.def: $(PART)/final/trf_part.gds ;
+$(TOP)/final/trf_top.def: $(TOP)/final/trf_top.gds ;
 
 # $(call parasitics_rules,level,folder,fill)
 define parasitics_rules
