@@ -87,3 +87,4 @@ Records
 - ``closure-part-8-top-16.rst``: the closure run, a whole sign-off of both levels from a clean checkout.
 - ``release-1.0.rst``: the release 1.0 run, sign-off, hand-off views and release bars from a clean checkout.
 - ``rebuild-1.0.rst``: release 1.0 built again on a new machine, the views' checksums, and the kit's density rules.
+- ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
