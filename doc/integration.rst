@@ -514,8 +514,10 @@ at slow, 1 pF at typ and 0.88 pF at fast. Sign-off's extractor skips fill
 shapes, so its parasitics leave the fill out. Without fill the two
 extractions give the same file but for its date line, and
 ``build/parasitics/LEVEL/bare/`` holds that version. Fill that touches a
-wire would merge with it and lower the net's capacitance, so ``make
-check-fill-capacitance`` fails when a net loses capacitance with fill.
+wire joins it in the extraction and lowers the net's capacitance. ``make
+check-fill-overlap`` therefore fails on any fill shape that touches other
+metal of its layer, and ``make check-fill-capacitance`` on any net that
+loses capacitance with fill.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,8 @@ need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names
   check-clock-transition check-liberty
 
 OWN_CHECKS := $(FLAT_CHECKS) check-hold check-ir check-trunks check-scan-final check-xprop \
-  check-chains-final check-sram-pins check-clock-transition check-fill-capacitance $(FILLED_FLAT_CHECKS) \
-  check-clock-transition-fill
+  check-chains-final check-sram-pins check-clock-transition check-fill-overlap check-fill-capacitance \
+  $(FILLED_FLAT_CHECKS) check-clock-transition-fill
 FAST_CHECKS := check-scan-placed check-xprop check-sram-pins
 
 # -k runs every check, and the call fails if any of them failed.

@@ -43,3 +43,12 @@ check-fill-capacitance: $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/
 	  --filled $(PARASITICS)/trf_part/filled/slow.spef; part=$$?; \
 	$(PYTHON) scripts/fill_capacitance.py --name fill_capacitance_top --bare $(PARASITICS)/trf_top/bare/slow.spef \
 	  --filled $(PARASITICS)/trf_top/filled/slow.spef; exit $$(( part || $$? ))
+
+# FILL OVERLAPS
+# Fill shapes that touch a wire, via, pin or cell shape of their layer, in each level's DEF as extracted.
+.PHONY: check-fill-overlap
+check-fill-overlap:
+	@$(PYTHON) scripts/fill_overlaps.py --name fill_overlap_part --def $(trf_part_PARASITICS_DEF) \
+	  $(addprefix --lef ,$(trf_part_PARASITICS_LEFS)); part=$$?; \
+	$(PYTHON) scripts/fill_overlaps.py --name fill_overlap_top --def $(trf_top_PARASITICS_DEF) \
+	  $(addprefix --lef ,$(trf_top_PARASITICS_LEFS)); exit $$(( part || $$? ))

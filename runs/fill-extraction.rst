@@ -55,7 +55,8 @@ The router's extraction reads the partition 6.7% below sign-off's without fill, 
 the fill. In the small case of the tests a Metal5 fill shape 1.6 um beside a wire raises its net
 from 17.16 to 20.08 fF, and one across the wire drops it to 8.86 fF, because the wire then joins the
 ground net's shape. ``make check-fill-capacitance`` fails on any net that loses capacitance with
-fill. The trial fill keeps 1 um from other shapes and passes it.
+fill, and ``make check-fill-overlap`` on any fill shape that touches other metal of its layer. The
+trial fill keeps 1 um from other shapes and passes both.
 
 Flat timing with fill
 ---------------------
@@ -188,8 +189,10 @@ The balance now reads the spread 0.027 ns above the flat check, where it read 0.
 and the flat skew has 0.113 ns in hand at slow against 0.057 ns. Setup did not hold. The setup
 repair before hold reported +0.149 ns, and after slew and hold repair and routing the stage ended at
 -0.018 ns (``u_cfg.selected_value[1]``), which the stage reports itself (``6_1_eco.txt``). With fill
-in the database the router left 163 and then 301 markers, so routing changes after fill need the
-fill cleared around them.
+in the database the router left 163 and then 301 markers, 173 of them shorts of one net against a
+shape without a net. In the stage's last DEF 82 Metal2 fill shapes touch other metal
+(``check-fill-overlap``), while no net loses over 0.1 fF (+2.08% in all), so the capacitance check
+alone does not see such touches. Routing changes after fill need the fill cleared around them.
 
 Hand-off
 --------
@@ -214,5 +217,6 @@ Not done or not checked
 - The flat check of the ECO with trial fill was not run, and neither level was built again with
   the new ECO stage and views, so sign-off has not read them.
 - The top's derated view misses the tolerance by 0.1 ps at ``scan_out[8]`` (above).
-- ``check-fill-capacitance`` judges whole nets. Fill that touches a wire and also couples more
-  elsewhere on the same net can pass it.
+- The checks with fill pass on a layout without fill, where they repeat the figures without it.
+- The ECO stage extracts its fill without the overlap check, so a touch there goes into its
+  decisions unseen.

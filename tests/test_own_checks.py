@@ -644,3 +644,27 @@ def test_fill_across_wire_fails_capacitance_check(tmp_path):
                                 "--filled", filled / "slow.spef")
     assert (code, verdict) == (1, "FAIL"), out
     assert re.search(r"^loss: clknet_0_clk ", out, re.M), out
+
+
+def fill_overlaps(def_file, lefs=(TECH_LEF, CELL_LEF)):
+    return python("fill_overlaps.py", "--name", "overlap_case", "--def", def_file,
+                  *[argument for lef in lefs for argument in ("--lef", lef)])
+
+
+def test_fill_overlap_passes_on_fill_beside_wire(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )"))
+    assert (code, verdict) == (0, "PASS"), out
+    assert "Metal5: 1 fill shapes, 0 touch other metal" in out
+
+
+def test_fill_overlap_fails_on_fill_across_wire(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 200000 ) ( 250000 202000 )"))
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "touch: Metal5 fill (150.000 200.000) (250.000 202.000)" in out
+
+
+def test_fill_overlap_fails_on_missing_lef(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )"),
+                                       (TECH_LEF, tmp_path / "cells.lef"))
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "missing_inputs" in out
