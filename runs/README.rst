@@ -94,3 +94,4 @@ Records
 - ``release-1.0.rst``: the release 1.0 run, sign-off, hand-off views and release bars from a clean checkout.
 - ``rebuild-1.0.rst``: release 1.0 built again on a new machine, the views' checksums, and the kit's density rules.
 - ``spares-part-9-top-17.rst``: part-9, top-17 and top-18, the spare cells and the top's setup miss.
+- ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.

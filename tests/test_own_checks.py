@@ -52,11 +52,11 @@ def timing_check(script, log, env):
 
 
 # FLAT TIMING
-def flat_timing(tmp_path, part="flat_part", part_spef=None):
+def flat_timing(tmp_path, part="flat_part", part_spef=None, sdc=None):
     log = tmp_path / "flat.log"
     env = {"FLAT_NAME": "flat_case", "FLAT_CORNER": "slow", "FLAT_TOP": "case_top",
            "FLAT_LEFS": f"{TECH_LEF} {CELL_LEF}", "FLAT_LIBS": str(SLOW_CELLS),
-           "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(CASES / "flat_top.sdc"),
+           "FLAT_NETLISTS": f"{CASES / 'flat_top.v'} {CASES / (part + '.v')}", "FLAT_SDC": str(sdc or CASES / "flat_top.sdc"),
            "FLAT_TOP_SPEF": str(CASES / "flat_top.spef"),
            "FLAT_BLOCK_SPEF": str(part_spef or CASES / (part + ".spef")), "FLAT_BLOCK_INSTANCES": "u_part0",
            "FLAT_MACRO_CLOCK_PINS": "RM_IHPSG13_* A_CLK"}
@@ -66,6 +66,15 @@ def flat_timing(tmp_path, part="flat_part", part_spef=None):
 def test_flat_timing_passes_on_balanced_case(tmp_path):
     code, verdict, text = flat_timing(tmp_path)
     assert (code, verdict) == (0, "PASS"), text
+
+
+def test_flat_timing_fails_on_slow_transition(tmp_path):
+    sdc = tmp_path / "tight.sdc"
+    sdc.write_text((CASES / "flat_top.sdc").read_text() + "set_max_transition 0.01 [current_design]\n")
+    code, verdict, text = flat_timing(tmp_path, sdc=sdc)
+    assert (code, verdict) == (1, "FAIL"), text
+    assert re.search(r"^transition worst slack -\S+ ns at \S+ \(\S+ ns against 0.0100 ns\), [1-9]\d* pins", text, re.M), text
+    assert re.search(r"^FAIL: [1-9]\d* pins over their transition limit", text, re.M), text
 
 
 def test_flat_timing_fails_on_skewed_partition(tmp_path):
@@ -514,3 +523,148 @@ def test_output_tables_fail_on_missing_point(tmp_path):
     result = output_model(tmp_path, points[:-1])
     assert result.returncode != 0
     assert "no layout figure for 1 points of the late rise clock-to-output table of q" in result.stderr
+
+
+# FILL AGAINST WIRES
+def small_spef(tmp_path, name, capacitances):
+    """A SPEF file of two-pin nets with the given total capacitances in pF, the first one by name map."""
+    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "case"', "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "",
+             "*NAME_MAP", "*1 a", ""]
+    for index, (net, capacitance) in enumerate(capacitances.items()):
+        lines += [f"*D_NET {'*1' if index == 0 else net} {capacitance}", "*CAP", f"1 {net}:1 {capacitance}", "*END", ""]
+    path = tmp_path / name
+    path.write_text("\n".join(lines))
+    return path
+
+
+def fill_capacitance(tmp_path, filled):
+    bare = small_spef(tmp_path, "bare.spef", {"a": 0.010, "b": 0.020})
+    return python("fill_capacitance.py", "--name", "fill_case", "--bare", bare,
+                  "--filled", small_spef(tmp_path, "filled.spef", filled))
+
+
+def test_fill_capacitance_passes_on_grounded_neighbours(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012, "b": 0.020})
+    assert (code, verdict) == (0, "PASS"), out
+    assert "gain: a 10.00 fF to 12.00 fF" in out
+
+
+def test_fill_capacitance_fails_on_fill_over_wire(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012, "b": 0.016})
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "loss: b 20.00 fF to 16.00 fF" in out
+    assert "FAIL: 1 nets lose capacitance with fill" in out
+
+
+def test_fill_capacitance_fails_on_missing_net(tmp_path):
+    code, verdict, out = fill_capacitance(tmp_path, {"a": 0.012})
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: 1 nets in one file only, such as b" in out
+
+
+# TIMING WITH FILL
+def side_by_side(tmp_path, without, filled):
+    logs = []
+    for name, text in (("bare.log", without), ("filled.log", filled)):
+        if text is not None:
+            (tmp_path / name).write_text(text)
+        logs.append(tmp_path / name)
+    return python("fill_side_by_side.py", "--name", "fill_case", "--target", "slack>=0", "--without", logs[0],
+                  "--with", logs[1])
+
+
+def test_side_by_side_passes_when_both_pass(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "CHECK a PASS setup=0.085/0.000,hold=0.023/0.000 slack>=0\n",
+                                      "CHECK b PASS setup=0.050/0.000,hold=0.014/0.000 slack>=0\n")
+    assert (code, verdict) == (0, "PASS"), out
+    assert re.search(r"^setup\s+0.085/0.000\s+0.050/0.000$", out, re.M), out
+
+
+def test_side_by_side_fails_on_hold_without_fill(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "FAIL: hold WNS -0.004 ns\nCHECK a FAIL setup=0.085/0.000,hold=-0.004/-0.004 slack>=0\n",
+                                      "CHECK b PASS setup=0.050/0.000,hold=0.010/0.000 slack>=0\n")
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: without fill: hold WNS -0.004 ns" in out
+
+
+def test_side_by_side_fails_on_missing_run(tmp_path):
+    code, verdict, out = side_by_side(tmp_path, "CHECK a PASS setup=0.085/0.000 slack>=0\n", None)
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "FAIL: with fill:" in out and "cannot be read" in out
+
+
+# EXTRACTION WITH FILL
+# The trunk case with a ground net and one Metal5 fill shape, either 1.6 um beside the Metal5 wire of
+# clknet_0_clk or across it.
+RCX_RULES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+
+
+def filled_case(tmp_path, fill):
+    # The open reader refuses a rule without every layer, so the wires take the default width.
+    text = (CASES / "trunk_good.def").read_text()
+    text = re.sub(r"NONDEFAULTRULES.*?END NONDEFAULTRULES\n", "", text, flags=re.S)
+    text = text.replace(" + NONDEFAULTRULE trf_clock_trunk", "")
+    text = text.replace("END DESIGN", f"SPECIALNETS 1 ;\n    - VSS + USE GROUND ;\nEND SPECIALNETS\n"
+                                      f"FILLS 1 ;\n    - LAYER Metal5 RECT {fill} ;\nEND FILLS\nEND DESIGN")
+    path = tmp_path / "filled.def"
+    path.write_text(text)
+    return path
+
+
+def extract(tmp_path, def_file, with_fill):
+    out = tmp_path / ("filled" if with_fill else "bare")
+    env = {"PARASITICS_LEFS": f"{TECH_LEF} {CELL_LEF}", "PARASITICS_DEF": str(def_file),
+           "PARASITICS_RULES": str(RCX_RULES), "PARASITICS_FILL": str(int(with_fill)), "PARASITICS_OUT": str(out)}
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                             str(SCRIPTS / "filled_parasitics.tcl")], cwd=ROOT, capture_output=True, text=True,
+                            env={**os.environ, **env})
+    assert result.returncode == 0, result.stdout + result.stderr
+    return out, result.stdout
+
+
+def test_fill_beside_wire_adds_capacitance(tmp_path):
+    def_file = filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )")
+    filled, log = extract(tmp_path, def_file, True)
+    assert "1 fill shapes on VSS: Metal5 1" in log
+    bare, log = extract(tmp_path, def_file, False)
+    assert "1 fill shapes removed: Metal5 1" in log
+    for corner, unit in (("slow", "1.12"), ("typ", "1"), ("fast", "0.88")):
+        assert f"*C_UNIT {unit} PF" in (filled / f"{corner}.spef").read_text()
+    code, verdict, out = python("fill_capacitance.py", "--name", "fill_case", "--bare", bare / "slow.spef",
+                                "--filled", filled / "slow.spef")
+    assert (code, verdict) == (0, "PASS"), out
+    assert re.search(r"^gain: clknet_0_clk ", out, re.M), out
+
+
+def test_fill_across_wire_fails_capacitance_check(tmp_path):
+    def_file = filled_case(tmp_path, "( 150000 200000 ) ( 250000 202000 )")
+    filled, _ = extract(tmp_path, def_file, True)
+    bare, _ = extract(tmp_path, def_file, False)
+    code, verdict, out = python("fill_capacitance.py", "--name", "fill_case", "--bare", bare / "slow.spef",
+                                "--filled", filled / "slow.spef")
+    assert (code, verdict) == (1, "FAIL"), out
+    assert re.search(r"^loss: clknet_0_clk ", out, re.M), out
+
+
+def fill_overlaps(def_file, lefs=(TECH_LEF, CELL_LEF)):
+    return python("fill_overlaps.py", "--name", "overlap_case", "--def", def_file,
+                  *[argument for lef in lefs for argument in ("--lef", lef)])
+
+
+def test_fill_overlap_passes_on_fill_beside_wire(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )"))
+    assert (code, verdict) == (0, "PASS"), out
+    assert "Metal5: 1 fill shapes, 0 touch other metal" in out
+
+
+def test_fill_overlap_fails_on_fill_across_wire(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 200000 ) ( 250000 202000 )"))
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "touch: Metal5 fill (150.000 200.000) (250.000 202.000)" in out
+
+
+def test_fill_overlap_fails_on_missing_lef(tmp_path):
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 201800 ) ( 250000 203800 )"),
+                                       (TECH_LEF, tmp_path / "cells.lef"))
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "missing_inputs" in out
