@@ -460,6 +460,42 @@ for {set round 1} {$round <= 2 && [worst_hold] < $eco_hold_margin} {incr round} 
   repair_limits_and_hold
   route_changes
 }
+# LAST SETUP REPAIR
+# Hold repair and the reroutes take back some of the setup slack that the first repair won, and shift
+# setup cannot be repaired while scan_en is free. For this repair alone both test controls are held at 0
+# in the shift scenes, whose 50 ns period then leaves only functional paths to mend. Hold is checked
+# again once they are free.
+proc test_controls_held {value} {
+  foreach corner $::timing_corners {
+    set_mode shift_$corner
+    if {$value eq "free"} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
+  }
+  set_mode func_slow
+}
+
+proc worst_setup {} {
+  tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack -max -scene [$scene name] }]
+}
+
+test_controls_held 0
+if {[worst_setup] < $eco_setup_margin} {
+  puts [format "eco: setup %.3f ns after hold repair, repairing again" [worst_setup]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  route_changes
+}
+test_controls_held free
+if {[worst_hold] < $eco_hold_margin} {
+  puts [format "eco: hold %.3f ns after the last setup repair, repairing again" [worst_hold]]
+  global_route -start_incremental
+  repair_limits_and_hold
+  route_changes
+}
+
 report_flat_clock [file join $::env(FLOW_DIR) reports 6_1_flat_clock.txt]
 filler_placement $filler_cells
 global_connect
