@@ -426,6 +426,8 @@ if {$delayed} {
   keep_trunks_on_layers $clock_ports $clock_trunk_layers
 }
 repair_timing -setup -setup_margin $eco_setup_margin
+# The open extractor reads only a wholly routed layout, so the repairs are routed before it runs again.
+route_changes
 
 # The shift mode joins for the rest. Its scan_en is free in the flow, so that only there the slews of the
 # scan-enable nets are seen, which the functional mode holds constant, and hold repair sees the scan
@@ -435,6 +437,7 @@ read_mode_constraints shift
 define_mode_scenes shift
 set_mode func_slow
 extract_with_fill
+global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin {*}[tool_case_port_options]
 route_changes
 
