@@ -30,6 +30,9 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2
   sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_decap* sg13g2_fill*
 
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/stages/start.tcl tools/tools.mk tools/hooks.tcl
+# The fill script, and the top's floorplan whose TopMetal2 straps bound the partition's lanes.
+FILL_INPUTS = scripts/fill.py flow/trf_top/floorplan.tcl $(OUTLINE)
+STAGE_INPUTS_fill = $(FILL_INPUTS)
 
 # A new version of a tool redoes its stages too.
 TOOLS_SEEN := $(shell $(TOOL_VERSIONS) 2>&1)
@@ -50,7 +53,7 @@ pnr_stage = mkdir -p $(BUILD)/$1/logs && FLOW_BLOCK=$1 FLOW_DIR=$(BUILD)/$1 FLOW
 # $(call stage_rules,level,stage,input,output): one stage of the layout, from one saved database to the next
 define stage_rules
 $(BUILD)/$1/stamps/$2.inputs: $(BUILD)/$1/$3.odb FORCE
-	$$(call hash_inputs,$$@,$(BUILD)/$1/$3.odb $$(LONGLIFE) $$($1_SDC_FILES) $$(FLOW_SCRIPTS) $$($1_BLOCK) flow/stages/$2.tcl,$$(TOOLS_SEEN))
+	$$(call hash_inputs,$$@,$(BUILD)/$1/$3.odb $$(LONGLIFE) $$($1_SDC_FILES) $$(FLOW_SCRIPTS) $$($1_BLOCK) flow/stages/$2.tcl $$(STAGE_INPUTS_$2),$$(TOOLS_SEEN))
 
 $(BUILD)/$1/$4.odb: $(BUILD)/$1/stamps/$2.inputs
 	$$(call pnr_stage,$1,$2)
@@ -63,10 +66,11 @@ $(call stage_rules,$1,stitch,3_1_place,3_2_stitch)
 $(call stage_rules,$1,dplace,3_2_stitch,3_3_dplace)
 $(call stage_rules,$1,cts,3_3_dplace,4_2_shift)
 $(call stage_rules,$1,route,4_2_shift,5_2_route)
-$(call stage_rules,$1,eco,5_2_route,6_1_eco)
+$(call stage_rules,$1,fill,5_2_route,5_3_fill)
+$(call stage_rules,$1,eco,5_3_fill,6_1_eco)
 
 $(BUILD)/$1/stamps/final.inputs: $(BUILD)/$1/6_1_eco.odb $$($1_GDS_INPUTS) FORCE
-	$$(call hash_inputs,$$@,$(BUILD)/$1/6_1_eco.odb $$(FLOW_SCRIPTS) flow/stages/final.tcl scripts/merge_gds.py $$($1_GDS_INPUTS),$$(TOOLS_SEEN))
+	$$(call hash_inputs,$$@,$(BUILD)/$1/6_1_eco.odb $$(FLOW_SCRIPTS) flow/stages/final.tcl scripts/merge_gds.py scripts/fill.py $$($1_GDS_INPUTS),$$(TOOLS_SEEN))
 
 $(BUILD)/$1/final/$1.gds: $(BUILD)/$1/stamps/final.inputs
 	$$(call pnr_stage,$1,final)
@@ -82,7 +86,7 @@ doc/images/$1.png: $(BUILD)/$1/final/$1.gds
 	  || { tail -20 $(BUILD)/$1/logs/picture.log; exit 1; }
 endef
 
-.PHONY: all part top synth floorplan place stitch dplace cts route eco final views pictures signoff ci-flow \
+.PHONY: all part top synth floorplan place stitch dplace cts route fill eco final views pictures signoff ci-flow \
   check-floorplan equivalence early test tool-versions clean-part clean-top longlife-sdc FORCE
 all: part top
 
@@ -145,11 +149,11 @@ $(eval $(call layout_rules,trf_part))
 VIEW_CORNERS := slow fast typ
 
 $(PART)/stamps/views.inputs: $(PART)/6_1_eco.odb FORCE
-	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl,$(VIEW_CORNERS) $(TOOLS_SEEN))
+	$(call hash_inputs,$@,$< $(trf_part_SDC_FILES) $(FLOW_SCRIPTS) $(trf_part_BLOCK) flow/stages/abstract.tcl $(FILL_INPUTS),$(VIEW_CORNERS) $(TOOLS_SEEN))
 
 $(PART)/views/trf_part.lef: $(PART)/stamps/views.inputs
 	for corner in $(VIEW_CORNERS); do \
-	  TRF_CORNER=$$corner FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=constraints/trf_part.func.sdc \
+	  TRF_CORNER=$$corner FLOW_BLOCK=trf_part FLOW_DIR=$(PART) FLOW_SDC=constraints/trf_part.func.sdc FLOW_OUTLINE=$(OUTLINE) \
 	  $(PNR_RUN) -log $(PART)/logs/abstract_$$corner.log flow/stages/abstract.tcl > /dev/null \
 	  || { tail -20 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
 	done
@@ -191,6 +195,7 @@ stitch: $(PART)/3_2_stitch.odb $(TOP)/3_2_stitch.odb
 dplace: $(PART)/3_3_dplace.odb $(TOP)/3_3_dplace.odb
 cts: $(PART)/4_2_shift.odb $(TOP)/4_2_shift.odb
 route: $(PART)/5_2_route.odb $(TOP)/5_2_route.odb
+fill: $(PART)/5_3_fill.odb $(TOP)/5_3_fill.odb
 eco: $(PART)/6_1_eco.odb $(TOP)/6_1_eco.odb
 final: $(PART)/final/trf_part.gds $(TOP)/final/trf_top.gds
 views: $(PART)/views/trf_part.lef
@@ -202,6 +207,7 @@ part-stitch: $(PART)/3_2_stitch.odb
 part-dplace: $(PART)/3_3_dplace.odb
 part-cts: $(PART)/4_2_shift.odb
 part-route: $(PART)/5_2_route.odb
+part-fill: $(PART)/5_3_fill.odb
 part-eco: $(PART)/6_1_eco.odb
 part-final: $(PART)/final/trf_part.gds
 top-synth: $(TOP)/synth/trf_top.v
@@ -211,6 +217,7 @@ top-stitch: $(TOP)/3_2_stitch.odb
 top-dplace: $(TOP)/3_3_dplace.odb
 top-cts: $(TOP)/4_2_shift.odb
 top-route: $(TOP)/5_2_route.odb
+top-fill: $(TOP)/5_3_fill.odb
 top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/final/trf_top.gds
 

@@ -28,6 +28,8 @@ config.macro_layout_files = [os.path.abspath(path) for path in names["gds"].spli
 # Every cell, SRAM and partition takes its drawn layout; the LEF abstract is only the placeholder.
 config.macro_resolution_mode = 2
 config.produce_lef_pins = True
+# FILLS go to each layer's FILL datatype of the map (22).
+config.produce_fills = True
 
 layout = db.Layout()
 try:
@@ -47,6 +49,13 @@ for index in top[0].each_child_cell():
         empty.append(cell.name)
 if empty:
     fail(f"{len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+
+# ACTIV FILL
+# The database has no layer for it, so it is drawn into the level's own cell here, off every cell and macro.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fill  # noqa: E402
+
+fill.activ_fill(layout, top[0])
 
 # Without time stamps the same layout gives the same file, so the hand-off checksums repeat from build to build.
 save = db.SaveLayoutOptions()

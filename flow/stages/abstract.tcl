@@ -12,6 +12,7 @@ set corner $::env(TRF_CORNER)
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+  obstruct_topmetal2_lanes [file join $views $design.lef]
 }
 
 # CLOCK ARRIVALS

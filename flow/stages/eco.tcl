@@ -9,7 +9,14 @@ set extraction_rules [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
 tool_extract_for_timing $extraction_rules
 report_corner_timing 6_0_routed
 
+# FILL
+set fill_snapshot [fill_pin_snapshot]
+set fill_windows {}
+
 source [file join $block_dir eco.tcl]
+
+# FILL
+redraw_fill $fill_windows
 
 tool_extract_for_timing $extraction_rules
 report_corner_timing 6_1_eco

@@ -21,6 +21,8 @@ if {$misses} {
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
+  # FILL
+  clear_fill_for_route
   set drc_report [file join $::env(FLOW_DIR) reports 6_1_eco_drc.rpt]
   detailed_route -output_drc $drc_report -verbose 1
   puts "eco: [router_markers $drc_report] router markers"

@@ -357,6 +357,8 @@ proc report_flat_clock {report} {
 proc route_changes {} {
   detailed_placement
   global_route -end_incremental
+  # FILL
+  clear_fill_for_route
   set report [file join $::env(FLOW_DIR) reports 6_1_eco_drc.rpt]
   detailed_route -output_drc $report -verbose 1
   puts "eco: [router_markers $report] router markers"

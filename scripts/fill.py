@@ -1,0 +1,294 @@
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+# METAL FILL RULES
+# Keep-out is the distance from fill to any drawn shape of its layer: fill.json's space_to_non_fill, over
+# MFil.c (0.42 um) and TM1Fil.c/TM2Fil.c (3.0 um). Clock wires, the SRAMs' pins and the level's own pins
+# keep twice that. Fill-to-fill spacing is 0.6 um on Metal1 to Metal5 (MFil.b 0.42 um) and TMxFil.b's
+# 3.0 um on the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um (TMxFil.a, .a1). Each pass
+# is (width, height, pitch x, pitch y, origin y) on a grid anchored to the die origin; a later pass fills
+# what the earlier ones left.
+SMALL = [(2.0, 2.0, 2.6, 2.6, 0.0), (1.0, 1.0, 1.6, 1.6, 0.0)]
+METALS = {
+    "Metal1": {"gds": 8, "keepout": 1.0, "space": 0.6,
+               "passes": [(5.0, 5.0, 5.6, 5.6, 0.0), (3.6, 1.3, 4.2, 3.78, 1.24)] + SMALL},
+    "Metal2": {"gds": 10, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
+    "Metal3": {"gds": 30, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
+    "Metal4": {"gds": 50, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
+    "Metal5": {"gds": 67, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
+    "TopMetal1": {"gds": 126, "keepout": 4.9, "space": 3.0,
+                  "passes": [(10.0, 10.0, 13.0, 13.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0)]},
+    "TopMetal2": {"gds": 134, "keepout": 4.9, "space": 3.0,
+                  "passes": [(10.0, 10.0, 13.0, 13.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0)]},
+}
+ORDER = list(METALS)
+FILL_DATATYPE = 22
+TRANS = (26, 0)
+
+# ACTIV FILL RULES
+# Keep-outs of AFil.c1 (Activ), AFil.c (GatPoly, Cont), AFil.d (NWell, nBuLay), AFil.e (TRANS) and AFil.i
+# (PWell:block). Cells and macros keep AFil.i's 1.5 um, so no device layer comes over a cell, and so does
+# the outline, so that the next level can place next to it. Tiles are within AFil.a (5.0 um) and AFil.b.
+ACTIV = (1, 22)
+ACTIV_KEEPOUTS = [((1, None), 0.42), ((5, None), 1.1), ((6, None), 1.1), ((31, None), 1.0), ((32, None), 1.0),
+                  ((26, None), 1.0), ((46, 21), 1.5)]
+ACTIV_CELL_KEEPOUT = 1.5
+ACTIV_SPACE = 0.6
+ACTIV_PASSES = [(4.4, 4.4, 5.0, 5.0, 0.0), (1.6, 1.6, 2.2, 2.2, 0.0)]
+
+
+def fail(message):
+    print(f"fill: {message}", file=sys.stderr, flush=True)
+    sys.stdout.flush()
+    os._exit(1)
+
+
+def um(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def layer_region(layout, cell, gds, datatypes=None, exclude=()):
+    """Every shape of a GDS layer under the cell, merged, from all datatypes unless given."""
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != gds or (datatypes is not None and info.datatype not in datatypes):
+            continue
+        if info.datatype in exclude:
+            continue
+        region += db.Region(cell.begin_shapes_rec(index))
+    return region.merged()
+
+
+def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_y, window=None):
+    """Tiles of one size on a fixed grid that fit whole into the free region."""
+    if free.is_empty():
+        return db.Region()
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    target = scratch.create_cell("target")
+    tile = scratch.create_cell("tile")
+    box = db.Box(0, 0, um(layout, width), um(layout, height))
+    tile.shapes(scratch.layer(1, 0)).insert(box)
+    target.fill_region(free, tile.cell_index(), box, db.Vector(um(layout, pitch_x), 0),
+                       db.Vector(0, um(layout, pitch_y)), db.Point(0, um(layout, origin_y)))
+    tiles = db.Region()
+    for instance in target.each_inst():
+        for trans in instance.cell_inst.each_trans():
+            tiles.insert(box.transformed(trans))
+    if window is not None:
+        tiles = tiles.interacting(window)
+    return tiles
+
+
+def draw_tiles(layout, free, passes, space, window=None):
+    placed = db.Region()
+    for width, height, pitch_x, pitch_y, origin_y in passes:
+        room = free - placed.sized(um(layout, space))
+        placed += tile_pass(layout, room, width, height, pitch_x, pitch_y, origin_y, window)
+    return placed
+
+
+# GUIDE
+# The flow's guide file names the clock nets, the boxes that take no fill at all (partitions), the
+# y ranges where TopMetal2 may be filled, and the windows of a partial redraw, in DBU.
+def read_guide(path):
+    guide = {"clock": set(), "block": [], "lane": [], "window": []}
+    if not path:
+        return guide
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            kind = words[0]
+            if kind == "clock" and len(words) == 2:
+                guide["clock"].add(words[1])
+            elif kind in ("block", "window") and len(words) == 5:
+                guide[kind].append(db.Box(*[int(word) for word in words[1:]]))
+            elif kind == "lane" and len(words) == 3:
+                guide["lane"].append((int(words[1]), int(words[2])))
+            else:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+    return guide
+
+
+def read_design(arguments, with_nets):
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.map_file = arguments.map
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+    config.read_lef_with_def = False
+    config.macro_layout_files = [os.path.abspath(path) for path in arguments.gds]
+    config.macro_resolution_mode = 2
+    config.produce_lef_pins = True
+    config.produce_fills = True
+    if with_nets:
+        config.net_property_name = "net"
+    layout = db.Layout()
+    try:
+        layout.read(arguments.def_file, options)
+    except Exception as error:
+        fail(f"{error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"expected one top cell, found {len(tops)}")
+    return layout, tops[0]
+
+
+def die_box(layout, top):
+    boundary = layer_region(layout, top, 189, (0,)) if layout.find_layer(189, 0) is not None else db.Region()
+    if boundary.is_empty():
+        return top.bbox()
+    return boundary.bbox()
+
+
+def net_shapes(layout, top, names):
+    """Wires of the named nets by GDS layer, from the reader's net property."""
+    regions = {}
+    if not names:
+        return regions
+    chosen = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == FILL_DATATYPE:
+            continue
+        region = regions.setdefault(info.layer, db.Region())
+        for shape in top.shapes(index).each():
+            key = shape.prop_id
+            if not key:
+                continue
+            if key not in chosen:
+                chosen[key] = str(shape.property("net")) in names
+            if chosen[key]:
+                region.insert(shape.polygon)
+    return {layer: region.merged() for layer, region in regions.items()}
+
+
+def pin_shapes(layout, top, macros):
+    """The level's own pins and the pins of the named macros, by GDS layer."""
+    regions = {}
+    placed = [instance for instance in top.each_inst() if instance.cell.name in macros]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != 2:
+            continue
+        region = regions.setdefault(info.layer, db.Region())
+        region += db.Region(top.shapes(index))
+        for instance in placed:
+            region += db.Region(instance.cell.begin_shapes_rec(index)).transformed(instance.trans)
+    return {layer: region.merged() for layer, region in regions.items()}
+
+
+def metal_fill(arguments):
+    guide = read_guide(arguments.guide)
+    layout, top = read_design(arguments, with_nets=True)
+    die = die_box(layout, top)
+    windows = db.Region()
+    for box in guide["window"]:
+        windows.insert(box)
+    blocks = db.Region()
+    for box in guide["block"]:
+        blocks.insert(box)
+    wires = net_shapes(layout, top, guide["clock"])
+    clocks = {name: wires.get(METALS[name]["gds"], db.Region()) for name in ORDER}
+    pins = pin_shapes(layout, top, arguments.macro)
+    trans = layer_region(layout, top, TRANS[0], (TRANS[1],))
+
+    lines = []
+    summary = []
+    for position, name in enumerate(ORDER):
+        if arguments.layers and name not in arguments.layers:
+            continue
+        rules = METALS[name]
+        gds = rules["gds"]
+        keepout = um(layout, rules["keepout"])
+        drawn = layer_region(layout, top, gds, exclude=(FILL_DATATYPE,))
+        existing = layer_region(layout, top, gds, (FILL_DATATYPE,))
+
+        # FREE REGION
+        free = db.Region(die.enlarged(-keepout, -keepout))
+        free -= drawn.sized(keepout)
+        free -= clocks[name].sized(2 * keepout)
+        free -= pins.get(gds, db.Region()).sized(2 * keepout)
+        for neighbour in (position - 1, position + 1):
+            if 0 <= neighbour < len(ORDER):
+                free -= clocks[ORDER[neighbour]].sized(keepout)
+        free -= trans.sized(keepout)
+        free -= blocks.sized(keepout)
+        if name == "TopMetal2" and arguments.lanes_only:
+            lanes = db.Region()
+            for low, high in guide["lane"]:
+                lanes.insert(db.Box(die.left, low, die.right, high))
+            free &= lanes
+        # Fill left from an earlier draw that now breaks the keep-out to a wire is taken out, and its
+        # place is drawn again with the windows.
+        stale = existing.interacting(drawn.sized(keepout - 1)) if not existing.is_empty() else db.Region()
+        for polygon in stale.each():
+            box = polygon.bbox()
+            lines.append(f"remove {name} {box.left} {box.bottom} {box.right} {box.top}")
+        window = None
+        if not windows.is_empty():
+            redraw = windows + stale
+            reach = um(layout, max(pass_[2] for pass_ in rules["passes"]) + rules["space"])
+            free &= redraw.sized(reach)
+            free -= (existing - stale).sized(um(layout, rules["space"]))
+            window = redraw
+
+        tiles = draw_tiles(layout, free, rules["passes"], rules["space"], window)
+        for polygon in tiles.each():
+            box = polygon.bbox()
+            lines.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
+        area = die.area()
+        summary.append(f"fill: {name} drawn {100.0 * drawn.area() / area:.2f}% fill "
+                       f"{100.0 * (tiles.area() + existing.area()) / area:.2f}% tiles {tiles.count()} "
+                       f"removed {stale.count()}")
+
+    with open(arguments.out, "w") as out:
+        out.write("\n".join(lines) + ("\n" if lines else ""))
+    print("\n".join(summary))
+
+
+# ACTIV FILL
+# Drawn into the level's own cell at the GDS merge, outside every cell and macro, since the database has
+# no layer for it. Also called by merge_gds.py.
+def activ_fill(layout, top, report=print):
+    die = die_box(layout, top)
+    cells = db.Region()
+    for instance in top.each_inst():
+        cells.insert(instance.bbox())
+    free = db.Region(die.enlarged(-um(layout, ACTIV_CELL_KEEPOUT), -um(layout, ACTIV_CELL_KEEPOUT)))
+    free -= cells.merged().sized(um(layout, ACTIV_CELL_KEEPOUT))
+    for (gds, datatype), keepout in ACTIV_KEEPOUTS:
+        shapes = layer_region(layout, top, gds, None if datatype is None else (datatype,),
+                              exclude=(FILL_DATATYPE,) if datatype is None else ())
+        free -= shapes.sized(um(layout, keepout))
+    existing = layer_region(layout, top, ACTIV[0], (ACTIV[1],))
+    drawn = layer_region(layout, top, 1, exclude=(ACTIV[1],))
+    tiles = draw_tiles(layout, free, ACTIV_PASSES, ACTIV_SPACE)
+    top.shapes(layout.layer(*ACTIV)).insert(tiles)
+    area = die.area()
+    report(f"fill: Activ drawn {100.0 * drawn.area() / area:.2f}% fill {100.0 * (tiles.area() + existing.area()) / area:.2f}% "
+           f"tiles {tiles.count()}")
+    return tiles
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Metal fill of a routed level on fixed grids.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--map", required=True)
+    parser.add_argument("--guide")
+    parser.add_argument("--macro", action="append", default=[], help="macro whose pins keep the wider distance")
+    parser.add_argument("--layers", nargs="*")
+    parser.add_argument("--lanes-only", action="store_true", help="TopMetal2 only in the guide's lanes")
+    parser.add_argument("--out", required=True)
+    metal_fill(parser.parse_args())
+
+
+if __name__ == "__main__":
+    main()
