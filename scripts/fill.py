@@ -6,23 +6,34 @@ import klayout.db as db
 
 # METAL FILL RULES
 # Keep-out is the distance from fill to any drawn shape of its layer: fill.json's space_to_non_fill, over
-# MFil.c (0.42 um) and TM1Fil.c/TM2Fil.c (3.0 um). Clock wires, the SRAMs' pins and the level's own pins
-# keep twice that. Fill-to-fill spacing is 0.6 um on Metal1 to Metal5 (MFil.b 0.42 um) and TMxFil.b's
-# 3.0 um on the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um (TMxFil.a, .a1). Each pass
-# is (width, height, pitch x, pitch y, origin y) on a grid anchored to the die origin; a later pass fills
-# what the earlier ones left.
-SMALL = [(2.0, 2.0, 2.6, 2.6, 0.0), (1.0, 1.0, 1.6, 1.6, 0.0)]
+# MFil.c (0.42 um) and TM1Fil.c/TM2Fil.c (3.0 um). Clock wires and the signal pins of the level and of its
+# SRAMs keep twice that, and the layers next to a clock wire take no fill within the lower keep-out of its
+# footprint. Fill-to-fill spacing is 0.5 um on Metal1 to Metal5 (MFil.b 0.42 um) and TMxFil.b's 3.0 um on
+# the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um (TMxFil.a, .a1). A pass is
+# (width, height, pitch x, pitch y, origin y, phases) on a grid anchored to the die origin, and a later
+# pass fills what the earlier ones left. The phases repeat a pass with its grid moved by a share of the
+# pitch, so that a gap between wires a little wider than a tile catches one. Bars run along the layer's
+# routing direction, between the wires.
+def metal_passes(horizontal, rows=False):
+    bars = [(5.0, 1.0, 5.5, 1.5, 0.0, 2), (2.0, 1.0, 2.5, 1.5, 0.0, 2)]
+    if not horizontal:
+        bars = [(height, width, pitch_y, pitch_x, origin, phases) for width, height, pitch_x, pitch_y, origin, phases in bars]
+    # Metal1 strips lie between the rails of the rows, which stand on a 3.78 um grid from the die origin.
+    strips = [(5.0, 1.3, 5.5, 3.78, 1.24, 1), (2.0, 1.3, 2.5, 3.78, 1.24, 1)] if rows else []
+    return [(5.0, 5.0, 5.5, 5.5, 0.0, 2)] + strips + [bars[0], (2.0, 2.0, 2.5, 2.5, 0.0, 2), bars[1],
+                                                     (1.0, 1.0, 1.5, 1.5, 0.0, 2)]
+
+
+TOP_PASSES = [(10.0, 10.0, 13.0, 13.0, 0.0, 5), (10.0, 5.0, 13.0, 8.0, 0.0, 3), (5.0, 10.0, 8.0, 13.0, 0.0, 3),
+              (5.0, 5.0, 8.0, 8.0, 0.0, 3)]
 METALS = {
-    "Metal1": {"gds": 8, "keepout": 1.0, "space": 0.6,
-               "passes": [(5.0, 5.0, 5.6, 5.6, 0.0), (3.6, 1.3, 4.2, 3.78, 1.24)] + SMALL},
-    "Metal2": {"gds": 10, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
-    "Metal3": {"gds": 30, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
-    "Metal4": {"gds": 50, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
-    "Metal5": {"gds": 67, "keepout": 1.0, "space": 0.6, "passes": [(5.0, 5.0, 5.6, 5.6, 0.0)] + SMALL},
-    "TopMetal1": {"gds": 126, "keepout": 4.9, "space": 3.0,
-                  "passes": [(10.0, 10.0, 13.0, 13.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0)]},
-    "TopMetal2": {"gds": 134, "keepout": 4.9, "space": 3.0,
-                  "passes": [(10.0, 10.0, 13.0, 13.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0)]},
+    "Metal1": {"gds": 8, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True, rows=True)},
+    "Metal2": {"gds": 10, "keepout": 1.0, "space": 0.5, "passes": metal_passes(False)},
+    "Metal3": {"gds": 30, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True)},
+    "Metal4": {"gds": 50, "keepout": 1.0, "space": 0.5, "passes": metal_passes(False)},
+    "Metal5": {"gds": 67, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True)},
+    "TopMetal1": {"gds": 126, "keepout": 4.9, "space": 3.0, "passes": TOP_PASSES},
+    "TopMetal2": {"gds": 134, "keepout": 4.9, "space": 3.0, "passes": TOP_PASSES},
 }
 ORDER = list(METALS)
 FILL_DATATYPE = 22
@@ -37,7 +48,7 @@ ACTIV_KEEPOUTS = [((1, None), 0.42), ((5, None), 1.1), ((6, None), 1.1), ((31, N
                   ((26, None), 1.0), ((46, 21), 1.5)]
 ACTIV_CELL_KEEPOUT = 1.5
 ACTIV_SPACE = 0.6
-ACTIV_PASSES = [(4.4, 4.4, 5.0, 5.0, 0.0), (1.6, 1.6, 2.2, 2.2, 0.0)]
+ACTIV_PASSES = [(4.4, 4.4, 5.0, 5.0, 0.0, 2), (1.6, 1.6, 2.2, 2.2, 0.0, 2)]
 
 
 def fail(message):
@@ -63,7 +74,7 @@ def layer_region(layout, cell, gds, datatypes=None, exclude=()):
     return region.merged()
 
 
-def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_y, window=None):
+def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_x, origin_y, window=None):
     """Tiles of one size on a fixed grid that fit whole into the free region."""
     if free.is_empty():
         return db.Region()
@@ -74,7 +85,7 @@ def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_y, window=No
     box = db.Box(0, 0, um(layout, width), um(layout, height))
     tile.shapes(scratch.layer(1, 0)).insert(box)
     target.fill_region(free, tile.cell_index(), box, db.Vector(um(layout, pitch_x), 0),
-                       db.Vector(0, um(layout, pitch_y)), db.Point(0, um(layout, origin_y)))
+                       db.Vector(0, um(layout, pitch_y)), db.Point(um(layout, origin_x), um(layout, origin_y)))
     tiles = db.Region()
     for instance in target.each_inst():
         for trans in instance.cell_inst.each_trans():
@@ -86,9 +97,14 @@ def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_y, window=No
 
 def draw_tiles(layout, free, passes, space, window=None):
     placed = db.Region()
-    for width, height, pitch_x, pitch_y, origin_y in passes:
-        room = free - placed.sized(um(layout, space))
-        placed += tile_pass(layout, room, width, height, pitch_x, pitch_y, origin_y, window)
+    for width, height, pitch_x, pitch_y, origin_y, phases in passes:
+        for phase in range(phases):
+            # a pass moves across its bars, or along the diagonal for squares
+            shift_x = phase * pitch_x / phases if width <= height else 0.0
+            shift_y = phase * pitch_y / phases if height <= width else 0.0
+            room = free - placed.sized(um(layout, space))
+            placed += tile_pass(layout, room, width, height, pitch_x, pitch_y, round(shift_x, 2),
+                                round(origin_y + shift_y, 2), window)
     return placed
 
 
@@ -96,7 +112,7 @@ def draw_tiles(layout, free, passes, space, window=None):
 # The flow's guide file names the clock nets, the boxes that take no fill at all (partitions), the
 # y ranges where TopMetal2 may be filled, and the windows of a partial redraw, in DBU.
 def read_guide(path):
-    guide = {"clock": set(), "block": [], "lane": [], "window": []}
+    guide = {"clock": set(), "supply": set(), "block": [], "lane": [], "window": []}
     if not path:
         return guide
     with open(path) as file:
@@ -105,8 +121,8 @@ def read_guide(path):
             if not words:
                 continue
             kind = words[0]
-            if kind == "clock" and len(words) == 2:
-                guide["clock"].add(words[1])
+            if kind in ("clock", "supply") and len(words) == 2:
+                guide[kind].add(words[1])
             elif kind in ("block", "window") and len(words) == 5:
                 guide[kind].append(db.Box(*[int(word) for word in words[1:]]))
             elif kind == "lane" and len(words) == 3:
@@ -128,6 +144,7 @@ def read_design(arguments, with_nets):
     config.produce_fills = True
     if with_nets:
         config.net_property_name = "net"
+        config.pin_property_name = "pin"
     layout = db.Layout()
     try:
         layout.read(arguments.def_file, options)
@@ -168,8 +185,8 @@ def net_shapes(layout, top, names):
     return {layer: region.merged() for layer, region in regions.items()}
 
 
-def pin_shapes(layout, top, macros):
-    """The level's own pins and the pins of the named macros, by GDS layer."""
+def pin_shapes(layout, top, macros, supplies):
+    """The level's own signal pins and the signal pins of the named macros, by GDS layer."""
     regions = {}
     placed = [instance for instance in top.each_inst() if instance.cell.name in macros]
     for index in layout.layer_indexes():
@@ -177,9 +194,16 @@ def pin_shapes(layout, top, macros):
         if info.datatype != 2:
             continue
         region = regions.setdefault(info.layer, db.Region())
-        region += db.Region(top.shapes(index))
+        for shape in top.shapes(index).each():
+            if str(shape.property("net")) not in supplies:
+                region.insert(shape.polygon)
         for instance in placed:
-            region += db.Region(instance.cell.begin_shapes_rec(index)).transformed(instance.trans)
+            shapes = instance.cell.begin_shapes_rec(index)
+            while not shapes.at_end():
+                shape = shapes.shape()
+                if str(shape.property("pin")) not in supplies and shape.polygon is not None:
+                    region.insert(shape.polygon.transformed(shapes.trans()).transformed(instance.trans))
+                shapes.next()
     return {layer: region.merged() for layer, region in regions.items()}
 
 
@@ -195,7 +219,7 @@ def metal_fill(arguments):
         blocks.insert(box)
     wires = net_shapes(layout, top, guide["clock"])
     clocks = {name: wires.get(METALS[name]["gds"], db.Region()) for name in ORDER}
-    pins = pin_shapes(layout, top, arguments.macro)
+    pins = pin_shapes(layout, top, arguments.macro, guide["supply"])
     trans = layer_region(layout, top, TRANS[0], (TRANS[1],))
 
     lines = []
@@ -216,7 +240,8 @@ def metal_fill(arguments):
         free -= pins.get(gds, db.Region()).sized(2 * keepout)
         for neighbour in (position - 1, position + 1):
             if 0 <= neighbour < len(ORDER):
-                free -= clocks[ORDER[neighbour]].sized(keepout)
+                reach = min(keepout, um(layout, METALS[ORDER[neighbour]]["keepout"]))
+                free -= clocks[ORDER[neighbour]].sized(reach)
         free -= trans.sized(keepout)
         free -= blocks.sized(keepout)
         if name == "TopMetal2" and arguments.lanes_only:
@@ -233,7 +258,7 @@ def metal_fill(arguments):
         window = None
         if not windows.is_empty():
             redraw = windows + stale
-            reach = um(layout, max(pass_[2] for pass_ in rules["passes"]) + rules["space"])
+            reach = um(layout, max(max(pass_[2], pass_[3]) for pass_ in rules["passes"]) + rules["space"])
             free &= redraw.sized(reach)
             free -= (existing - stale).sized(um(layout, rules["space"]))
             window = redraw

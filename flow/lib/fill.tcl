@@ -54,13 +54,21 @@ proc topmetal2_lanes {} {
   return $lanes
 }
 
-# Clock nets, partitions, TopMetal2 lanes and redraw windows for scripts/fill.py, in DBU.
+# Clock and supply nets, partitions, TopMetal2 lanes and redraw windows for scripts/fill.py, in DBU.
 proc write_fill_guide {path windows} {
   set out [open $path w]
   foreach port $::clock_ports {
     foreach net [clock_network_nets $port] {
       puts $out "clock [$net getName]"
     }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      puts $out "supply [$net getName]"
+    }
+  }
+  foreach name {VDD! VSS! VDDARRAY!} {
+    puts $out "supply $name"
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[info exists ::partition_master] && [[$inst getMaster] getName] eq $::partition_master} {
