@@ -1,7 +1,7 @@
 source flow/stages/start.tcl
 
 set ::clock_tree_built 1
-load_corners 5_2_route func
+load_corners 5_3_fill func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 keep_trunks_on_layers $clock_ports $clock_trunk_layers
