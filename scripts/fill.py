@@ -61,8 +61,9 @@ def um(layout, value):
     return int(round(value / layout.dbu))
 
 
-def layer_region(layout, cell, gds, datatypes=None, exclude=()):
-    """Every shape of a GDS layer under the cell, merged, from all datatypes unless given."""
+def layer_region(layout, cell, gds, datatypes=None, exclude=(), within=None):
+    """Every shape of a GDS layer under the cell, merged, from all datatypes unless given, and only those
+    touching the within region if one is given."""
     region = db.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -70,7 +71,10 @@ def layer_region(layout, cell, gds, datatypes=None, exclude=()):
             continue
         if info.datatype in exclude:
             continue
-        region += db.Region(cell.begin_shapes_rec(index))
+        if within is None:
+            region += db.Region(cell.begin_shapes_rec(index))
+        else:
+            region += db.Region(db.RecursiveShapeIterator(layout, cell, index, within, True))
     return region.merged()
 
 
@@ -284,12 +288,17 @@ def activ_fill(layout, top, report=print):
     die = die_box(layout, top)
     cells = db.Region()
     for instance in top.each_inst():
-        cells.insert(instance.bbox())
+        # the reader's via cells and the DEF fill cell are not cells of the design
+        name = instance.cell.name
+        if not name.startswith("VIA_") and not name.endswith("_DEF_FILL"):
+            cells.insert(instance.bbox())
     free = db.Region(die.enlarged(-um(layout, ACTIV_CELL_KEEPOUT), -um(layout, ACTIV_CELL_KEEPOUT)))
     free -= cells.merged().sized(um(layout, ACTIV_CELL_KEEPOUT))
+    # only shapes near the free room count, which spares flattening every cell
+    near = free.sized(um(layout, 2.0))
     for (gds, datatype), keepout in ACTIV_KEEPOUTS:
         shapes = layer_region(layout, top, gds, None if datatype is None else (datatype,),
-                              exclude=(FILL_DATATYPE,) if datatype is None else ())
+                              exclude=(FILL_DATATYPE,) if datatype is None else (), within=near)
         free -= shapes.sized(um(layout, keepout))
     existing = layer_region(layout, top, ACTIV[0], (ACTIV[1],))
     drawn = layer_region(layout, top, 1, exclude=(ACTIV[1],))
