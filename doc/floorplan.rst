@@ -97,6 +97,121 @@ pins keep to the bottom edge west of the tables.
 The strips are narrow for the traffic they carry. The top therefore keeps back only Metal1 from
 global routing, where the partition keeps back 0.3 of every layer (run ``top-3``).
 
+Fill
+----
+
+The kit asks for at least 35% Activ and 35% of each of Metal1 to Metal5 over the whole outline,
+25% of TopMetal1 and TopMetal2, and 25% of Metal1 to Metal5 in every 800 um window, with at most
+60% (75% in a window) of a metal and 55% (65% in a window) of Activ. Each level's GDS must meet
+these rules on its own, and the top's merged GDS with the partitions' fill in it. Without fill the
+partition had 34.5% Activ, 28.4% Metal1, 10.6% to 15.5% on Metal2 to Metal5, 8.5% TopMetal1 and no
+TopMetal2.
+
+We draw the fill ourselves in a ``fill`` stage after detailed routing (``scripts/fill.py``). The
+script reads the level's DEF with the technology, cell and macro LEFs and the GDS of the cells and
+SRAMs, so every drawn shape counts. For each layer it takes the outline less every shape, pin and
+obstruction grown by the keep-out, and places tiles on fixed grids anchored to the die origin,
+keeping only tiles that fit whole. A pass of large tiles comes first, then smaller tiles and bars
+along the layer's routing direction, each pass also at shifted phases of its grid. Because every
+grid is fixed, a redraw in a window gives the same tiles as a full draw. The metal fill is kept in
+the database as fill shapes, so the DEF carries it in ``FILLS`` and the GDS merge writes it on
+datatype 22.
+
+Keep-outs
+~~~~~~~~~
+
+The keep-out bounds the coupling that the fill adds to a wire. We take the platform's fill rules
+(``space_to_non_fill``) rather than the kit's smaller minimums:
+
+====================  ========  ===========  =====================================
+Layer                 Keep-out  Kit minimum  Wider keep-out
+====================  ========  ===========  =====================================
+Metal1 to Metal5      1.0 um    0.42 um      2.0 um to clock wires and signal pins
+TopMetal1, TopMetal2  4.9 um    3.0 um       9.8 um to clock wires and signal pins
+====================  ========  ===========  =====================================
+
+Clock nets are every net of the trees from ``clk`` (and ``pclk`` at the top), trunks included.
+The layers above and below a clock wire take no fill within 1.0 um of its footprint, so no fill
+lies straight over or under a clock. The signal pins are the level's own and the SRAMs'. Supply
+pins keep the plain keep-out, since the partition's TopMetal1 stripes are its pins. Partitions
+take no fill from the top on any layer, and fill keeps its keep-out from the level's outline too.
+
+Tiles
+~~~~~
+
+==================  =====================================  ==========================
+Layer               Tiles (um)                             Spacing between fill
+==================  =====================================  ==========================
+Metal1 to Metal5    5 x 5, bars 5 x 1 and 2 x 1, 2 x 2,    0.5 um (MFil.b 0.42 um)
+                    1 x 1
+Metal1              strips 5 x 1.3 and 2 x 1.3 between     0.5 um
+                    the rails of the rows
+TopMetal1, 2        10 x 10, 10 x 5, 5 x 10, 5 x 5         3.0 um (TMxFil.b)
+Activ               4.4 x 4.4, 1.6 x 1.6                   0.6 um (AFil.b 0.42 um)
+==================  =====================================  ==========================
+
+Every tile is within the kit's widths (MFil.a1 and .a2, TMxFil.a and .a1, AFil.a and .a1) and on
+the 5 nm grid. The rows stand on a 3.78 um grid from the die origin at both levels, so the Metal1
+strips sit in the 1.34 um left between two rails and their keep-outs.
+
+Activ fill
+~~~~~~~~~~
+
+Activ fill has no layer in the database. It is drawn into the level's own cell at the GDS merge,
+only where there are no rows and no cells: macro halos, channels and the core margin. It keeps
+1.5 um from every cell, macro and the outline, and the kit's distances to Activ, GatPoly,
+contacts, NWell and PWell:block (AFil.c, .c1, .d, .i). GatPoly is at 22.6% and 22.0% against its
+15% minimum and needs no fill.
+
+TopMetal2 lanes
+~~~~~~~~~~~~~~~
+
+The partition has no TopMetal2 of its own, but the top's TopMetal2 straps (4.0 um wide, VDD and
+VSS alternating every 25.2 um from the core's lower edge plus 25.2 um) cross every partition.
+The partition may only fill lanes between them, at 4.9 um from every strap, and its abstract must
+obstruct those lanes. ``topmetal2_lanes`` in ``flow/lib/fill.tcl`` derives them from the strap
+grid in the top's floorplan script and the partitions' placements from the outline derivation. The
+partition stage, the abstract and the top all use that one derivation.
+
+The partitions stand 725.76 um apart, which is 20.16 um past a whole number of strap steps. The
+four placements therefore see the straps at four phases (2.52, 12.6, 17.64 and 22.68 um in each
+25.2 um), and the union of their footprints with the keep-out leaves no lane at all. Even with the
+kit's 3.0 um the widest gap is 10.08 - 4.0 - 6.0 = 0.08 um. The partition has no TopMetal2 fill
+and fails the 25% minimum on its own, and the top's TopMetal2 stays short of it too (see the table
+below). What would make room is a strap pitch that divides the partitions' pitch: 51.84 um per
+net (725.76 / 14, a strap every 25.92 um) gives every partition the same phase and a lane of
+12.1 um, which holds one row of 10 um tiles for about 30% TopMetal2. A partition pitch that is a
+multiple of 25.2 um (channels of 17.64 um) would do the same. Both change the top's floorplan.
+
+Results
+~~~~~~~
+
+The kit's density rules on each level's final GDS, without fill (the rebuild of release 1.0) and
+with it (``part-9`` and ``top-17``). Windows counts the 800 um windows under 25% on Metal1 to
+Metal5, and no maximum is exceeded in either case.
+
+======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
+Level                   Activ  GatPoly  M1     M2     M3     M4     M5     TopMetal1  TopMetal2  Windows
+======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
+Minimum                 35%    15%      35%    35%    35%    35%    35%    25%        25%        25%
+trf_part, no fill       34.5%  22.6%    28.4%  10.6%  15.5%  10.7%  13.9%  8.5%       0.0%       0
+trf_part, fill          35.9%  22.6%    36.6%  24.4%  26.1%  30.5%  31.5%  26.5%      0.0%       0
+trf_top, no fill        33.1%  22.0%    27.2%  11.6%  15.0%  12.2%  13.1%  8.2%       16.0%      148
+trf_top, fill           35.7%  21.9%    36.9%  27.0%  27.2%  32.1%  32.4%  25.9%      20.1%      33
+======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
+
+Activ reaches 35% at both levels from fill in the free room alone. The partition gains 1.42 points
+from 2,350 tiles in its SRAM halos and core margin (35.9%), and the top 2.55 points with the
+partitions' fill included, from 8,613 tiles of its own in the channels and halos (35.7%). Metal1
+and TopMetal1 pass at both levels, TopMetal1 by less than a point.
+
+Metal2 to Metal5 stay under 35% at both levels. The 1.0 um keep-out takes 2.2 um of every routed
+track, so that only 34% of the partition's Metal2 outline is free of it, against 56% at the kit's
+0.42 um. Even the kit's minimum would bring Metal2 and Metal3 only to 34.8% and 34.1% in the
+partition (Metal4 48.5%, Metal5 43.4%). Reaching 35% on Metal2 and Metal3 therefore needs more than
+fill, such as routing that leaves wider free channels. The top keeps 33 windows under 25% on Metal2
+to Metal5 (from 148), and TopMetal2 is short for want of lanes, as above.
+
 Layouts
 -------
 

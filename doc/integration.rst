@@ -241,6 +241,59 @@ and the DEF has no routing blockage besides. The chip therefore routes
 nothing over the block. On TopMetal2 the straps leave gaps of 21.2 um
 between them, but the abstract does not offer those gaps.
 
+Fill
+----
+
+Both levels carry their own fill, so the block meets the kit's density
+rules without the chip's fill (*Floorplan derivation*, Fill). Metal fill on
+Metal1 to TopMetal2 is in the DEF (``FILLS``) and in the GDS on datatype 22
+of each layer, and Activ fill is in the GDS on 1/22. The block has no
+GatPoly fill. Every fill shape keeps 1.0 um (Metal1 to Metal5) or 4.9 um
+(TopMetal1, TopMetal2) from the block's outline, and the Activ fill keeps
+1.5 um from it.
+
+The chip may draw fill up to the block's outline at the kit's rules. The
+block's fill then meets the spacing rules to it (MFil.b, TMxFil.b, AFil.b)
+from its side of the outline.
+
+The chip must not draw fill, of any layer, over the block's outline. The
+block's abstract obstructs Metal1 to TopMetal2 over the whole outline, and a
+chip's fill there would meet the block's own fill, wires and straps. The
+same holds for Activ and GatPoly fill. The chip's density check reads the
+block's GDS with its fill in it, so the block counts towards the chip's
+global and window densities with the figures below.
+
+Densities of the block (``trf_top`` with its partitions, ``top-17``)
+against the kit's minimums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Minimum
+   * - Activ
+     - 35.7%
+     - 35%
+   * - GatPoly
+     - 21.9%
+     - 15%
+   * - Metal1
+     - 36.9%
+     - 35%
+   * - Metal2 to Metal5
+     - 27.0%, 27.2%, 32.1%, 32.4%
+     - 35%
+   * - TopMetal1
+     - 25.9%
+     - 25%
+   * - TopMetal2
+     - 20.1%
+     - 25%
+
+The block also has 33 windows of 800 um under 25% on Metal2 to Metal5 (16,
+12, 3 and 2), and no maximum is exceeded.
+
 Power
 -----
 
@@ -589,15 +642,11 @@ Both levels give SIGNOFF PASS in the release run, and ``signoff run
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
-- No fill was added, and the kit's density rules fail at both levels
-  (``make density`` on the rebuild of release 1.0, ``runs/rebuild-1.0.rst``).
-  Global densities of the partition and the top: Activ 34.5% and 33.1%
-  (minimum 35%), Metal1 28.4% and 27.2%, Metal2 to Metal5 10.6% to 15.5%
-  (minimum 35%), TopMetal1 8.5% and 8.2%, TopMetal2 0% and 16.0% (minimum
-  25%). The top also breaks the 25% minimum of Metal1 to Metal5 in 800 um
-  windows (148 markers). No maximum is exceeded. The chip's fill must bring every layer
-  over its minimum across the block, and the chip's density check must
-  cover it.
+- The block's own fill leaves two of the kit's density minimums unmet
+  (Fill, above). Metal2 to Metal5 stay under 35% (24.4% to 31.5% in the
+  partition, 27.0% to 32.4% at the top), and TopMetal2 under 25% (0% in the
+  partition, 20.1% at the top). The chip cannot fill over the block, so the
+  rest of the chip must carry the difference in its global densities.
 - Timing at the pads of a chip was not run.
 - The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
   3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM

@@ -35,6 +35,8 @@ part-8   part   GDS               +1.046     0           +0.076     0 (2,173)   
 top-14   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
 top-15   top    GDS               +0.161     0           +0.065     3 (49,600)         0      502,128
 top-16   top    GDS               +0.255     0           +0.064     3 (49,600)         0      511,706
+part-9   part   GDS               +1.045     0           +0.079     0 (2,173)          0      550,248
+top-17   top    GDS               -0.013     -0.013      +0.057     4 (51,929)         3      529,799
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -87,3 +89,4 @@ Records
 - ``closure-part-8-top-16.rst``: the closure run, a whole sign-off of both levels from a clean checkout.
 - ``release-1.0.rst``: the release 1.0 run, sign-off, hand-off views and release bars from a clean checkout.
 - ``rebuild-1.0.rst``: release 1.0 built again on a new machine, the views' checksums, and the kit's density rules.
+- ``fill-part-9-top-17.rst``: part-9 and top-17, the fill stage at both levels and the kit's density rules with it.
