@@ -66,12 +66,27 @@ setup slack after the ECO is -0.013 ns at the slow corner (``top-16`` +0.255 ns)
 +0.057 ns and a hold-cell share of 5.37%. These misses come with the new placement, not with the
 fill, but the top needs another closure run before it can be signed off.
 
+Sign-off's routing trace
+------------------------
+
+``signoff run signoff/trf_part.toml --only routing --out /var/cache/so-fill-part -j 4`` on the
+filled partition::
+
+  PASS  routing      6 of 6 items passed, 210 s
+
+The same on the top (``--out /var/cache/so-fill-top``) fails on the Metal5 short that the ECO's
+last route left, between two signal nets::
+
+  FAIL  routing      4 of 6 items passed, 302 s
+        fail shorts: 1 shorts: net28116 to u_cfg.trigger[181] on Metal5 at 2042.695 848.400 um
+
+No fill shape is named in either trace.
+
 Not run
 -------
 
-- Sign-off's DRC and routing trace on the filled GDS and DEF of either level (``signoff run
-  ... --only drc,routing``), for lack of time after the top's rebuild. The kit's fill rules that
-  the main deck checks (MFil.c, MFil.a2, TMxFil.c, TMxFil.a1, AFil.c to AFil.j, the 5 nm grid) are
-  met by construction and by ``tests/test_fill.py`` on synthetic cases, not by a run on these
-  layouts.
+- Sign-off's DRC on the filled GDS of either level, for lack of time after the top's rebuild. The
+  kit's fill rules that the main deck checks (MFil.c, MFil.a2, TMxFil.c, TMxFil.a1, AFil.c to
+  AFil.j, the 5 nm grid) are met by construction and by ``tests/test_fill.py`` on synthetic cases,
+  not by a run on these layouts.
 - The whole sign-off, the own checks and the hand-off views of these builds.
