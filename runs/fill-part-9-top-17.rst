@@ -82,6 +82,11 @@ last route left, between two signal nets::
 
 No fill shape is named in either trace.
 
+A look at the partition's final GDS with KLayout, outside the project's checks, found no two fill
+shapes closer than 0.42 um (0.5 um is drawn), no fill within 1.0 um of a drawn shape of its layer
+(4.9 um on TopMetal1), no fill wider than the kit's maximum, and Activ fill at least 0.42 um from
+Activ, after the ECO's redraw. The top's GDS was not looked at in that way.
+
 Not run
 -------
 
