@@ -38,6 +38,8 @@ top-16   top    GDS               +0.255     0           +0.064     3 (49,600)  
 part-9   part   GDS               +1.071     0           +0.089     5 (2,758)          0      555,451
 top-17   top    GDS               +0.017     0           +0.083     6 (52,211)         0      533,635
 top-18   top    GDS               -0.102     -0.102      +0.054     250 (51,487)       0      546,343
+part-10  part   GDS               +1.045     0           +0.079     0 (2,173)          0      550,248
+top-19   top    GDS               -0.013     -0.013      +0.057     4 (51,929)         3      529,799
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -95,3 +97,4 @@ Records
 - ``rebuild-1.0.rst``: release 1.0 built again on a new machine, the views' checksums, and the kit's density rules.
 - ``spares-part-9-top-17.rst``: part-9, top-17 and top-18, the spare cells and the top's setup miss.
 - ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
+- ``fill-part-10-top-19.rst``: part-10 and top-19, the fill stage at both levels and the kit's density rules with it.
