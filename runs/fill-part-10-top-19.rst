@@ -1,5 +1,5 @@
 Fill at both levels (part-10, top-19)
-====================================
+=====================================
 
 Release 1.0 carried no fill, and the kit's density rules failed at both levels (``rebuild-1.0.rst``,
 Density). The new ``fill`` stage (*Floorplan derivation*, Fill) was added after detailed routing,
