@@ -5,15 +5,17 @@ import sys
 import klayout.db as db
 
 # METAL FILL RULES
-# Keep-out is the distance from fill to any drawn shape of its layer: fill.json's space_to_non_fill, over
-# MFil.c (0.42 um) and TM1Fil.c/TM2Fil.c (3.0 um). Clock wires and the signal pins of the level and of its
-# SRAMs keep twice that, and the layers next to a clock wire take no fill within the lower keep-out of its
-# footprint. Fill-to-fill spacing is 0.5 um on Metal1 to Metal5 (MFil.b 0.42 um) and TMxFil.b's 3.0 um on
-# the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um (TMxFil.a, .a1). A pass is
-# (width, height, pitch x, pitch y, origin y, phases) on a grid anchored to the die origin, and a later
-# pass fills what the earlier ones left. The phases repeat a pass with its grid moved by a share of the
-# pitch, so that a gap between wires a little wider than a tile catches one. Bars run along the layer's
-# routing direction, between the wires.
+# Keep-out is the distance from fill to any drawn shape of its layer. Metal1 and the top metals keep
+# fill.json's space_to_non_fill (1.0 um and 4.9 um, over MFil.c's 0.42 um and TMxFil.c's 3.0 um). Metal2 to
+# Metal5 keep 0.45 um, just over MFil.c, since at 1.0 um the routed tracks leave too little room for their
+# 35% minimum. Clock wires and the signal pins of the level and of its SRAMs keep a wide distance (2.0 um,
+# 9.8 um on the top metals) whatever the layer's keep-out, and the layers next to a clock wire take no
+# fill within 1.0 um (4.9 um) of its footprint. Fill-to-fill spacing is 0.5 um on Metal1 to Metal5 (MFil.b
+# 0.42 um) and TMxFil.b's 3.0 um on the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um
+# (TMxFil.a, .a1). A pass is (width, height, pitch x, pitch y, origin y, phases) on a grid anchored to the
+# die origin, and a later pass fills what the earlier ones left. The phases repeat a pass with its grid
+# moved by a share of the pitch, so that a gap between wires a little wider than a tile catches one. Bars
+# run along the layer's routing direction, between the wires.
 def metal_passes(horizontal, rows=False):
     bars = [(5.0, 1.0, 5.5, 1.5, 0.0, 2), (2.0, 1.0, 2.5, 1.5, 0.0, 2)]
     if not horizontal:
@@ -27,13 +29,14 @@ def metal_passes(horizontal, rows=False):
 TOP_PASSES = [(10.0, 10.0, 13.0, 13.0, 0.0, 5), (10.0, 5.0, 13.0, 8.0, 0.0, 3), (5.0, 10.0, 8.0, 13.0, 0.0, 3),
               (5.0, 5.0, 8.0, 8.0, 0.0, 3)]
 METALS = {
-    "Metal1": {"gds": 8, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True, rows=True)},
-    "Metal2": {"gds": 10, "keepout": 1.0, "space": 0.5, "passes": metal_passes(False)},
-    "Metal3": {"gds": 30, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True)},
-    "Metal4": {"gds": 50, "keepout": 1.0, "space": 0.5, "passes": metal_passes(False)},
-    "Metal5": {"gds": 67, "keepout": 1.0, "space": 0.5, "passes": metal_passes(True)},
-    "TopMetal1": {"gds": 126, "keepout": 4.9, "space": 3.0, "passes": TOP_PASSES},
-    "TopMetal2": {"gds": 134, "keepout": 4.9, "space": 3.0, "passes": TOP_PASSES},
+    "Metal1": {"gds": 8, "keepout": 1.0, "wide": 2.0, "reach": 1.0, "space": 0.5,
+               "passes": metal_passes(True, rows=True)},
+    "Metal2": {"gds": 10, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(False)},
+    "Metal3": {"gds": 30, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(True)},
+    "Metal4": {"gds": 50, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(False)},
+    "Metal5": {"gds": 67, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(True)},
+    "TopMetal1": {"gds": 126, "keepout": 4.9, "wide": 9.8, "reach": 4.9, "space": 3.0, "passes": TOP_PASSES},
+    "TopMetal2": {"gds": 134, "keepout": 4.9, "wide": 9.8, "reach": 4.9, "space": 3.0, "passes": TOP_PASSES},
 }
 ORDER = list(METALS)
 FILL_DATATYPE = 22
@@ -240,11 +243,12 @@ def metal_fill(arguments):
         # FREE REGION
         free = db.Region(die.enlarged(-keepout, -keepout))
         free -= drawn.sized(keepout)
-        free -= clocks[name].sized(2 * keepout)
-        free -= pins.get(gds, db.Region()).sized(2 * keepout)
+        wide = um(layout, rules["wide"])
+        free -= clocks[name].sized(wide)
+        free -= pins.get(gds, db.Region()).sized(wide)
         for neighbour in (position - 1, position + 1):
             if 0 <= neighbour < len(ORDER):
-                reach = min(keepout, um(layout, METALS[ORDER[neighbour]]["keepout"]))
+                reach = min(um(layout, rules["reach"]), um(layout, METALS[ORDER[neighbour]]["reach"]))
                 free -= clocks[ORDER[neighbour]].sized(reach)
         free -= trans.sized(keepout)
         free -= blocks.sized(keepout)

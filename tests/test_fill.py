@@ -34,7 +34,7 @@ def test_tiles_keep_out_and_apart():
     free, wires = free_room(target)
     tiles = fill.draw_tiles(target, free, fill.METALS["Metal2"]["passes"], fill.METALS["Metal2"]["space"])
     assert tiles.count() > 100
-    assert (tiles & wires.sized(fill.um(target, 1.0) - 1)).is_empty()
+    assert (tiles & wires.sized(fill.um(target, 0.42) - 1)).is_empty()
     assert tiles.space_check(fill.um(target, 0.42)).is_empty()
     assert tiles.width_check(fill.um(target, 1.0)).is_empty()
     assert all(max(p.bbox().width(), p.bbox().height()) <= 5000 for p in tiles.each())
