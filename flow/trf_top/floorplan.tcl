@@ -101,7 +101,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.4 -offset 25.2
+# The partitions stand 725.76 um apart, 14 strap pitches, so that every partition sees the TopMetal2 straps
+# at one phase and keeps the lanes between them for its own fill.
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 51.84 -offset 25.92
+set strap_steps [expr {($part_height + $channel) / 51.84}]
+if {abs($strap_steps - round($strap_steps)) > 1e-6} {
+  error "floorplan: the partition pitch of [expr {$part_height + $channel}] um is no whole number of TopMetal2 strap pitches"
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
