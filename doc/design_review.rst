@@ -212,3 +212,65 @@ already.
        the same cycle, and its later beats are ignored and counted.
      - ``idle``: run enable cleared after beat 5 and a pause of 70 cycles,
        then a table write and read-back between the late beats.
+
+Review of the fill and spare-cell plan
+--------------------------------------
+
+A review of the plan for release 1.1, fill at both levels and spare cells
+for metal-only ECOs, gave five cases. Each is covered by a stage of the
+flow, a sign-off check or an own check on the runs ``part-11`` and
+``top-20``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 33 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The partition's TopMetal2 fill meets the top's TopMetal2 straps, or
+       the top draws fill over a partition. Either is a short or a spacing
+       fault that only the merged GDS shows.
+     - Serious
+     - The partition fills TopMetal2 only in lanes between the straps, at
+       4.9 um from them, and its abstract obstructs the lanes. The straps
+       stand at a pitch of 51.84 um, 14 to the partitions' pitch, so that
+       all four partitions see them at one phase, and the top's floorplan
+       stops on any other pitch. The top draws no fill over a partition's
+       outline on any layer.
+     - The top's sign-off DRC on the merged GDS (TopMetal2 spacing and the
+       fill rules) and sign-off's routing trace, which counts fill inside a
+       partition's obstruction as a short.
+   * - A spare flip-flop that cannot be touched stops the tree builder.
+     - Serious
+     - Only the combinational spares and the clock gate are kept by
+       ``dont_touch``. The spare flip-flops stay free, with ``CLK`` on
+       ``clk`` as ordinary sinks of the tree, and are kept off the scan
+       chains by name. Their inputs are constant, so hold repair has no path
+       to them.
+     - The tree stage's sink count (24 and 16 more than release 1.0), the
+       scan stitching's report, which leaves them out, and sign-off's
+       ``clocks`` check.
+   * - Fill drawn after the last ECO, so that no repair sees it.
+     - Serious
+     - The ``fill`` stage runs right after detailed routing, and the ECO
+       starts from the filled layout. After the ECO only the fill round the
+       changed nets is removed and drawn again, with the same keep-outs.
+     - The stage order of the flow (``5_3_fill`` ahead of ``6_1_eco``),
+       the ECO's timing on the extraction with fill, and
+       ``check-fill-overlap`` on each level's final DEF.
+   * - Hold judged only without fill. Fill can slow a capture branch more
+       than its launch branch.
+     - Moderate
+     - Hold is judged on the extraction with fill and on the one without.
+     - ``check-flat-fill-*``, which print both figures side by side and
+       fail on either.
+   * - Hand-off views taken without the fill, so that the chip times the
+       block faster than it is built.
+     - Serious
+     - The partition's views for the top, the hand-off Liberty and the
+       SPEF come from the extraction with fill, with sign-off's rules and
+       corners.
+     - ``make handoff`` and ``make check-liberty``, which compares the
+       hand-off Liberty with the routed netlist on that extraction.
