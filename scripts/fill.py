@@ -1,4 +1,5 @@
 import argparse
+import multiprocessing
 import os
 import sys
 
@@ -228,61 +229,82 @@ def metal_fill(arguments):
     clocks = {name: wires.get(METALS[name]["gds"], db.Region()) for name in ORDER}
     pins = pin_shapes(layout, top, arguments.macro, guide["supply"])
     trans = layer_region(layout, top, TRANS[0], (TRANS[1],))
+    names = [name for name in ORDER if not arguments.layers or name in arguments.layers]
+    context = (arguments, guide, layout, top, die, windows, blocks, clocks, pins, trans)
 
-    lines = []
-    summary = []
-    for position, name in enumerate(ORDER):
-        if arguments.layers and name not in arguments.layers:
-            continue
-        rules = METALS[name]
-        gds = rules["gds"]
-        keepout = um(layout, rules["keepout"])
-        drawn = layer_region(layout, top, gds, exclude=(FILL_DATATYPE,))
-        existing = layer_region(layout, top, gds, (FILL_DATATYPE,))
+    # Layers are independent, so each is drawn in a process of its own, forked from the one that read the
+    # design.
+    if arguments.threads > 1 and len(names) > 1:
+        global FORKED
+        FORKED = context
+        with multiprocessing.get_context("fork").Pool(min(arguments.threads, len(names))) as pool:
+            results = pool.map(fill_forked_layer, names)
+    else:
+        results = [fill_layer(context, name) for name in names]
 
-        # FREE REGION
-        free = db.Region(die.enlarged(-keepout, -keepout))
-        free -= drawn.sized(keepout)
-        wide = um(layout, rules["wide"])
-        free -= clocks[name].sized(wide)
-        free -= pins.get(gds, db.Region()).sized(wide)
-        for neighbour in (position - 1, position + 1):
-            if 0 <= neighbour < len(ORDER):
-                reach = min(um(layout, rules["reach"]), um(layout, METALS[ORDER[neighbour]]["reach"]))
-                free -= clocks[ORDER[neighbour]].sized(reach)
-        free -= trans.sized(keepout)
-        free -= blocks.sized(keepout)
-        if name == "TopMetal2" and arguments.lanes_only:
-            lanes = db.Region()
-            for low, high in guide["lane"]:
-                lanes.insert(db.Box(die.left, low, die.right, high))
-            free &= lanes
-        # Fill left from an earlier draw that now breaks the keep-out to a wire is taken out, and its
-        # place is drawn again with the windows.
-        stale = existing.interacting(drawn.sized(keepout - 1)) if not existing.is_empty() else db.Region()
-        for polygon in stale.each():
-            box = polygon.bbox()
-            lines.append(f"remove {name} {box.left} {box.bottom} {box.right} {box.top}")
-        window = None
-        if not windows.is_empty():
-            redraw = windows + stale
-            reach = um(layout, max(max(pass_[2], pass_[3]) for pass_ in rules["passes"]) + rules["space"])
-            free &= redraw.sized(reach)
-            free -= (existing - stale).sized(um(layout, rules["space"]))
-            window = redraw
-
-        tiles = draw_tiles(layout, free, rules["passes"], rules["space"], window)
-        for polygon in tiles.each():
-            box = polygon.bbox()
-            lines.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
-        area = die.area()
-        summary.append(f"fill: {name} drawn {100.0 * drawn.area() / area:.2f}% fill "
-                       f"{100.0 * (tiles.area() + existing.area()) / area:.2f}% tiles {tiles.count()} "
-                       f"removed {stale.count()}")
-
+    lines = [line for layer_lines, _ in results for line in layer_lines]
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + ("\n" if lines else ""))
-    print("\n".join(summary))
+    print("\n".join(summary for _, summary in results))
+
+
+FORKED = None
+
+
+def fill_forked_layer(name):
+    return fill_layer(FORKED, name)
+
+
+def fill_layer(context, name):
+    arguments, guide, layout, top, die, windows, blocks, clocks, pins, trans = context
+    position = ORDER.index(name)
+    lines = []
+    rules = METALS[name]
+    gds = rules["gds"]
+    keepout = um(layout, rules["keepout"])
+    drawn = layer_region(layout, top, gds, exclude=(FILL_DATATYPE,))
+    existing = layer_region(layout, top, gds, (FILL_DATATYPE,))
+
+    # FREE REGION
+    free = db.Region(die.enlarged(-keepout, -keepout))
+    free -= drawn.sized(keepout)
+    wide = um(layout, rules["wide"])
+    free -= clocks[name].sized(wide)
+    free -= pins.get(gds, db.Region()).sized(wide)
+    for neighbour in (position - 1, position + 1):
+        if 0 <= neighbour < len(ORDER):
+            reach = min(um(layout, rules["reach"]), um(layout, METALS[ORDER[neighbour]]["reach"]))
+            free -= clocks[ORDER[neighbour]].sized(reach)
+    free -= trans.sized(keepout)
+    free -= blocks.sized(keepout)
+    if name == "TopMetal2" and arguments.lanes_only:
+        lanes = db.Region()
+        for low, high in guide["lane"]:
+            lanes.insert(db.Box(die.left, low, die.right, high))
+        free &= lanes
+    # Fill left from an earlier draw that now breaks the keep-out to a wire is taken out, and its
+    # place is drawn again with the windows.
+    stale = existing.interacting(drawn.sized(keepout - 1)) if not existing.is_empty() else db.Region()
+    for polygon in stale.each():
+        box = polygon.bbox()
+        lines.append(f"remove {name} {box.left} {box.bottom} {box.right} {box.top}")
+    window = None
+    if not windows.is_empty():
+        redraw = windows + stale
+        reach = um(layout, max(max(pass_[2], pass_[3]) for pass_ in rules["passes"]) + rules["space"])
+        free &= redraw.sized(reach)
+        free -= (existing - stale).sized(um(layout, rules["space"]))
+        window = redraw
+
+    tiles = draw_tiles(layout, free, rules["passes"], rules["space"], window)
+    for polygon in tiles.each():
+        box = polygon.bbox()
+        lines.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
+    area = die.area()
+    summary = (f"fill: {name} drawn {100.0 * drawn.area() / area:.2f}% fill "
+               f"{100.0 * (tiles.area() + existing.area()) / area:.2f}% tiles {tiles.count()} "
+               f"removed {stale.count()}")
+    return lines, summary
 
 
 # ACTIV FILL
@@ -325,6 +347,7 @@ def main():
     parser.add_argument("--layers", nargs="*")
     parser.add_argument("--lanes-only", action="store_true", help="TopMetal2 only in the guide's lanes")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=1, help="layers drawn side by side")
     metal_fill(parser.parse_args())
 
 

@@ -99,7 +99,7 @@ proc draw_fill {windows} {
   write_fill_guide $guide $windows
 
   set command [list $::env(PYTHON_EXE) scripts/fill.py --def $def --map [file join $::env(PLATFORM_DIR) sg13g2.map] \
-    --guide $guide --out $result --lef $::env(TECH_LEF) --lef $::env(CELL_LEF) \
+    --guide $guide --out $result --threads $::env(THREADS) --lef $::env(TECH_LEF) --lef $::env(CELL_LEF) \
     --gds [file join $::env(PLATFORM_DIR) gds sg13g2_stdcell.gds]]
   foreach lef $::macro_lefs {
     lappend command --lef $lef

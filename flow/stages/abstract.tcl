@@ -15,6 +15,11 @@ file mkdir $views
 set corner $::env(TRF_CORNER)
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 if {$corner eq "slow"} {
+  # The fill would count as occupied TopMetal2 and obstruct it in full, which blocks the top's straps
+  # over the partition. It is taken out of this session only, and the lanes are obstructed instead.
+  foreach fill [[ord::get_db_block] getFills] {
+    odb::dbFill_destroy $fill
+  }
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
   obstruct_topmetal2_lanes [file join $views $design.lef]
 }
