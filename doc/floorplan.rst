@@ -103,38 +103,58 @@ Fill
 The kit asks for at least 35% Activ and 35% of each of Metal1 to Metal5 over the whole outline,
 25% of TopMetal1 and TopMetal2, and 25% of Metal1 to Metal5 in every 800 um window, with at most
 60% (75% in a window) of a metal and 55% (65% in a window) of Activ. Each level's GDS must meet
-these rules on its own, and the top's merged GDS with the partitions' fill in it. Without fill the
-partition had 34.5% Activ, 28.4% Metal1, 10.6% to 15.5% on Metal2 to Metal5, 8.5% TopMetal1 and no
-TopMetal2.
+these rules on its own, and the top's merged GDS with the partitions' fill in it. Sign-off's DRC
+judges them. Without fill the partition had 34.5% Activ, 28.4% Metal1, 10.6% to 15.5% on Metal2 to
+Metal5, 8.5% TopMetal1 and no TopMetal2.
 
-We draw the fill ourselves in a ``fill`` stage after detailed routing (``scripts/fill.py``). The
-script reads the level's DEF with the technology, cell and macro LEFs and the GDS of the cells and
-SRAMs, so every drawn shape counts. For each layer it takes the outline less every shape, pin and
-obstruction grown by the keep-out, and places tiles on fixed grids anchored to the die origin,
-keeping only tiles that fit whole. A pass of large tiles comes first, then smaller tiles and bars
-along the layer's routing direction, each pass also at shifted phases of its grid. Because every
-grid is fixed, a redraw in a window gives the same tiles as a full draw. The metal fill is kept in
-the database as fill shapes, so the DEF carries it in ``FILLS`` and the GDS merge writes it on
-datatype 22.
+We draw a tiled fill of our own in a ``fill`` stage after detailed routing (``scripts/fill.py``),
+rather than the kit's filler script, which fills only inside a seal ring, or the router's density
+fill, which knows no keep-out by net. The script reads the level's DEF with the technology, cell
+and macro LEFs and the GDS of the cells and SRAMs, so every drawn shape counts. For each layer it
+takes the outline less every shape, pin and obstruction grown by the keep-out, and places tiles on
+fixed grids anchored to the die origin, keeping only tiles that fit whole. A pass of large tiles
+comes first, then smaller tiles and bars along the layer's routing direction, each pass also at
+shifted phases of its grid. Because every grid is fixed, a redraw in a window gives the same tiles
+as a full draw. The metal fill is kept in the database as fill shapes, so the DEF carries it in
+``FILLS``, sign-off's routing trace sees it, and the GDS merge writes it on datatype 22. The layers
+are drawn in processes side by side.
+
+The route stage places decap cells in the gaps between cells ahead of detailed routing, where the
+router sees them. They hold more Activ and Metal1 than plain filler cells. After routing only plain
+filler cells are added, because a decap cell placed next to finished wiring breaks rule M1.b, and
+the ECO keeps the decap cells in place.
+
+Order
+~~~~~
+
+Fill is drawn right after detailed routing and saved with its stage (``5_3_fill``). The last timing
+ECO starts from the filled layout, so its repairs and the top's clock balance see the fill. Before
+each of its incremental routes the ECO takes out the fill round the nets it changed, and afterwards
+it draws fill again only in those windows, with the same keep-outs.
 
 Keep-outs
 ~~~~~~~~~
 
-The keep-out bounds the coupling that the fill adds to a wire. We take the platform's fill rules
-(``space_to_non_fill``) rather than the kit's smaller minimums:
+The keep-out bounds the coupling that the fill adds to a wire. Metal1 and the top metals keep the
+platform's fill distances (``space_to_non_fill``). Metal2 to Metal5 keep 0.45 um, just over the
+kit's 0.42 um, because at 1.0 um the routed tracks left those layers at 24% to 32% against their
+35% (runs ``part-10`` and ``top-19``). Clock wires and signal pins keep a wide distance whatever the
+layer's keep-out:
 
 ====================  ========  ===========  =====================================
-Layer                 Keep-out  Kit minimum  Wider keep-out
+Layer                 Keep-out  Kit minimum  Wide keep-out
 ====================  ========  ===========  =====================================
-Metal1 to Metal5      1.0 um    0.42 um      2.0 um to clock wires and signal pins
+Metal1                1.0 um    0.42 um      2.0 um to clock wires and signal pins
+Metal2 to Metal5      0.45 um   0.42 um      2.0 um to clock wires and signal pins
 TopMetal1, TopMetal2  4.9 um    3.0 um       9.8 um to clock wires and signal pins
 ====================  ========  ===========  =====================================
 
 Clock nets are every net of the trees from ``clk`` (and ``pclk`` at the top), trunks included.
-The layers above and below a clock wire take no fill within 1.0 um of its footprint, so no fill
-lies straight over or under a clock. The signal pins are the level's own and the SRAMs'. Supply
-pins keep the plain keep-out, since the partition's TopMetal1 stripes are its pins. Partitions
-take no fill from the top on any layer, and fill keeps its keep-out from the level's outline too.
+The layers above and below a clock wire take no fill within 1.0 um (4.9 um on the top metals) of
+its footprint, so no fill lies straight over or under a clock. The signal pins are the level's own
+and the SRAMs'. Supply pins keep the plain keep-out, since the partition's TopMetal1 stripes are its
+pins. Partitions take no fill from the top on any layer, and fill keeps its keep-out from the
+level's outline too.
 
 Tiles
 ~~~~~
@@ -167,21 +187,19 @@ TopMetal2 lanes
 ~~~~~~~~~~~~~~~
 
 The partition has no TopMetal2 of its own, but the top's TopMetal2 straps (4.0 um wide, VDD and
-VSS alternating every 25.2 um from the core's lower edge plus 25.2 um) cross every partition.
-The partition may only fill lanes between them, at 4.9 um from every strap, and its abstract must
-obstruct those lanes. ``topmetal2_lanes`` in ``flow/lib/fill.tcl`` derives them from the strap
-grid in the top's floorplan script and the partitions' placements from the outline derivation. The
-partition stage, the abstract and the top all use that one derivation.
+VSS alternating) cross every partition. The partition fills only lanes between them, at 4.9 um from
+every strap, and its abstract obstructs those lanes. ``topmetal2_lanes`` in ``flow/lib/fill.tcl``
+derives them from the strap grid in the top's floorplan script and the partitions' placements from
+the outline derivation. The partition's fill stage, its abstract and the top all use that one
+derivation. The abstract is written with the fill taken out of its session, since the fill would
+otherwise count as occupied TopMetal2 and obstruct it in full.
 
-The partitions stand 725.76 um apart, which is 20.16 um past a whole number of strap steps. The
-four placements therefore see the straps at four phases (2.52, 12.6, 17.64 and 22.68 um in each
-25.2 um), and the union of their footprints with the keep-out leaves no lane at all. Even with the
-kit's 3.0 um the widest gap is 10.08 - 4.0 - 6.0 = 0.08 um. The partition has no TopMetal2 fill
-and fails the 25% minimum on its own, and the top's TopMetal2 stays short of it too (see the table
-below). What would make room is a strap pitch that divides the partitions' pitch: 51.84 um per
-net (725.76 / 14, a strap every 25.92 um) gives every partition the same phase and a lane of
-12.1 um, which holds one row of 10 um tiles for about 30% TopMetal2. A partition pitch that is a
-multiple of 25.2 um (channels of 17.64 um) would do the same. Both change the top's floorplan.
+The partitions stand 725.76 um apart. At the first pitch of 50.4 um per net (a strap every
+25.2 um) that is 20.16 um past a whole number of strap steps, so the four partitions saw the straps
+at four phases, and the union of their footprints left no lane at all (``part-10``). The straps now
+stand at 51.84 um per net, 14 to the partitions' pitch, so every partition sees them at one phase,
+and each 25.92 um step leaves a lane of 12.1 um, which holds one row of 10 um tiles. The top's
+floorplan stops if the partitions' pitch is no whole number of strap pitches.
 
 Results
 ~~~~~~~
