@@ -234,7 +234,7 @@ Layouts
 -------
 
 ``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
-``part-8`` and ``top-16``.
+``part-11`` and ``top-20``, with fill and spare cells.
 
 .. image:: images/trf_part.png
    :width: 800

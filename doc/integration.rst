@@ -230,16 +230,17 @@ Routing over the block
 The top's signals route on Metal1 to Metal5 only (Metal1 118 mm, Metal2
 850 mm, Metal3 737 mm, Metal4 934 mm, Metal5 384 mm, none on TopMetal1 or
 TopMetal2). Each partition's abstract blocks Metal1 to TopMetal1 over its
-whole outline. The top's grid uses TopMetal1 outside the partitions and
-TopMetal2 everywhere, over the partitions too, so the TopMetal2 straps over
-the partitions are the top's grid.
+whole outline, and on TopMetal2 the lanes between the top's straps, which
+hold the partition's TopMetal2 fill. The top's grid uses TopMetal1 outside
+the partitions and TopMetal2 everywhere, over the partitions too, so the
+TopMetal2 straps over the partitions are the top's grid.
 
 The top's abstract is written from the routed layout with every used layer
 blocked in full. The one written in that way from ``top-16`` has an
 obstruction over the whole outline on every layer from Metal1 to TopMetal2,
 and the DEF has no routing blockage besides. The chip therefore routes
-nothing over the block. On TopMetal2 the straps leave gaps of 21.2 um
-between them, but the abstract does not offer those gaps.
+nothing over the block. On TopMetal2 the straps leave gaps of 21.92 um
+between them, which hold fill, and the abstract does not offer them.
 
 Fill
 ----
@@ -248,9 +249,9 @@ Both levels carry their own fill, so the block meets the kit's density
 rules without the chip's fill (*Floorplan derivation*, Fill). Metal fill on
 Metal1 to TopMetal2 is in the DEF (``FILLS``) and in the GDS on datatype 22
 of each layer, and Activ fill is in the GDS on 1/22. The block has no
-GatPoly fill. Every fill shape keeps 1.0 um (Metal1 to Metal5) or 4.9 um
-(TopMetal1, TopMetal2) from the block's outline, and the Activ fill keeps
-1.5 um from it.
+GatPoly fill. Every fill shape keeps its layer's keep-out (1.0 um on
+Metal1, 0.45 um on Metal2 to Metal5, 4.9 um on TopMetal1 and TopMetal2)
+from the block's outline, and the Activ fill keeps 1.5 um from it.
 
 The chip may draw fill up to the block's outline at the kit's rules. The
 block's fill then meets the spacing rules to it (MFil.b, TMxFil.b, AFil.b)
@@ -263,8 +264,8 @@ same holds for Activ and GatPoly fill. The chip's density check reads the
 block's GDS with its fill in it, so the block counts towards the chip's
 global and window densities with the figures below.
 
-Densities of the block (``trf_top`` with its partitions, ``top-19``)
-against the kit's minimums:
+Densities of the block (``trf_top`` with its partitions, ``top-20``)
+against the kit's minimums, as sign-off's DRC reads them:
 
 .. list-table::
    :header-rows: 1
@@ -273,34 +274,34 @@ against the kit's minimums:
      - Density
      - Minimum
    * - Activ
-     - 35.7%
+     - 36.4%
      - 35%
    * - GatPoly
-     - 21.9%
+     - 22.1%
      - 15%
    * - Metal1
-     - 36.9%
+     - 37.9%
      - 35%
    * - Metal2 to Metal5
-     - 27.0%, 27.2%, 32.1%, 32.4%
+     - 31.8%, 30.8%, 36.1%, 37.0%
      - 35%
    * - TopMetal1
-     - 25.9%
+     - 26.3%
      - 25%
    * - TopMetal2
-     - 20.1%
+     - 40.3%
      - 25%
 
-The block also has 33 windows of 800 um under 25% on Metal2 to Metal5 (16,
-12, 3 and 2), and no maximum is exceeded.
+Two windows of 800 um hold under 25% of Metal2, and no maximum is exceeded.
+Metal2 and Metal3 are open items (below).
 
 Power
 -----
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to
-``VSS``. The block's power pins are its TopMetal2 straps, 62 shapes of
-``VDD`` and 63 of ``VSS``.
+``VSS``. The block's power pins are its TopMetal2 straps, 59 shapes of
+``VDD`` and 60 of ``VSS``.
 
 .. list-table:: Power grid of the top
    :header-rows: 1
@@ -314,8 +315,8 @@ SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to
    * - TopMetal2
      - horizontal
      - 4.0 um
-     - 50.4 um
-     - ``VSS`` at y = 32.76 + 50.4k, ``VDD`` at y = 57.96 + 50.4k
+     - 51.84 um
+     - ``VSS`` at y = 33.48 + 51.84k, ``VDD`` at y = 59.40 + 51.84k
      - x 4.8 to 2066.4, over the partitions too
    * - TopMetal1
      - vertical
@@ -336,11 +337,9 @@ SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to
      - ``VSS`` at y = 7.56 + 7.56k, ``VDD`` at y = 11.34 + 7.56k
      - the top's rows, outside the macros
 
-Three shorter TopMetal2 straps of the same width lie at y = 1634.0
-(``VSS``), 2362.0 (``VDD``) and 3090.0 (``VSS``), from about x 92 to 1984.
-They do not reach an edge and are fed through the block's grid. Each
-partition's grid is Metal5 and TopMetal1, and the top's TopMetal2 straps join
-the partitions' TopMetal1 pins.
+Every TopMetal2 strap runs from edge to edge. Each partition's grid is
+Metal5 and TopMetal1, and the top's TopMetal2 straps join the partitions'
+TopMetal1 pins.
 
 The chip connects to ``VDD`` and ``VSS`` on the TopMetal2 straps. The block
 uses TopMetal1 and has no layer above TopMetal2, so the chip's TopMetal2
@@ -731,24 +730,31 @@ cells out, or their arcs are derated twice.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the release run, and ``signoff run
---release`` passes at both. These items remain open:
+Release 1.0 gives SIGNOFF PASS at both levels and passes ``signoff run
+--release`` at both, under the limits of that release. The layouts of
+release 1.1, with fill and spare cells (``part-11``, ``top-20``,
+``runs/fill-spares-part-11-top-20.rst``), are not signed off yet, and these
+items remain open:
 
+- The partition's fill leaves Metal2 (29.6%), Metal3 (29.7%) and Metal4
+  (35.00%, just under) below the kit's global minimum of 35%. Fill alone
+  cannot bring Metal2 and Metal3 there, and supply straps on those layers
+  are the next attempt. At the top with the partitions in,
+  Metal2 (31.8%) and Metal3 (30.8%) stay under 35%, and two 800 um windows
+  hold under 25% of Metal2.
+- The top misses setup at the slow corner in sign-off: recovery -0.182 ns on
+  the core reset tree and setup -0.255 ns on the merge paths of the east
+  strip, none through a spare. Flat timing with fill reads -0.317 ns.
+- The top's LVS takes the partition as a macro whose own sign-off must pass
+  DRC, so it errs while the partition misses its density rules.
+- The hand-off views of release 1.1 have not been written. The views and
+  checksums in *Semois-TRF release 1.0* are those of release 1.0, without
+  fill and spare cells.
 - The equivalence check of the placed partition (``part-8``) passes with
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
-- The block's own fill leaves two of the kit's density minimums unmet
-  (Fill, above). Metal2 to Metal5 stay under 35% (24.4% to 31.5% in the
-  partition, 27.0% to 32.4% at the top), and TopMetal2 under 25% (0% in the
-  partition, 20.1% at the top). The chip cannot fill over the block, so the
-  rest of the chip must carry the difference in its global densities.
 - Timing at the pads of a chip was not run.
-- With the spare cells, the top of ``top-17`` misses setup at the slow
-  corner in sign-off by 0.198 ns (9 endpoints on the merge paths of the east
-  strip, none through a spare), so the layouts with spares are not signed
-  off. The partition of ``part-9`` meets every check that was run on it
-  (``runs/spares-part-9-top-17.rst``).
 - The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
   3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM
   macros (``runs/closure-part-8-top-16.rst``). Sign-off takes the kit's

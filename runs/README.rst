@@ -40,6 +40,8 @@ top-17   top    GDS               +0.017     0           +0.083     6 (52,211)  
 top-18   top    GDS               -0.102     -0.102      +0.054     250 (51,487)       0      546,343
 part-10  part   GDS               +1.045     0           +0.079     0 (2,173)          0      550,248
 top-19   top    GDS               -0.013     -0.013      +0.057     4 (51,929)         3      529,799
+part-11  part   GDS               +1.065     0           +0.090     0                  0      555,649
+top-20   top    GDS               -0.317     -6.563      +0.062     4                  0      549,364
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -72,6 +74,10 @@ release 1.0 run, and both DEF files came out the same as in the closure run.
 
 ``part-9`` and ``top-17`` add the spare cells of release 1.1, 24 groups in the partition and 16 at
 the top. ``top-18`` is ``top-17`` with 12 groups at the top. ``top-17`` misses setup at sign-off.
+``part-10`` and ``top-19`` add the fill stage on release 1.0's flow, with 1.0 um of keep-out from
+every wire. ``part-11`` and ``top-20`` bring spare cells, decap cells, fill at 0.45 um from the
+Metal2 to Metal5 wires, the extraction with fill and the new TopMetal2 pitch together. The top's
+setup misses in both.
 
 Records
 -------
@@ -98,3 +104,4 @@ Records
 - ``spares-part-9-top-17.rst``: part-9, top-17 and top-18, the spare cells and the top's setup miss.
 - ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
 - ``fill-part-10-top-19.rst``: part-10 and top-19, the fill stage at both levels and the kit's density rules with it.
+- ``fill-spares-part-11-top-20.rst``: part-11 and top-20, fill, spare cells, decap cells and the extraction with fill in one flow, with a whole sign-off of each level.
