@@ -60,17 +60,7 @@ set route_filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SPARE CELLS
-# Kind, master and count in each group. The kind names the instances (spare_g<group>_<kind>_<number>).
-set spare_mix {
-  inv       sg13g2_inv_2    2
-  nand2     sg13g2_nand2_2  2
-  nor2      sg13g2_nor2_2   2
-  a21oi     sg13g2_a21oi_1  1
-  mux2      sg13g2_mux2_1   1
-  buf       sg13g2_buf_4    1
-  flop      sg13g2_sdfrbp_1 1
-  clockgate sg13g2_slgcp_1  1
-}
+# Groups of the mix in flow/lib/spares.tcl.
 set spare_groups 16
 set spare_clock clk
 # Inputs tied high; every other input is tied low.
