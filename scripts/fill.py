@@ -15,27 +15,25 @@ import klayout.db as db
 # 0.42 um) and TMxFil.b's 3.0 um on the top metals. Tiles are 1 to 5 um (MFil.a1, MFil.a2) and 5 to 10 um
 # (TMxFil.a, .a1). A pass is (width, height, pitch x, pitch y, origin y, phases) on a grid anchored to the
 # die origin, and a later pass fills what the earlier ones left. The phases repeat a pass with its grid
-# moved by a share of the pitch, so that a gap between wires a little wider than a tile catches one. Bars
-# run along the layer's routing direction, between the wires.
-def metal_passes(horizontal, rows=False):
-    bars = [(5.0, 1.0, 5.5, 1.5, 0.0, 2), (2.0, 1.0, 2.5, 1.5, 0.0, 2)]
-    if not horizontal:
-        bars = [(height, width, pitch_y, pitch_x, origin, phases) for width, height, pitch_x, pitch_y, origin, phases in bars]
-    # Metal1 strips lie between the rails of the rows, which stand on a 3.78 um grid from the die origin.
-    strips = [(5.0, 1.3, 5.5, 3.78, 1.24, 1), (2.0, 1.3, 2.5, 3.78, 1.24, 1)] if rows else []
-    return [(5.0, 5.0, 5.5, 5.5, 0.0, 2)] + strips + [bars[0], (2.0, 2.0, 2.5, 2.5, 0.0, 2), bars[1],
-                                                     (1.0, 1.0, 1.5, 1.5, 0.0, 2)]
-
-
+# moved by a share of the pitch.
+# On Metal1 to Metal5, 5 um squares fill the open areas and the gaps between the wires are then filled to
+# their edges (gap_fill), since bars on a fixed grid left Metal2 and Metal3 under 35% at any keep-out.
+METAL_PASSES = [(5.0, 5.0, 5.5, 5.5, 0.0, 2)]
 TOP_PASSES = [(10.0, 10.0, 13.0, 13.0, 0.0, 5), (10.0, 5.0, 13.0, 8.0, 0.0, 3), (5.0, 10.0, 8.0, 13.0, 0.0, 3),
               (5.0, 5.0, 8.0, 8.0, 0.0, 3)]
+
+
+def metal(gds, keepout, vertical):
+    return {"gds": gds, "keepout": keepout, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": METAL_PASSES,
+            "gaps": True, "vertical": vertical}
+
+
 METALS = {
-    "Metal1": {"gds": 8, "keepout": 1.0, "wide": 2.0, "reach": 1.0, "space": 0.5,
-               "passes": metal_passes(True, rows=True)},
-    "Metal2": {"gds": 10, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(False)},
-    "Metal3": {"gds": 30, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(True)},
-    "Metal4": {"gds": 50, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(False)},
-    "Metal5": {"gds": 67, "keepout": 0.45, "wide": 2.0, "reach": 1.0, "space": 0.5, "passes": metal_passes(True)},
+    "Metal1": metal(8, 1.0, False),
+    "Metal2": metal(10, 0.45, True),
+    "Metal3": metal(30, 0.45, False),
+    "Metal4": metal(50, 0.45, True),
+    "Metal5": metal(67, 0.45, False),
     "TopMetal1": {"gds": 126, "keepout": 4.9, "wide": 9.8, "reach": 4.9, "space": 3.0, "passes": TOP_PASSES},
     "TopMetal2": {"gds": 134, "keepout": 4.9, "wide": 9.8, "reach": 4.9, "space": 3.0, "passes": TOP_PASSES},
 }
@@ -101,6 +99,56 @@ def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_x, origin_y,
     if window is not None:
         tiles = tiles.interacting(window)
     return tiles
+
+
+def gap_fill(layout, room, die, space, vertical, window=None):
+    """Rectangles of at least the minimum fill width that fill the room to its edges. Only areas wider than
+    the maximum fill width are cut, by lanes on a 5.5 um lattice, so that the gaps between wires keep
+    long bars."""
+    half = um(layout, 0.5)
+    pieces = room.sized(-half).sized(half)
+    widest = um(layout, 2.5) + 1
+    wide = pieces.sized(-widest).sized(widest)
+    if not wide.is_empty():
+        step = um(layout, 5.5)
+        lane = um(layout, space)
+        lanes = db.Region()
+        for x in range(die.left + step - lane, die.right, step):
+            lanes.insert(db.Box(x, die.bottom, x + lane, die.top))
+        for y in range(die.bottom + step - lane, die.top, step):
+            lanes.insert(db.Box(die.left, y, die.right, y + lane))
+        pieces = (pieces - (lanes & wide.sized(step))).sized(-half).sized(half)
+    if window is not None:
+        pieces = pieces.interacting(window)
+
+    # A piece that is no rectangle gives its largest slab along the wires, and the rest is cut again.
+    mode = db.Polygon.TD_vtrapezoids if vertical else db.Polygon.TD_htrapezoids
+    minimum = um(layout, 1.0)
+    boxes = db.Region()
+    for polygon in pieces.each():
+        if polygon.is_box():
+            boxes.insert(polygon.bbox())
+            continue
+        rest = db.Region(polygon)
+        while not rest.is_empty():
+            best = None
+            for part in rest.each():
+                slabs = [part.bbox()] if part.is_box() else [slab.bbox() for slab in part.decompose_trapezoids(mode)]
+                for slab in slabs:
+                    if slab.width() >= minimum and slab.height() >= minimum and (best is None or slab.area() > best.area()):
+                        best = slab
+            if best is None:
+                break
+            boxes.insert(best)
+            rest = (rest - db.Region(best).sized(um(layout, space))).sized(-half).sized(half)
+
+    # Pieces that came from one free area through a neck narrower than a tile can stand too close.
+    boxes.merged_semantics = False
+    merged = boxes.merged()
+    bad = merged.space_check(um(layout, space)).polygons(1) + merged.width_check(minimum).polygons(1)
+    bad += merged.sized(-widest).sized(widest)
+    bad += db.Region([polygon for polygon in merged.each() if not polygon.is_box()])
+    return boxes - boxes.interacting(bad) if not bad.is_empty() else boxes
 
 
 def draw_tiles(layout, free, passes, space, window=None):
@@ -275,7 +323,7 @@ def fill_layer(context, name):
         if 0 <= neighbour < len(ORDER):
             reach = min(um(layout, rules["reach"]), um(layout, METALS[ORDER[neighbour]]["reach"]))
             free -= clocks[ORDER[neighbour]].sized(reach)
-    free -= trans.sized(keepout)
+    free -= trans.sized(max(keepout, um(layout, 1.0)))  # MFil.d
     free -= blocks.sized(keepout)
     if name == "TopMetal2" and arguments.lanes_only:
         lanes = db.Region()
@@ -297,6 +345,9 @@ def fill_layer(context, name):
         window = redraw
 
     tiles = draw_tiles(layout, free, rules["passes"], rules["space"], window)
+    if rules.get("gaps"):
+        room = free - (tiles + existing - stale).sized(um(layout, rules["space"]))
+        tiles += gap_fill(layout, room, die, rules["space"], rules["vertical"], window)
     for polygon in tiles.each():
         box = polygon.bbox()
         lines.append(f"fill {name} {box.left} {box.bottom} {box.right} {box.top}")
