@@ -6,14 +6,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 keep_trunks_on_layers $clock_ports $clock_trunk_layers
 
-# The reset trees were kept as built through placement repair. From here on repair may size and
-# buffer them for slew on the routes.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
-set_dont_touch [get_nets rst_n]
+# The reset trees stay as built. Released to repair here, they took a buffer every 100 to 250 um on
+# their long branches, and the top's core reset reached its far registers 6.6 ns after its clock edge,
+# 0.18 ns late for recovery (top-20).
 
 # SPARE CELLS
 # Each spare tie cell keeps up to eight inputs of its group, so its net is kept from the tie repair below.
