@@ -142,13 +142,25 @@ def gap_fill(layout, room, die, space, vertical, window=None):
             boxes.insert(best)
             rest = (rest - db.Region(best).sized(um(layout, space))).sized(-half).sized(half)
 
-    # Pieces that came from one free area through a neck narrower than a tile can stand too close.
+    # Pieces that came from one free area through a neck narrower than a tile can stand too close. Of
+    # those, the larger are kept where they clear the pieces already kept.
     boxes.merged_semantics = False
     merged = boxes.merged()
     bad = merged.space_check(um(layout, space)).polygons(1) + merged.width_check(minimum).polygons(1)
     bad += merged.sized(-widest).sized(widest)
     bad += db.Region([polygon for polygon in merged.each() if not polygon.is_box()])
-    return boxes - boxes.interacting(bad) if not bad.is_empty() else boxes
+    if bad.is_empty():
+        return boxes
+    doubtful = boxes.interacting(bad)
+    kept = boxes - doubtful
+    near = kept.interacting(doubtful.sized(um(layout, space)))
+    for box in sorted((polygon.bbox() for polygon in doubtful.each()), key=lambda box: -box.area()):
+        if min(box.width(), box.height()) > 2 * widest - 2:
+            continue
+        if near.interacting(db.Region(box).sized(um(layout, space) - 1)).is_empty():
+            kept.insert(box)
+            near.insert(box)
+    return kept
 
 
 def draw_tiles(layout, free, passes, space, window=None):

@@ -71,3 +71,53 @@ def test_guide_rejects_a_bad_line(tmp_path):
                           f"import fill; fill.read_guide({str(guide)!r})"], capture_output=True, text=True)
     assert run.returncode == 1
     assert "cannot read 'window 1 2 3'" in run.stderr
+
+
+def check_gap_pieces(target, pieces, wires):
+    merged = pieces.merged()
+    assert (pieces & wires.sized(fill.um(target, 0.42) - 1)).is_empty()
+    assert merged.space_check(fill.um(target, 0.42)).is_empty()
+    assert merged.width_check(fill.um(target, 1.0)).is_empty()
+    for polygon in merged.each():
+        assert polygon.is_box()
+        assert min(polygon.bbox().width(), polygon.bbox().height()) <= 5000
+
+
+def test_gap_fill_keeps_the_rules():
+    target = layout()
+    free, wires = free_room(target)
+    rules = fill.METALS["Metal2"]
+    tiles = fill.draw_tiles(target, free, rules["passes"], rules["space"])
+    room = free - tiles.sized(fill.um(target, rules["space"]))
+    pieces = fill.gap_fill(target, room, box(0, 0, 200, 200), rules["space"], rules["vertical"])
+    assert pieces.count() > 10
+    check_gap_pieces(target, pieces, wires)
+    assert (pieces & tiles.sized(fill.um(target, 0.42) - 1)).is_empty()
+
+
+def test_gap_fill_takes_a_narrow_gap_whole():
+    # wires 1.95 um apart leave 1.05 um of room, which a tile on a 1.5 um grid would miss
+    target = layout()
+    wires = db.Region()
+    wires.insert(box(10.0, 0, 10.2, 60))
+    wires.insert(box(12.15, 0, 12.35, 60))
+    free = db.Region(box(10.0, 0, 12.35, 60)) - wires.sized(fill.um(target, 0.45))
+    pieces = fill.gap_fill(target, free, box(0, 0, 60, 60), 0.5, True)
+    check_gap_pieces(target, pieces, wires)
+    assert pieces.area() >= 0.95 * free.area()
+
+
+def test_gap_fill_parts_pieces_at_a_neck():
+    # two rooms joined by a neck narrower than the minimum width must not leave pieces 0.2 um apart
+    target = layout()
+    room = db.Region(box(0, 0, 3, 3)) + db.Region(box(3.2, 0, 6.2, 3)) + db.Region(box(3, 1.35, 3.2, 1.65))
+    pieces = fill.gap_fill(target, room, box(0, 0, 10, 10), 0.5, False)
+    check_gap_pieces(target, pieces, db.Region())
+    assert pieces.count() >= 1
+
+
+def test_gap_checks_reject_pieces_too_close():
+    target = layout()
+    pieces = db.Region(box(0, 0, 2, 2)) + db.Region(box(2.2, 0, 4.2, 2))
+    with pytest.raises(AssertionError):
+        check_gap_pieces(target, pieces, db.Region())
