@@ -22,3 +22,12 @@ proc tool_extract_for_timing {rules} {
 proc tool_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Last setup repair of a routed level: repair_routed_timing repairs on its own extraction, routes and
+# extracts again, and takes back rounds that lose; it also reroutes late long nets on faster layers and
+# moves the clocks of late registers where a miss is narrow. OpenROAD: repair_timing -setup, then
+# detailed_route, in rounds by hand.
+proc tool_routed_setup_repair {rules setup_margin hold_margin slew_margin} {
+  repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin]
+}
