@@ -111,11 +111,14 @@ We draw a tiled fill of our own in a ``fill`` stage after detailed routing (``sc
 rather than the kit's filler script, which fills only inside a seal ring, or the router's density
 fill, which knows no keep-out by net. The script reads the level's DEF with the technology, cell
 and macro LEFs and the GDS of the cells and SRAMs, so every drawn shape counts. For each layer it
-takes the outline less every shape, pin and obstruction grown by the keep-out, and places tiles on
-fixed grids anchored to the die origin, keeping only tiles that fit whole. A pass of large tiles
-comes first, then smaller tiles and bars along the layer's routing direction, each pass also at
-shifted phases of its grid. Because every grid is fixed, a redraw in a window gives the same tiles
-as a full draw. The metal fill is kept in the database as fill shapes, so the DEF carries it in
+takes the outline less every shape, pin and obstruction grown by the keep-out. Open areas get
+5 um squares on a fixed grid anchored to the die origin, at two phases of the grid. On Metal1 to
+Metal5 the room left between the wires is then filled to its edges (gap fill): every part of it at
+least 1 um wide becomes a rectangle, long bars along the gaps between wires stay whole, and only
+areas wider than 5 um are cut by 0.5 um lanes on a 5.5 um lattice. A piece that is no rectangle
+gives its largest slab along the routing direction first, and two pieces that a neck left closer
+than the fill spacing keep only the larger. The top metals and Activ take tiles on fixed grids
+alone. The metal fill is kept in the database as fill shapes, so the DEF carries it in
 ``FILLS``, sign-off's routing trace sees it, and the GDS merge writes it on datatype 22. The layers
 are drawn in processes side by side.
 
@@ -162,17 +165,21 @@ Tiles
 ==================  =====================================  ==========================
 Layer               Tiles (um)                             Spacing between fill
 ==================  =====================================  ==========================
-Metal1 to Metal5    5 x 5, bars 5 x 1 and 2 x 1, 2 x 2,    0.5 um (MFil.b 0.42 um)
-                    1 x 1
-Metal1              strips 5 x 1.3 and 2 x 1.3 between     0.5 um
-                    the rails of the rows
+Metal1 to Metal5    5 x 5, then rectangles 1 to 5 wide     0.5 um (MFil.b 0.42 um)
+                    in the gaps between wires
 TopMetal1, 2        10 x 10, 10 x 5, 5 x 10, 5 x 5         3.0 um (TMxFil.b)
 Activ               4.4 x 4.4, 1.6 x 1.6                   0.6 um (AFil.b 0.42 um)
 ==================  =====================================  ==========================
 
 Every tile is within the kit's widths (MFil.a1 and .a2, TMxFil.a and .a1, AFil.a and .a1) and on
-the 5 nm grid. The rows stand on a 3.78 um grid from the die origin at both levels, so the Metal1
-strips sit in the 1.34 um left between two rails and their keep-outs.
+the 5 nm grid. Gap fill stands on the keep-out's edge, so a gap between two wires 1.9 um apart
+takes a bar 1.0 um wide. A redraw in a window gives the same squares as a full draw, and the gap
+fill of the window's own room.
+
+Bars on fixed grids, as first drawn, needed a gap of about 2.65 um to place a 1 um bar, because
+their grid could stand up to 0.75 um off the gap. On ``part-11``'s routing that left Metal2 and
+Metal3 at 29.6% and 29.7%, and even with no keep-out from the clock wires at 33.9% and 32.2%.
+On the same routing, with the same keep-outs, gap fill brings them to 38.0% and 37.1%.
 
 Activ fill
 ~~~~~~~~~~

@@ -486,12 +486,27 @@ proc worst_setup {} {
   tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack -max -scene [$scene name] }]
 }
 
+# Repair on global routes gained nothing here (top-20: every move taken back, -0.317 ns), so the last
+# repair reroutes and extracts in rounds. It works on the router's extraction, which read the merge paths
+# about 0.18 ns better than sign-off's rules, and without fill, because it would route into the fill.
+# The fill comes out for it and is drawn again in full, and its margins cover both.
+set eco_routed_setup_floor 0.05
+set eco_routed_setup_margin 0.3
+set eco_routed_hold_margin 0.08
+
 test_controls_held 0
-if {[worst_setup] < $eco_setup_margin} {
-  puts [format "eco: setup %.3f ns after hold repair, repairing again" [worst_setup]]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  route_changes
+if {[worst_setup] < $eco_routed_setup_floor} {
+  puts [format "eco: setup %.3f ns after hold repair, repairing on routes" [worst_setup]]
+  foreach fill [[ord::get_db_block] getFills] {
+    odb::dbFill_destroy $fill
+  }
+  tool_routed_setup_repair [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules] \
+    $eco_routed_setup_margin $eco_routed_hold_margin $eco_slew_margin
+  draw_fill {}
+  set fill_windows {}
+  set fill_snapshot [fill_pin_snapshot]
+  extract_with_fill
+  puts [format "eco: setup %.3f ns after the repair on routes" [worst_setup]]
 }
 test_controls_held free
 if {[worst_hold] < $eco_hold_margin} {
