@@ -1,17 +1,22 @@
 # CONTINUOUS INTEGRATION
 # The test command of the README. Sign-off runs each get their own folder, since a run empties it.
 CI_OUT := $(BUILD)/ci
+CI_FUNCTION_CORES ?= 6
 
-.PHONY: ci ci-tests ci-function ci-equivalence ci-early
+.PHONY: ci ci-tests ci-function ci-layout ci-equivalence ci-early
 
-ci: check-longlife ci-tests ci-function ci-flow ci-equivalence ci-early
+# The function checks and the partition's layout run side by side, each on part of the cores.
+ci: check-longlife ci-tests
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-layout: ci-flow ci-equivalence ci-early
 
 ci-tests:
 	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 ci-function:
-	signoff run signoff/trf_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part-function
-	signoff run signoff/trf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top-function
+	signoff run signoff/trf_part.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part-function
+	signoff run signoff/trf_top.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top-function
 
 # The last netlist of the CI flow (global placement, scan flops in) against the RTL.
 ci-equivalence: $(PART)/3_1_place.odb
