@@ -114,10 +114,12 @@ and macro LEFs and the GDS of the cells and SRAMs, so every drawn shape counts. 
 takes the outline less every shape, pin and obstruction grown by the keep-out. Open areas get
 5 um squares on a fixed grid anchored to the die origin, at two phases of the grid. On Metal1 to
 Metal5 the room left between the wires is then filled to its edges (gap fill): every part of it at
-least 1 um wide becomes a rectangle, long bars along the gaps between wires stay whole, and only
-areas wider than 5 um are cut by 0.5 um lanes on a 5.5 um lattice. A piece that is no rectangle
-gives its largest slab along the routing direction first, and two pieces that a neck left closer
-than the fill spacing keep only the larger. The top metals and Activ take tiles on fixed grids
+least 1 um wide becomes a rectangle, areas wider than 5 um are first cut by 0.5 um lanes on a
+5.5 um lattice, and every rectangle is moved inside onto the 5 nm grid and cut into equal pieces of
+at most 5 um a side, 0.5 um apart. The kit's maximum fill width (MFil.a2) holds along a bar as well
+as across it, so a bar of 1.5 x 40 um fails it. A piece that is no rectangle gives its largest slab
+along the routing direction first, and two pieces that a neck left closer than the fill spacing keep
+only the larger. The top metals and Activ take tiles on fixed grids
 alone. The metal fill is kept in the database as fill shapes, so the DEF carries it in
 ``FILLS``, sign-off's routing trace sees it, and the GDS merge writes it on datatype 22. The layers
 are drawn in processes side by side.
@@ -165,21 +167,22 @@ Tiles
 ==================  =====================================  ==========================
 Layer               Tiles (um)                             Spacing between fill
 ==================  =====================================  ==========================
-Metal1 to Metal5    5 x 5, then rectangles 1 to 5 wide     0.5 um (MFil.b 0.42 um)
-                    in the gaps between wires
+Metal1 to Metal5    5 x 5, then rectangles of 1 to 5 a     0.5 um (MFil.b 0.42 um)
+                    side in the gaps between wires
 TopMetal1, 2        10 x 10, 10 x 5, 5 x 10, 5 x 5         3.0 um (TMxFil.b)
 Activ               4.4 x 4.4, 1.6 x 1.6                   0.6 um (AFil.b 0.42 um)
 ==================  =====================================  ==========================
 
 Every tile is within the kit's widths (MFil.a1 and .a2, TMxFil.a and .a1, AFil.a and .a1) and on
 the 5 nm grid. Gap fill stands on the keep-out's edge, so a gap between two wires 1.9 um apart
-takes a bar 1.0 um wide. A redraw in a window gives the same squares as a full draw, and the gap
+takes pieces 1.0 um wide. A redraw in a window gives the same squares as a full draw, and the gap
 fill of the window's own room.
 
 Bars on fixed grids, as first drawn, needed a gap of about 2.65 um to place a 1 um bar, because
 their grid could stand up to 0.75 um off the gap. On ``part-11``'s routing that left Metal2 and
 Metal3 at 29.6% and 29.7%, and even with no keep-out from the clock wires at 33.9% and 32.2%.
-On the same routing, with the same keep-outs, gap fill brings them to 38.0% and 37.1%.
+On the partition's routing of ``part-12``, with the same keep-outs, gap fill brings them to 38.2%
+and 36.7% before the ECO.
 
 Activ fill
 ~~~~~~~~~~

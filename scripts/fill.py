@@ -1,4 +1,5 @@
 import argparse
+import math
 import multiprocessing
 import os
 import sys
@@ -101,10 +102,29 @@ def tile_pass(layout, free, width, height, pitch_x, pitch_y, origin_x, origin_y,
     return tiles
 
 
+def on_grid_pieces(layout, box, space):
+    """A rectangle moved inside onto the 5 nm grid and cut into equal pieces of at most 5 um a side,
+    because the kit's maximum fill width (MFil.a2) holds along a bar too."""
+    grid = um(layout, 0.005)
+    left, bottom = -(-box.left // grid) * grid, -(-box.bottom // grid) * grid
+    right, top = box.right // grid * grid, box.top // grid * grid
+    minimum, widest, gap = um(layout, 1.0), um(layout, 5.0), um(layout, space)
+
+    def cuts(low, high):
+        count = max(1, math.ceil((high - low + gap) / (widest + gap)))
+        size = (high - low - (count - 1) * gap) // count // grid * grid
+        return [(low + index * (size + gap), low + index * (size + gap) + size) for index in range(count)]
+
+    if right - left < minimum or top - bottom < minimum:
+        return []
+    return [db.Box(x1, y1, x2, y2) for x1, x2 in cuts(left, right) for y1, y2 in cuts(bottom, top)
+            if x2 - x1 >= minimum and y2 - y1 >= minimum]
+
+
 def gap_fill(layout, room, die, space, vertical, window=None):
-    """Rectangles of at least the minimum fill width that fill the room to its edges. Only areas wider than
-    the maximum fill width are cut, by lanes on a 5.5 um lattice, so that the gaps between wires keep
-    long bars."""
+    """Rectangles of at least the minimum fill width that fill the room to its edges. Areas wider than the
+    maximum fill width are first cut by lanes on a 5.5 um lattice, and every rectangle then into pieces
+    of at most 5 um a side."""
     half = um(layout, 0.5)
     pieces = room.sized(-half).sized(half)
     widest = um(layout, 2.5) + 1
@@ -149,18 +169,22 @@ def gap_fill(layout, room, die, space, vertical, window=None):
     bad = merged.space_check(um(layout, space)).polygons(1) + merged.width_check(minimum).polygons(1)
     bad += merged.sized(-widest).sized(widest)
     bad += db.Region([polygon for polygon in merged.each() if not polygon.is_box()])
-    if bad.is_empty():
-        return boxes
-    doubtful = boxes.interacting(bad)
-    kept = boxes - doubtful
-    near = kept.interacting(doubtful.sized(um(layout, space)))
-    for box in sorted((polygon.bbox() for polygon in doubtful.each()), key=lambda box: -box.area()):
-        if min(box.width(), box.height()) > 2 * widest - 2:
-            continue
-        if near.interacting(db.Region(box).sized(um(layout, space) - 1)).is_empty():
-            kept.insert(box)
-            near.insert(box)
-    return kept
+    kept = boxes
+    if not bad.is_empty():
+        doubtful = boxes.interacting(bad)
+        kept = boxes - doubtful
+        near = kept.interacting(doubtful.sized(um(layout, space)))
+        for box in sorted((polygon.bbox() for polygon in doubtful.each()), key=lambda box: -box.area()):
+            if min(box.width(), box.height()) > 2 * widest - 2:
+                continue
+            if near.interacting(db.Region(box).sized(um(layout, space) - 1)).is_empty():
+                kept.insert(box)
+                near.insert(box)
+    pieces = db.Region()
+    for polygon in kept.each():
+        for box in on_grid_pieces(layout, polygon.bbox(), space):
+            pieces.insert(box)
+    return pieces
 
 
 def draw_tiles(layout, free, passes, space, window=None):

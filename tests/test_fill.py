@@ -80,7 +80,9 @@ def check_gap_pieces(target, pieces, wires):
     assert merged.width_check(fill.um(target, 1.0)).is_empty()
     for polygon in merged.each():
         assert polygon.is_box()
-        assert min(polygon.bbox().width(), polygon.bbox().height()) <= 5000
+        assert max(polygon.bbox().width(), polygon.bbox().height()) <= 5000
+        bbox = polygon.bbox()
+        assert all(value % 5 == 0 for value in (bbox.left, bbox.bottom, bbox.right, bbox.top))
 
 
 def test_gap_fill_keeps_the_rules():
@@ -96,7 +98,8 @@ def test_gap_fill_keeps_the_rules():
 
 
 def test_gap_fill_takes_a_narrow_gap_whole():
-    # wires 1.95 um apart leave 1.05 um of room, which a tile on a 1.5 um grid would miss
+    # wires 1.95 um apart leave 1.05 um of room, which a tile on a 1.5 um grid would miss; the bar is cut
+    # into pieces of at most 5 um
     target = layout()
     wires = db.Region()
     wires.insert(box(10.0, 0, 10.2, 60))
@@ -104,7 +107,7 @@ def test_gap_fill_takes_a_narrow_gap_whole():
     free = db.Region(box(10.0, 0, 12.35, 60)) - wires.sized(fill.um(target, 0.45))
     pieces = fill.gap_fill(target, free, box(0, 0, 60, 60), 0.5, True)
     check_gap_pieces(target, pieces, wires)
-    assert pieces.area() >= 0.95 * free.area()
+    assert pieces.area() >= 0.85 * free.area()
 
 
 def test_gap_fill_parts_pieces_at_a_neck():
@@ -116,8 +119,16 @@ def test_gap_fill_parts_pieces_at_a_neck():
     assert pieces.count() >= 1
 
 
-def test_gap_checks_reject_pieces_too_close():
+def test_gap_checks_reject_bad_pieces():
     target = layout()
-    pieces = db.Region(box(0, 0, 2, 2)) + db.Region(box(2.2, 0, 4.2, 2))
-    with pytest.raises(AssertionError):
-        check_gap_pieces(target, pieces, db.Region())
+    for pieces in (db.Region(box(0, 0, 2, 2)) + db.Region(box(2.2, 0, 4.2, 2)), db.Region(box(0, 0, 1.5, 40)),
+                   db.Region(box(0, 0, 2.0025, 2))):
+        with pytest.raises(AssertionError):
+            check_gap_pieces(target, pieces, db.Region())
+
+
+def test_pieces_on_grid_and_short():
+    target = layout()
+    pieces = fill.on_grid_pieces(target, box(0.0012, 0.0037, 1.5013, 40.0021), 0.5)
+    assert len(pieces) == 8
+    check_gap_pieces(target, db.Region(pieces), db.Region())
