@@ -51,7 +51,19 @@ estimate_parasitics -global_routing
 report_corner_timing 5_1_grt
 
 # ANTENNAS AND FILL
+# Diodes also go on the nets kept as built, which repair would pass over: the reset trees' long Metal4
+# branches broke the antenna rule at sign-off (top-21, ratio up to 680).
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 check_placement -verbose
 filler_placement $route_filler_cells
 global_connect
