@@ -19,6 +19,10 @@ def box(x1, y1, x2, y2):
     return db.Box(int(x1 * 1000), int(y1 * 1000), int(x2 * 1000), int(y2 * 1000))
 
 
+def on_grid(bbox):
+    return all(value % 5 == 0 for value in (bbox.left, bbox.bottom, bbox.right, bbox.top))
+
+
 def free_room(target):
     """A 200 um square with a few wires, less the Metal2 keep-out."""
     keepout = fill.um(target, fill.METALS["Metal2"]["keepout"])
@@ -46,8 +50,7 @@ def test_tiles_stay_on_the_five_nanometre_grid():
     for name in ("Metal1", "Metal2", "TopMetal1"):
         tiles = fill.draw_tiles(target, free, fill.METALS[name]["passes"], fill.METALS[name]["space"])
         for polygon in tiles.each():
-            bbox = polygon.bbox()
-            assert all(value % 5 == 0 for value in (bbox.left, bbox.bottom, bbox.right, bbox.top))
+            assert on_grid(polygon.bbox())
 
 
 def test_window_redraw_gives_the_full_draw():
@@ -81,8 +84,7 @@ def check_gap_pieces(target, pieces, wires):
     for polygon in merged.each():
         assert polygon.is_box()
         assert max(polygon.bbox().width(), polygon.bbox().height()) <= 5000
-        bbox = polygon.bbox()
-        assert all(value % 5 == 0 for value in (bbox.left, bbox.bottom, bbox.right, bbox.top))
+        assert on_grid(polygon.bbox())
 
 
 def test_gap_fill_keeps_the_rules():
