@@ -53,11 +53,15 @@ def test_tiles_stay_on_the_five_nanometre_grid():
             assert on_grid(polygon.bbox())
 
 
-def test_window_redraw_gives_the_full_draw():
+def metal2_tiles():
     target = layout()
-    free, _ = free_room(target)
+    free, wires = free_room(target)
     rules = fill.METALS["Metal2"]
-    full = fill.draw_tiles(target, free, rules["passes"], rules["space"])
+    return target, free, wires, rules, fill.draw_tiles(target, free, rules["passes"], rules["space"])
+
+
+def test_window_redraw_gives_the_full_draw():
+    target, free, _, rules, full = metal2_tiles()
     window = db.Region(box(60, 60, 110, 110))
     kept = full.not_interacting(window)
     reach = fill.um(target, max(max(p[2], p[3]) for p in rules["passes"]) + rules["space"])
@@ -88,10 +92,7 @@ def check_gap_pieces(target, pieces, wires):
 
 
 def test_gap_fill_keeps_the_rules():
-    target = layout()
-    free, wires = free_room(target)
-    rules = fill.METALS["Metal2"]
-    tiles = fill.draw_tiles(target, free, rules["passes"], rules["space"])
+    target, free, wires, rules, tiles = metal2_tiles()
     room = free - tiles.sized(fill.um(target, rules["space"]))
     pieces = fill.gap_fill(target, room, box(0, 0, 200, 200), rules["space"], rules["vertical"])
     assert pieces.count() > 10
