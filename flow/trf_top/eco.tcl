@@ -490,10 +490,16 @@ proc worst_setup {} {
 # repair reroutes and extracts in rounds. It works on the router's extraction, which read the merge paths
 # about 0.18 ns better than sign-off's rules, and without fill, because it would route into the fill.
 # The fill comes out for it and is drawn again in full, and its margins cover both.
-set eco_routed_setup_floor 0.05
+# The fill round the nets of the hold repairs is drawn first, since on top-22 that redraw alone took
+# setup from over 0.05 ns to -0.035 ns after the decision.
+set eco_routed_setup_floor 0.1
 set eco_routed_setup_margin 0.3
 set eco_routed_hold_margin 0.08
 
+redraw_fill $fill_windows
+set fill_windows {}
+set fill_snapshot [fill_pin_snapshot]
+extract_with_fill
 test_controls_held 0
 if {[worst_setup] < $eco_routed_setup_floor} {
   puts [format "eco: setup %.3f ns after hold repair, repairing on routes" [worst_setup]]
