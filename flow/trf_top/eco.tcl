@@ -506,8 +506,12 @@ if {[worst_setup] < $eco_routed_setup_floor} {
   foreach fill [[ord::get_db_block] getFills] {
     odb::dbFill_destroy $fill
   }
+  # The repair keeps the rows filled as it places; left to its own filler cells it could not fill a
+  # one-site gap on top-23 (DPL-0002) and undid its round.
+  filler_placement $filler_cells
   tool_routed_setup_repair [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules] \
     $eco_routed_setup_margin $eco_routed_hold_margin $eco_slew_margin
+  remove_plain_fillers $filler_cells
   draw_fill {}
   set fill_windows {}
   set fill_snapshot [fill_pin_snapshot]
