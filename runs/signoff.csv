@@ -6,18 +6,18 @@ trf_part,bench_road_latency_spread_cycles,0
 trf_part,bench_roads_tested_per_bin,512
 trf_part,bench_traffic_end_ns,335823
 trf_part,bench_traffic_start_ns,332738
-trf_part,cell_area_um2,550288
+trf_part,cell_area_um2,555183
 trf_part,core_area_um2,1.21079e+06
 trf_part,die_area_um2,1.2446e+06
 trf_part,excepted_endpoints,0
 trf_part,exceptions,2
-trf_part,hold_slack_ns,0.090003
+trf_part,hold_slack_ns,0.090155
 trf_part,period_ns,7.14
-trf_part,power_mw,5.35506
-trf_part,setup_slack_ns,1.03633
+trf_part,power_mw,5.60361
+trf_part,setup_slack_ns,1.07699
 trf_part,synth_cells,17677
 trf_part,timed_endpoints,28330
-trf_part,wire_length_um,1.6674e+06
+trf_part,wire_length_um,1.66667e+06
 trf_top,bench_cycles,48418
 trf_top,bench_cycles_per_bin,16
 trf_top,bench_road_latency_cycles,53
