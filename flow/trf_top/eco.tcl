@@ -465,6 +465,16 @@ for {set round 1} {$round <= 2 && [worst_hold] < $eco_hold_margin} {incr round} 
   repair_limits_and_hold
   route_changes
 }
+# CLOCK NET TRANSITION ON THE ROUTED TREE
+# The balance and the reroutes since the first pass can slow a clock pin past the aim (top-24: four leaf
+# inputs of gated branches at up to 0.68 ns), so the pass runs once more on the routed tree.
+global_route -start_incremental
+if {[repeat_slow_clock_pins]} {
+  rule_clock_trunks $clock_ports $clock_trunk_rule
+  keep_trunks_on_layers $clock_ports $clock_trunk_layers
+}
+route_changes
+
 # LAST SETUP REPAIR
 # Hold repair and the reroutes take back some of the setup slack that the first repair won, and shift
 # setup cannot be repaired while scan_en is free. For this repair alone both test controls are held at 0
