@@ -214,37 +214,33 @@ floorplan stops if the partitions' pitch is no whole number of strap pitches.
 Results
 ~~~~~~~
 
-The kit's density rules on each level's final GDS, without fill (the rebuild of release 1.0) and
-with it (``part-10`` and ``top-19``). Windows counts the 800 um windows under 25% on Metal1 to
-Metal5, and no maximum is exceeded in either case.
+The kit's density rules on each level's final GDS as sign-off's DRC reads them: without fill (the
+rebuild of release 1.0), with bars on fixed grids (``part-11`` and ``top-20``) and with gap fill
+(``part-13`` and ``top-24``). Windows counts the 800 um windows under 25% on Metal1 to Metal5, and
+no maximum is exceeded in any case.
 
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
 Level                   Activ  GatPoly  M1     M2     M3     M4     M5     TopMetal1  TopMetal2  Windows
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
 Minimum                 35%    15%      35%    35%    35%    35%    35%    25%        25%        25%
 trf_part, no fill       34.5%  22.6%    28.4%  10.6%  15.5%  10.7%  13.9%  8.5%       0.0%       0
-trf_part, fill          35.9%  22.6%    36.6%  24.4%  26.1%  30.5%  31.5%  26.5%      0.0%       0
+trf_part, bars          36.6%  22.7%    37.7%  29.6%  29.7%  35.0%  36.2%  27.0%      25.5%      0
+trf_part, gap fill      36.6%  22.8%    39.9%  38.2%  36.7%  44.8%  47.2%  27.0%      25.5%      0
 trf_top, no fill        33.1%  22.0%    27.2%  11.6%  15.0%  12.2%  13.1%  8.2%       16.0%      148
-trf_top, fill           35.7%  21.9%    36.9%  27.0%  27.2%  32.1%  32.4%  25.9%      20.1%      33
+trf_top, bars           36.4%  22.1%    37.9%  31.8%  30.8%  36.1%  37.0%  26.3%      40.3%      2
+trf_top, gap fill       36.3%  22.1%    40.2%  39.9%  37.9%  45.3%  48.0%  26.4%      40.3%      0
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
 
-Activ reaches 35% at both levels from fill in the free room alone. The partition gains 1.42 points
-from 2,350 tiles in its SRAM halos and core margin (35.9%), and the top 2.55 points with the
-partitions' fill included, from 8,613 tiles of its own in the channels and halos (35.7%). Metal1
-and TopMetal1 pass at both levels, TopMetal1 by less than a point.
-
-Metal2 to Metal5 stay under 35% at both levels. The 1.0 um keep-out takes 2.2 um of every routed
-track, so that only 34% of the partition's Metal2 outline is free of it, against 56% at the kit's
-0.42 um. Even the kit's minimum would bring Metal2 and Metal3 only to 34.8% and 34.1% in the
-partition (Metal4 48.5%, Metal5 43.4%). Reaching 35% on Metal2 and Metal3 therefore needs more than
-fill, such as routing that leaves wider free channels. The top keeps 33 windows under 25% on Metal2
-to Metal5 (from 148), and TopMetal2 is short for want of lanes, as above.
-
+Activ reaches 35% at both levels from fill in the free room alone, in the SRAM halos, the channels
+and the core margin. Metal1 and the top metals pass at both levels, TopMetal1 and the partition's
+TopMetal2 by one or two points. With bars, Metal2 and Metal3 stayed under 35% at both levels:
+the 0.45 um keep-out leaves gaps between the routed wires that a bar on a fixed grid rarely fits.
+Gap fill takes those gaps whole and brings every metal over 35%, Metal3 with the least margin.
 Layouts
 -------
 
 ``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
-``part-11`` and ``top-20``, with fill and spare cells.
+``part-13`` and ``top-24``, with fill and spare cells.
 
 .. image:: images/trf_part.png
    :width: 800

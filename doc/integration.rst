@@ -264,7 +264,7 @@ same holds for Activ and GatPoly fill. The chip's density check reads the
 block's GDS with its fill in it, so the block counts towards the chip's
 global and window densities with the figures below.
 
-Densities of the block (``trf_top`` with its partitions, ``top-20``)
+Densities of the block (``trf_top`` with its partitions, ``top-24``)
 against the kit's minimums, as sign-off's DRC reads them:
 
 .. list-table::
@@ -274,26 +274,27 @@ against the kit's minimums, as sign-off's DRC reads them:
      - Density
      - Minimum
    * - Activ
-     - 36.4%
+     - 36.3%
      - 35%
    * - GatPoly
      - 22.1%
      - 15%
    * - Metal1
-     - 37.9%
+     - 40.2%
      - 35%
    * - Metal2 to Metal5
-     - 31.8%, 30.8%, 36.1%, 37.0%
+     - 39.9%, 37.9%, 45.3%, 48.0%
      - 35%
    * - TopMetal1
-     - 26.3%
+     - 26.4%
      - 25%
    * - TopMetal2
      - 40.3%
      - 25%
 
-Two windows of 800 um hold under 25% of Metal2, and no maximum is exceeded.
-Metal2 and Metal3 are open items (below).
+Every 800 um window holds at least 25% of each metal, and no maximum is
+exceeded. Metal2 to Metal5 carry fill up to 0.45 um from the block's wires,
+in pieces of 1 to 5 um a side (*Floorplan derivation*, Fill).
 
 Power
 -----
@@ -732,21 +733,16 @@ Open items
 
 Release 1.0 gives SIGNOFF PASS at both levels and passes ``signoff run
 --release`` at both, under the limits of that release. The layouts of
-release 1.1, with fill and spare cells (``part-11``, ``top-20``,
-``runs/fill-spares-part-11-top-20.rst``), are not signed off yet, and these
-items remain open:
+release 1.1, with fill and spare cells (``part-13``, ``top-24``,
+``runs/gap-fill-part-12-top-24.rst``), have had a whole recording sign-off
+run of each level but no release run yet, and these items remain open:
 
-- The partition's fill leaves Metal2 (29.6%), Metal3 (29.7%) and Metal4
-  (35.00%, just under) below the kit's global minimum of 35%. Fill alone
-  cannot bring Metal2 and Metal3 there, and supply straps on those layers
-  are the next attempt. At the top with the partitions in,
-  Metal2 (31.8%) and Metal3 (30.8%) stay under 35%, and two 800 um windows
-  hold under 25% of Metal2.
-- The top misses setup at the slow corner in sign-off: recovery -0.182 ns on
-  the core reset tree and setup -0.255 ns on the merge paths of the east
-  strip, none through a spare. Flat timing with fill reads -0.317 ns.
-- The top's LVS takes the partition as a macro whose own sign-off must pass
-  DRC, so it errs while the partition misses its density rules.
+- Four clock input pins of the top's gated branches in the east strip
+  reach 0.681 ns against the 0.45 ns limit on clock nets (0.686 ns with
+  fill), so the own clock-pin check and the flat checks miss on
+  transition. Setup, hold, skew and insertion of the flat block pass with
+  fill and without. The ECO now gives such pins a repeater on the routed
+  tree too, which is not yet signed off.
 - The hand-off views of release 1.1 have not been written. The views and
   checksums in *Semois-TRF release 1.0* are those of release 1.0, without
   fill and spare cells.

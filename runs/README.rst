@@ -42,6 +42,12 @@ part-10  part   GDS               +1.045     0           +0.079     0 (2,173)   
 top-19   top    GDS               -0.013     -0.013      +0.057     4 (51,929)         3      529,799
 part-11  part   GDS               +1.065     0           +0.090     0                  0      555,649
 top-20   top    GDS               -0.317     -6.563      +0.062     4                  0      549,364
+part-12  part   GDS               +1.068     0           +0.084     5 (2,758)          0      555,176
+top-21   top    GDS               +0.090     0           +0.063     not kept           580    537,411
+part-13  part   GDS               +1.066     0           +0.087     5 (2,758)          0      555,183
+top-22   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      517,318
+top-23   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      517,318
+top-24   top    GDS               -0.005     -0.005      +0.079     11 (49,348)        0      517,578
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -77,7 +83,10 @@ the top. ``top-18`` is ``top-17`` with 12 groups at the top. ``top-17`` misses s
 ``part-10`` and ``top-19`` add the fill stage on release 1.0's flow, with 1.0 um of keep-out from
 every wire. ``part-11`` and ``top-20`` bring spare cells, decap cells, fill at 0.45 um from the
 Metal2 to Metal5 wires, the extraction with fill and the new TopMetal2 pitch together. The top's
-setup misses in both.
+setup misses in both. ``part-12`` and ``top-21`` fill the gaps between the wires to their edges and
+keep the reset trees as built; ``top-21``'s overflow was not kept, since ``top-22`` was built over it.
+``part-13`` and ``top-22`` cut the gap fill to the kit's maximum width and put diodes on the kept
+reset trees, and ``top-23`` and ``top-24`` end the top's ECO with the repair on routes.
 
 Records
 -------
@@ -105,3 +114,4 @@ Records
 - ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
 - ``fill-part-10-top-19.rst``: part-10 and top-19, the fill stage at both levels and the kit's density rules with it.
 - ``fill-spares-part-11-top-20.rst``: part-11 and top-20, fill, spare cells, decap cells and the extraction with fill in one flow, with a whole sign-off of each level.
+- ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-24, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.

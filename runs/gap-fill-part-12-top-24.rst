@@ -74,3 +74,89 @@ the same layout from -0.256 ns to -0.054 ns on the project's extraction without 
 extraction read +0.128 ns, about 0.18 ns better. The top's ECO now ends with that repair whenever
 setup with fill is under 0.05 ns after hold repair, with the fill taken out for it and drawn again
 in full after it, and with margins of 0.3 ns for setup and 0.08 ns for hold.
+On ``top-22`` the ECO ended at -0.035 ns with fill, because the fill round the last hold repairs
+was drawn after the decision to repair. ``top-23`` draws it before the decision, and the repair on
+routes then ran, but undid its first round: left to its own filler cells it could not fill a
+one-site gap (``DPL-0002``). ``top-24`` fills the rows before the repair and takes the plain
+fillers out after it. Its first round was kept, and the next two were undone for too little gain:
+
+::
+
+  [INFO RCX-0910] Routed: setup slack 0.208, total 0.000, hold slack 0.067, pins at or over limits 4.
+  [INFO RCX-0911] Round 1 kept: setup slack 0.210, total 0.000, hold slack 0.081, pins at or over limits 4.
+  [INFO RCX-0912] Round 2 undone: too little gain.
+  [INFO RCX-0912] Round 3 undone: too little gain.
+  eco: setup -0.005 ns after the repair on routes
+
+The worst path runs from ``u_part3/cfg_ack`` to ``u_cfg.state[1]`` in the south strip, 3 mm away,
+through weak buffers on long wires (slews up to 0.61 ns), where the router's extraction reads
++0.21 ns and the project's extraction with fill reads -0.005 ns.
+
+Flow
+----
+
+=======  ==========  ========  =========  =======  ========  =========  ========
+Run      Setup (ns)  TNS (ns)  Hold (ns)  Markers  Overflow  Cell area  Fill
+=======  ==========  ========  =========  =======  ========  =========  ========
+part-12  +1.068      0         +0.084     0        5         555,176    gap
+part-13  +1.066      0         +0.087     0        5         555,183    gap, cut
+top-21   +0.090      0         +0.063     580      not kept  537,411    gap
+top-22   -0.035      -0.035    +0.065     0        11        517,318    gap, cut
+top-24   -0.005      -0.005    +0.079     0        11        517,578    gap, cut
+=======  ==========  ========  =========  =======  ========  =========  ========
+
+Setup and TNS are at the slow corner and hold at the fast one, on the extraction with fill at the
+end of the ECO. Markers are the router's after the route stage, and overflow the global router's
+at the end of the route stage. ``top-23`` came out as ``top-22``. The route stage of ``top-22`` and
+``top-24`` left no router marker, where ``top-20`` had left 1,016 in the east strip.
+
+Sign-off
+--------
+
+Each level had a whole recording sign-off run on ``part-13`` and ``top-24`` (``signoff run --record``,
+partition first), which wrote ``runs/signoff.csv`` anew::
+
+  PASS  drc          3 of 3 items passed, 2731 s      (trf_part, density rules judged)
+  SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  antenna      1 of 1 items passed, 132 s       (trf_top)
+  PASS  slack        45 of 45 items passed, 177 s
+  PASS  lvs          11 of 11 items passed, 1155 s
+  PASS  drc          3 of 3 items passed, 2559 s
+  SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+===============  ==========  ==========  ==========  ==========
+Figure           part-11     part-13     top-20      top-24
+===============  ==========  ==========  ==========  ==========
+Setup (ns)       +1.064      +1.077      -0.255      +0.108
+Hold (ns)        +0.090      +0.090      not kept    +0.076
+Recovery         met         met         -0.182      met
+Metal2, Metal3   29.6, 29.7  38.2, 36.7  31.8, 30.8  39.9, 37.9
+Power (mW)       5.605       5.604       not kept    35.95
+===============  ==========  ==========  ==========  ==========
+
+The densities are sign-off's global figures in percent; the top's include the partitions' fill.
+
+Own checks
+----------
+
+``make own-checks`` on the same layouts, with the flat checks with fill run by their targets::
+
+  CHECK flat_fill_func_slow FAIL with_fill:setup=0.038/0.000,hold=0.165/0.000,transition_slack=-0.236,
+        insertion=3.083,skew=0.521;without_fill:setup=0.174/0.000,hold=0.172/0.000,transition_slack=-0.231
+  CHECK flat_fill_func_fast FAIL with_fill:setup=1.452/0.000,hold=0.037/0.000,transition_slack=-0.028
+  CHECK clock_transition_trf_top FAIL worst=0.681,over=4 clock_pin_transition<=0.45ns
+  CHECK ir_drop_shared PASS VDD_0.171% <=1%_each_<=2%_sum
+  CHECK fill_capacitance_part PASS total=+10.42%,gained=18448,lost=0 no_net_loses_over_0.1fF
+  CHECK fill_capacitance_top PASS total=+4.33%,gained=14123,lost=0 no_net_loses_over_0.1fF
+
+The misses are four clock input pins of gated branches in the east strip, ``clkbuf_leaf_5__01258_/A``,
+``clkbuf_leaf_6__01258__delay24810/A``, ``clkbuf_leaf_4__01261_/A`` and ``clkbuf_leaf_5__01261_/A``, at
+0.60 to 0.68 ns. The ECO gives a slow clock pin a repeater only at its start, and these four were under
+the aim then and slowed later in the ECO. The partition's clock pins reach 0.288 ns. Every other own
+check passes. A first run of the own checks while the top's sign-off was still writing its parasitics
+found 136,931 nets unannotated and the IR figure missing, and failed, as it should; it was run again
+once sign-off had finished. ``make check-liberty`` and the hand-off were not run on these layouts.
+
+``top-25`` runs the ECO's repeater pass once more on the routed tree, before the last setup decision.
+It gave the four pins repeaters, its ECO report lists no clock pin over the limit, and it ended at
+-0.018 ns setup with fill and +0.079 ns hold in the flow's own timing. It has not had a sign-off run.
