@@ -46,7 +46,7 @@ part-12  part   GDS               +1.068     0           +0.084     5 (2,758)   
 top-21   top    GDS               +0.090     0           +0.063     not kept           580    537,411
 part-13  part   GDS               +1.066     0           +0.087     5 (2,758)          0      555,183
 top-22   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      517,318
-top-23   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      517,318
+top-23   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      not kept
 top-24   top    GDS               -0.005     -0.005      +0.079     11 (49,348)        0      517,578
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 

@@ -107,7 +107,8 @@ top-24   -0.005      -0.005    +0.079     0        11        517,578    gap, cut
 
 Setup and TNS are at the slow corner and hold at the fast one, on the extraction with fill at the
 end of the ECO. Markers are the router's after the route stage, and overflow the global router's
-at the end of the route stage. ``top-23`` came out as ``top-22``. The route stage of ``top-22`` and
+at the end of the route stage. ``top-23`` ended with the timing of ``top-22``, since its repair on
+routes undid its round. The route stage of ``top-22`` and
 ``top-24`` left no router marker, where ``top-20`` had left 1,016 in the east strip.
 
 Sign-off
