@@ -216,7 +216,7 @@ Results
 
 The kit's density rules on each level's final GDS as sign-off's DRC reads them: without fill (the
 rebuild of release 1.0), with bars on fixed grids (``part-11`` and ``top-20``) and with gap fill
-(``part-13`` and ``top-24``). Windows counts the 800 um windows under 25% on Metal1 to Metal5, and
+(``part-13`` and ``top-25``). Windows counts the 800 um windows under 25% on Metal1 to Metal5, and
 no maximum is exceeded in any case.
 
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
@@ -240,7 +240,7 @@ Layouts
 -------
 
 ``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
-``part-13`` and ``top-24``, with fill and spare cells.
+``part-13`` and ``top-25``, with fill and spare cells.
 
 .. image:: images/trf_part.png
    :width: 800

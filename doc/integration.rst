@@ -264,7 +264,7 @@ same holds for Activ and GatPoly fill. The chip's density check reads the
 block's GDS with its fill in it, so the block counts towards the chip's
 global and window densities with the figures below.
 
-Densities of the block (``trf_top`` with its partitions, ``top-24``)
+Densities of the block (``trf_top`` with its partitions, ``top-25``)
 against the kit's minimums, as sign-off's DRC reads them:
 
 .. list-table::
@@ -733,16 +733,14 @@ Open items
 
 Release 1.0 gives SIGNOFF PASS at both levels and passes ``signoff run
 --release`` at both, under the limits of that release. The layouts of
-release 1.1, with fill and spare cells (``part-13``, ``top-24``,
+release 1.1, with fill and spare cells (``part-13``, ``top-25``,
 ``runs/gap-fill-part-12-top-24.rst``), have had a whole recording sign-off
 run of each level but no release run yet, and these items remain open:
 
-- Four clock input pins of the top's gated branches in the east strip
-  reach 0.681 ns against the 0.45 ns limit on clock nets (0.686 ns with
-  fill), so the own clock-pin check and the flat checks miss on
-  transition. Setup, hold, skew and insertion of the flat block pass with
-  fill and without. The ECO now gives such pins a repeater on the routed
-  tree too, which is not yet signed off.
+- With fill, one data pin of the top reaches 0.902 ns against the 0.9 ns
+  limit at the slow corner (``max_length9765/A``), so the flat checks with
+  fill miss on transition by 0.002 ns. Sign-off, which does not count the
+  fill, and the flat checks without fill pass it.
 - The hand-off views of release 1.1 have not been written. The views and
   checksums in *Semois-TRF release 1.0* are those of release 1.0, without
   fill and spare cells.

@@ -48,6 +48,7 @@ part-13  part   GDS               +1.066     0           +0.087     5 (2,758)   
 top-22   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      517,318
 top-23   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      not kept
 top-24   top    GDS               -0.005     -0.005      +0.079     11 (49,348)        0      517,578
+top-25   top    GDS               -0.018     -0.018      +0.079     11 (49,348)        0      517,759
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -86,7 +87,8 @@ Metal2 to Metal5 wires, the extraction with fill and the new TopMetal2 pitch tog
 setup misses in both. ``part-12`` and ``top-21`` fill the gaps between the wires to their edges and
 keep the reset trees as built; ``top-21``'s overflow was not kept, since ``top-22`` was built over it.
 ``part-13`` and ``top-22`` cut the gap fill to the kit's maximum width and put diodes on the kept
-reset trees, and ``top-23`` and ``top-24`` end the top's ECO with the repair on routes.
+reset trees, ``top-23`` and ``top-24`` end the top's ECO with the repair on routes, and ``top-25``
+runs the ECO's clock repeater pass a second time on the routed tree.
 
 Records
 -------
@@ -114,4 +116,4 @@ Records
 - ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
 - ``fill-part-10-top-19.rst``: part-10 and top-19, the fill stage at both levels and the kit's density rules with it.
 - ``fill-spares-part-11-top-20.rst``: part-11 and top-20, fill, spare cells, decap cells and the extraction with fill in one flow, with a whole sign-off of each level.
-- ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-24, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.
+- ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-25, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.

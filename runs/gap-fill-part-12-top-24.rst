@@ -1,4 +1,4 @@
-Gap fill and the reset trees kept as built, runs part-12 to part-13 and top-21 to top-22
+Gap fill and the reset trees kept as built, runs part-12 to part-13 and top-21 to top-25
 ========================================================================================
 
 ``part-11`` and ``top-20`` left Metal2 and Metal3 under the kit's 35% at both levels, and the top
@@ -115,7 +115,8 @@ Sign-off
 --------
 
 Each level had a whole recording sign-off run on ``part-13`` and ``top-24`` (``signoff run --record``,
-partition first), which wrote ``runs/signoff.csv`` anew::
+partition first), which wrote ``runs/signoff.csv`` anew. The run of ``top-25`` below wrote the top's
+rows again::
 
   PASS  drc          3 of 3 items passed, 2731 s      (trf_part, density rules judged)
   SIGNOFF PASS trf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -158,6 +159,31 @@ check passes. A first run of the own checks while the top's sign-off was still w
 found 136,931 nets unannotated and the IR figure missing, and failed, as it should; it was run again
 once sign-off had finished. ``make check-liberty`` and the hand-off were not run on these layouts.
 
+Clock repeaters on the routed tree, top-25
+------------------------------------------
+
 ``top-25`` runs the ECO's repeater pass once more on the routed tree, before the last setup decision.
-It gave the four pins repeaters, its ECO report lists no clock pin over the limit, and it ended at
--0.018 ns setup with fill and +0.079 ns hold in the flow's own timing. It has not had a sign-off run.
+It gave the four pins repeaters and ended at -0.018 ns setup with fill and +0.079 ns hold in the
+flow's own timing. Its whole recording sign-off run, on ``part-13``'s sign-off, passed::
+
+  PASS  slack        45 of 45 items passed, 166 s
+  PASS  lvs          11 of 11 items passed, 939 s
+  PASS  drc          3 of 3 items passed, 2336 s
+  SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.098 ns, hold +0.076 ns, 35.95 mW, and the densities of ``top-24`` to the tenth of a
+point. The own checks, with the flat checks with fill and the IR check run after sign-off::
+
+  CHECK clock_transition_fill_trf_top PASS with_fill:worst=0.423,over=0;without_fill:worst=0.420,over=0
+  CHECK flat_timing_func_slow PASS setup=0.142/0.000,hold=0.116/0.000,transition_slack=0.004,
+        insertion=3.059,skew=0.540
+  CHECK flat_fill_func_slow FAIL with_fill:setup=0.025/0.000,hold=0.109/0.000,transition_slack=-0.002,
+        insertion=3.094,skew=0.532;without_fill:setup=0.142/0.000,...,transition_slack=0.004
+  CHECK flat_fill_func_fast PASS with_fill:setup=1.452/0.000,hold=0.037/0.000,transition_slack=0.144
+  CHECK ir_drop_shared PASS VDD_0.171% <=1%_each_<=2%_sum
+
+The one miss is a data pin, ``max_length9765/A``, at the end of 442 um of wire from
+``u_mask_ring.word[52]`` (``sg13g2_sdfrbpq_1``), which reads 0.902 ns with fill and 0.896 ns without
+against 0.9 ns. The ECO's slew repair runs before the last fill redraw and the repair on routes, and
+the router's extraction reads the pin under the limit. Hold share, clock trunks, scan chains and
+shift, X propagation, SRAM pins, fill overlaps and fill capacitance pass.
