@@ -147,7 +147,7 @@ handoff-readback:
 # RELEASE CHECKSUMS
 # The collection's checksum list, copied into the documents of a release with a line that says where it
 # came from. Run on the release build after 'make handoff'.
-RELEASE ?= 1.0
+RELEASE ?= 1.1
 handoff-checksums:
 	@test -s $(HANDOFF)/SHA256SUMS || { echo "handoff-checksums: run 'make handoff' first"; exit 1; }
 	{ echo "# build/handoff/SHA256SUMS of the release $(RELEASE) run, copied by make handoff-checksums"; \
