@@ -201,10 +201,11 @@ def draw_tiles(layout, free, passes, space, window=None):
 
 
 # GUIDE
-# The flow's guide file names the clock nets, the boxes that take no fill at all (partitions), the
-# y ranges where TopMetal2 may be filled, and the windows of a partial redraw, in DBU.
+# The flow's guide file names the clock nets, the boxes that take no fill at all (partitions), the boxes
+# that take none on one layer (SRAMs on their own layers), the y ranges where TopMetal2 may be filled, and
+# the windows of a partial redraw, in DBU.
 def read_guide(path):
-    guide = {"clock": set(), "supply": set(), "block": [], "lane": [], "window": []}
+    guide = {"clock": set(), "supply": set(), "block": [], "block_layer": {}, "lane": [], "window": []}
     if not path:
         return guide
     with open(path) as file:
@@ -217,11 +218,21 @@ def read_guide(path):
                 guide[kind].add(words[1])
             elif kind in ("block", "window") and len(words) == 5:
                 guide[kind].append(db.Box(*[int(word) for word in words[1:]]))
+            elif kind == "block_layer" and len(words) == 6 and words[1] in METALS:
+                guide["block_layer"].setdefault(words[1], []).append(db.Box(*[int(word) for word in words[2:]]))
             elif kind == "lane" and len(words) == 3:
                 guide["lane"].append((int(words[1]), int(words[2])))
             else:
                 fail(f"{path}:{number}: cannot read '{line.strip()}'")
     return guide
+
+
+def layer_blocks(guide, name):
+    """The boxes that take no fill on the named layer."""
+    region = db.Region()
+    for box in guide["block_layer"].get(name, []):
+        region.insert(box)
+    return region
 
 
 def read_design(arguments, with_nets):
@@ -361,6 +372,7 @@ def fill_layer(context, name):
             free -= clocks[ORDER[neighbour]].sized(reach)
     free -= trans.sized(max(keepout, um(layout, 1.0)))  # MFil.d
     free -= blocks.sized(keepout)
+    free -= layer_blocks(guide, name).sized(keepout)
     if name == "TopMetal2" and arguments.lanes_only:
         lanes = db.Region()
         for low, high in guide["lane"]:

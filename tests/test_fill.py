@@ -80,6 +80,24 @@ def test_guide_rejects_a_bad_line(tmp_path):
     assert "cannot read 'window 1 2 3'" in run.stderr
 
 
+def test_guide_blocks_a_layer_alone(tmp_path):
+    guide = tmp_path / "guide.txt"
+    guide.write_text("block_layer Metal2 0 0 1000 2000\nblock_layer Metal3 0 0 1000 2000\n")
+    read = fill.read_guide(str(guide))
+    assert fill.layer_blocks(read, "Metal2").area() == 2000000
+    assert fill.layer_blocks(read, "Metal5").is_empty()
+
+
+def test_guide_rejects_a_layer_block_on_an_unknown_layer(tmp_path):
+    guide = tmp_path / "guide.txt"
+    guide.write_text("block_layer Via2 0 0 1000 2000\n")
+    script = Path(__file__).resolve().parent.parent / "scripts" / "fill.py"
+    run = subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {str(script.parent)!r}); "
+                          f"import fill; fill.read_guide({str(guide)!r})"], capture_output=True, text=True)
+    assert run.returncode == 1
+    assert "cannot read 'block_layer Via2 0 0 1000 2000'" in run.stderr
+
+
 def check_gap_pieces(target, pieces, wires):
     merged = pieces.merged()
     assert (pieces & wires.sized(fill.um(target, 0.42) - 1)).is_empty()

@@ -55,6 +55,28 @@ proc topmetal2_lanes {} {
 }
 
 # Clock and supply nets, partitions, TopMetal2 lanes and redraw windows for scripts/fill.py, in DBU.
+# Routing layers on which a master has pin or obstruction shapes, by name.
+proc master_layers {master} {
+  set layers {}
+  foreach box [$master getObstructions] {
+    lappend layers [$box getTechLayer]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [$box getTechLayer]
+      }
+    }
+  }
+  set names {}
+  foreach layer $layers {
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend names [$layer getName]
+    }
+  }
+  lsort -unique $names
+}
+
 proc write_fill_guide {path windows} {
   set out [open $path w]
   foreach port $::clock_ports {
@@ -74,6 +96,18 @@ proc write_fill_guide {path windows} {
     if {[info exists ::partition_master] && [[$inst getMaster] getName] eq $::partition_master} {
       set box [$inst getBBox]
       puts $out "block [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  # The SRAMs take no fill over their outline on the layers that they draw on (pins and obstructions,
+  # Metal1 to Metal4): fill between the array's own shapes would couple to its lines, which its timing
+  # views do not know, and the router read such fill of top-26 as 1,022 shorts against the SRAMs'
+  # obstructions. The layers above them stay open to fill.
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::memory_masters} continue
+    set box [$inst getBBox]
+    foreach layer [master_layers $master] {
+      puts $out "block_layer $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
   }
   if {![info exists ::partition_master]} {
