@@ -19,6 +19,11 @@ def load(def_file, lefs):
     config.pins_suffix = ""
     config.produce_obstructions = True
     config.obstructions_suffix = ""
+    # The LEF geometry of every cell and macro (pins and obstructions), which the reader leaves out of a
+    # macro with a FOREIGN layout unless told to take it always
+    config.produce_lef_pins = True
+    config.lef_pins_suffix = ""
+    config.macro_resolution_mode = 1
     layout = db.Layout()
     layout.read(def_file, options)
     return layout

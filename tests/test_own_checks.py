@@ -599,13 +599,13 @@ def test_side_by_side_fails_on_missing_run(tmp_path):
 RCX_RULES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 
-def filled_case(tmp_path, fill):
+def filled_case(tmp_path, fill, layer="Metal5"):
     # The open reader refuses a rule without every layer, so the wires take the default width.
     text = (CASES / "trunk_good.def").read_text()
     text = re.sub(r"NONDEFAULTRULES.*?END NONDEFAULTRULES\n", "", text, flags=re.S)
     text = text.replace(" + NONDEFAULTRULE trf_clock_trunk", "")
     text = text.replace("END DESIGN", f"SPECIALNETS 1 ;\n    - VSS + USE GROUND ;\nEND SPECIALNETS\n"
-                                      f"FILLS 1 ;\n    - LAYER Metal5 RECT {fill} ;\nEND FILLS\nEND DESIGN")
+                                      f"FILLS 1 ;\n    - LAYER {layer} RECT {fill} ;\nEND FILLS\nEND DESIGN")
     path = tmp_path / "filled.def"
     path.write_text(text)
     return path
@@ -661,6 +661,13 @@ def test_fill_overlap_fails_on_fill_across_wire(tmp_path):
     code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 150000 200000 ) ( 250000 202000 )"))
     assert (code, verdict) == (1, "FAIL"), out
     assert "touch: Metal5 fill (150.000 200.000) (250.000 202.000)" in out
+
+
+def test_fill_overlap_fails_on_fill_over_a_cell(tmp_path):
+    # Metal1 fill over the cell hold1 touches its pins and obstructions, which only the cell's LEF draws.
+    code, verdict, out = fill_overlaps(filled_case(tmp_path, "( 149000 149000 ) ( 155000 156000 )", "Metal1"))
+    assert (code, verdict) == (1, "FAIL"), out
+    assert "Metal1: 1 fill shapes, 1 touch other metal" in out
 
 
 def test_fill_overlap_fails_on_missing_lef(tmp_path):
