@@ -529,19 +529,12 @@ if {[worst_setup] < $eco_routed_setup_floor} {
   puts [format "eco: setup %.3f ns after the repair on routes" [worst_setup]]
 }
 test_controls_held free
-if {[worst_hold] < $eco_hold_margin} {
-  puts [format "eco: hold %.3f ns after the last setup repair, repairing again" [worst_hold]]
-  global_route -start_incremental
-  repair_limits_and_hold
-  route_changes
-}
-
 # LIMITS ON THE FILLED WIRES
 # The repair on routes judges slew and load on the router's extraction without fill. Once the fill was
 # drawn again, one data pin of top-25 (max_length9765/A, 442 um of wire from u_mask_ring.word[52]) read
 # 0.902 ns against its limit of 0.9 ns. Slew and load are therefore checked once more on the filled
 # extraction, and where any pin misses, repaired with the ECO's margin and rerouted; the fill round the
-# change is drawn again at the end of the stage.
+# change is drawn again at the end of the stage. Hold is checked after it.
 proc limit_violations {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   regexp -all {\(VIOLATED\)} $text
@@ -560,7 +553,13 @@ if {$violations} {
   test_controls_held 0
   puts [format "eco: setup %.3f ns after the limit repair" [worst_setup]]
   test_controls_held free
-  puts [format "eco: hold %.3f ns after the limit repair" [worst_hold]]
+}
+
+if {[worst_hold] < $eco_hold_margin} {
+  puts [format "eco: hold %.3f ns after the last setup repair, repairing again" [worst_hold]]
+  global_route -start_incremental
+  repair_limits_and_hold
+  route_changes
 }
 
 report_flat_clock [file join $::env(FLOW_DIR) reports 6_1_flat_clock.txt]
