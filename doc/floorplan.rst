@@ -159,7 +159,13 @@ The layers above and below a clock wire take no fill within 1.0 um (4.9 um on th
 its footprint, so no fill lies straight over or under a clock. The signal pins are the level's own
 and the SRAMs'. Supply pins keep the plain keep-out, since the partition's TopMetal1 stripes are its
 pins. Partitions take no fill from the top on any layer, and fill keeps its keep-out from the
-level's outline too.
+level's outline too. The SRAMs take no fill over their outline on the layers they draw on (Metal1
+to Metal4, their pins and obstructions), so that no fill lies between the array's own shapes, where
+it would couple to lines that the SRAM's timing views do not know. Their outline keeps the layer's
+keep-out on those layers, and Metal5 and the top metals may be filled over them. Until ``top-26``
+the script kept fill only from the SRAMs' drawn shapes, and its pieces between them lay inside the
+SRAMs' obstructions: the router read them as 1,022 shorts on ``top-26``, and sign-off, which takes
+the kit's SRAMs as black boxes, did not see them.
 
 Tiles
 ~~~~~

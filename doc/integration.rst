@@ -251,7 +251,10 @@ Metal1 to TopMetal2 is in the DEF (``FILLS``) and in the GDS on datatype 22
 of each layer, and Activ fill is in the GDS on 1/22. The block has no
 GatPoly fill. Every fill shape keeps its layer's keep-out (1.0 um on
 Metal1, 0.45 um on Metal2 to Metal5, 4.9 um on TopMetal1 and TopMetal2)
-from the block's outline, and the Activ fill keeps 1.5 um from it.
+from the block's outline, and the Activ fill keeps 1.5 um from it. The
+SRAMs, at both levels, take no fill over their outline on Metal1 to Metal4,
+the layers that they draw on; Metal5 and the top metals are filled over
+them.
 
 The chip may draw fill up to the block's outline at the kit's rules. The
 block's fill then meets the spacing rules to it (MFil.b, TMxFil.b, AFil.b)
