@@ -33,6 +33,12 @@ STRIPS = {
 }
 TABLE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TABLE_HALO = 10.0
+# Room beside the partitions is shared out by the strips' cell areas, and then this much more goes to the
+# east strip for its wires. Its upright wires on Metal2 and Metal4 were about twice the west strip's in
+# the same width (top-27: 204 to 243 a layer against 103 to 141, of about 270 tracks), and the top
+# routed clean or not by small differences in its inputs. 42 sites (20.16 um) leave the west strip's
+# cells at about 67% to start, and the east strip about 1.2 times its tracks.
+EAST_WIRE_SITES = 42
 
 
 def fail(message):
@@ -165,7 +171,7 @@ def main():
     top_core_height = south + column_height
     top_core_width = snap((top_core_height + 2 * MARGIN_Y) / HEIGHT_RATIO - 2 * MARGIN_X, SITE_WIDTH)
     sides = top_core_width - column_width
-    west = snap(sides * shape["west"] / (shape["west"] + shape["east"]), SITE_WIDTH)
+    west = snap(sides * shape["west"] / (shape["west"] + shape["east"]), SITE_WIDTH) - EAST_WIRE_SITES * SITE_WIDTH
     east = sides - west
     ratio = (top_core_height + 2 * MARGIN_Y) / (top_core_width + 2 * MARGIN_X)
     own_region = top_core_width * top_core_height - column_width * column_height
