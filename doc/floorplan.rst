@@ -43,8 +43,9 @@ P\ :sub:`h` = A\ :sub:`p` / (0.5 w) + 15.12. The column of four partitions with 
 - C\ :sub:`w` = P\ :sub:`w` + 2c
 - C\ :sub:`h` = 4 P\ :sub:`h` + 5c
 
-The west and east strips run beside the column, so their widths are their areas at 52% over
-C\ :sub:`h`. The south strip spans the whole core width W = west + C\ :sub:`w` + east, so its
+The west and east strips run beside the column. The room beside it is shared between them in the
+ratio of their areas at 52% over C\ :sub:`h`, and then 42 sites (20.16 um) of the west strip's share
+go to the east strip for its wires (East strip, below). The south strip spans the whole core width W = west + C\ :sub:`w` + east, so its
 height is its area at 52% over W, and at least one calorimeter table and its 10 um halo
 (128.78 um). The core height is H = south + C\ :sub:`h`. The only free
 value left is w, which solves
@@ -73,7 +74,7 @@ Top own area                       436,425 um2
 Top core                           2061.60 x 3092.04 um
 Top die                            2071.20 x 3107.16 um
 Height over width                  1.5002
-West, east strip                   89.76, 87.12 um
+West, east strip                   69.60, 107.28 um
 South strip                        151.20 um
 Top own utilization at start       52.5%
 =================================  ===================
@@ -96,6 +97,22 @@ pins keep to the bottom edge west of the tables.
 
 The strips are narrow for the traffic they carry. The top therefore keeps back only Metal1 from
 global routing, where the partition keeps back 0.3 of every layer (run ``top-3``).
+
+East strip
+----------
+
+Shared by their cells' areas alone, the strips were 89.76 um (west) and 87.12 um (east) wide. The
+east strip carried about twice the west strip's upright wires: across lines at y = 700 to 2000 um,
+204 to 243 wires a layer on Metal2 and Metal4 against 103 to 141 in the west, of about 270 tracks a
+layer (run ``top-27``). The top then routed clean or not by small differences in its inputs:
+``top-25`` reached no router marker, and ``top-27``, on partition views that differed in the sixth
+digit, ended its route stage with 2,786, all in the east strip. With 42 sites (20.16 um) moved from
+the west strip to the east strip, the same inputs routed clean (``top-28``): the detailed router's
+second round left 36,951 markers where ``top-25``'s had left 363,482, and its eighth none, where
+``top-25`` first reached none in its fourteenth. With 21 sites (``top-29``) it also reached none in
+its eighth round, but global routing left 6,296 tracks over 115% of capacity against 3,970. The
+larger shift is kept. It leaves the west strip's cells at 67% of its area at the start and the east strip's at
+42%; the top's own area as a whole stays at 52%. The partitions stand at x = 111.84 um.
 
 Fill
 ----

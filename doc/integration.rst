@@ -32,8 +32,9 @@ and north edges. Rows are 3.78 um high on a 0.48 um site.
      - Orientation
    * - ``u_part0`` to ``u_part3``
      - ``trf_part``, 1809.12 x 687.96 um
-     - (132.00, 196.56), (132.00, 922.32), (132.00, 1648.08),
-       (132.00, 2373.84)
+     - (111.84, 196.56), (111.84, 922.32), (111.84, 1648.08),
+       (111.84, 2373.84) from ``top-28`` on; release 1.0 had them at
+       x = 132.00
      - R0
    * - ``u_calo_inner.u_mem``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``

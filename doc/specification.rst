@@ -705,10 +705,10 @@ Metal5.
   supply pins, and its pins on TopMetal1.
 - Top, 2.07 mm by 3.11 mm. The partitions stand in one column with
   channels of 37.8 um (ten rows, the widest under 40 um that keeps them on the
-  row grid). A west strip (about 90 um) holds the four slice units, each
+  row grid). A west strip (about 70 um) holds the four slice units, each
   beside its own partition and its own 96 ``hit_data`` pins, and the
   mask-edge registers. Only the overlap bits and ``hit_valid``, ``hit_sob``
-  run along it. An east strip (about 88 um) holds the mask ring, the capture
+  run along it. An east strip (about 107 um, wider than its cells' share for its wires) holds the mask ring, the capture
   registers beside each partition, the merge, the trigger logic and the road
   registers. A south strip (about 151 um) holds the APB slave, the
   synchronizers and the registers, and at its east end the two calorimeter

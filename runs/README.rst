@@ -49,6 +49,11 @@ top-22   top    GDS               -0.035     -0.035      +0.065     11 (49,348) 
 top-23   top    GDS               -0.035     -0.035      +0.065     11 (49,348)        0      not kept
 top-24   top    GDS               -0.005     -0.005      +0.079     11 (49,348)        0      517,578
 top-25   top    GDS               -0.018     -0.018      +0.079     11 (49,348)        0      517,759
+top-26   top    GDS               +0.038     0           +0.052     --                 1,022  518,144
+part-14  part   GDS               +1.066     0           +0.087     --                 0      555,183
+top-27   top    ECO (stopped)     --         --          --         --                 2,786  --
+top-28   top    GDS               +0.106     0           +0.053     --                 0      525,461
+top-29   top    GDS               +0.081     0           +0.077     --                 0      513,350
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -88,7 +93,12 @@ setup misses in both. ``part-12`` and ``top-21`` fill the gaps between the wires
 keep the reset trees as built; ``top-21``'s overflow was not kept, since ``top-22`` was built over it.
 ``part-13`` and ``top-22`` cut the gap fill to the kit's maximum width and put diodes on the kept
 reset trees, ``top-23`` and ``top-24`` end the top's ECO with the repair on routes, and ``top-25``
-runs the ECO's clock repeater pass a second time on the routed tree.
+runs the ECO's clock repeater pass a second time on the routed tree. ``top-26`` adds the check of
+slew and load on the filled wires; its DRC count is the router's after that repair, all fill inside
+the SRAMs. ``part-14`` keeps fill off the SRAMs. ``top-27`` was stopped in its ECO stage; its DRC
+count is the route stage's. ``top-28`` and ``top-29`` are trials of a wider east strip, by 20.16 and
+10.08 um, and ``top-28``'s outline is the derivation's since. Overflow was not read for these runs
+(--).
 
 Records
 -------
@@ -116,4 +126,5 @@ Records
 - ``fill-extraction.rst``: the extraction with fill, flat timing, views, ECO stage and hand-off on it, with a trial fill.
 - ``fill-part-10-top-19.rst``: part-10 and top-19, the fill stage at both levels and the kit's density rules with it.
 - ``fill-spares-part-11-top-20.rst``: part-11 and top-20, fill, spare cells, decap cells and the extraction with fill in one flow, with a whole sign-off of each level.
+- ``fill-off-srams-top-26-top-29.rst``: top-26 to top-29 and part-14, slew and load on the filled wires, fill kept off the SRAMs, the own fill-overlap check reading cells, and the east strip widened for its wires.
 - ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-25, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.
