@@ -70,12 +70,17 @@ def test_window_redraw_gives_the_full_draw():
     assert (redrawn ^ full.interacting(window)).is_empty()
 
 
-def test_guide_rejects_a_bad_line(tmp_path):
+def read_guide_apart(tmp_path, text):
+    """Reads a guide in a process of its own, since the script ends the process on a bad line."""
     guide = tmp_path / "guide.txt"
-    guide.write_text("clock clk\nwindow 1 2 3\n")
+    guide.write_text(text)
     script = Path(__file__).resolve().parent.parent / "scripts" / "fill.py"
-    run = subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {str(script.parent)!r}); "
-                          f"import fill; fill.read_guide({str(guide)!r})"], capture_output=True, text=True)
+    return subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {str(script.parent)!r}); "
+                           f"import fill; fill.read_guide({str(guide)!r})"], capture_output=True, text=True)
+
+
+def test_guide_rejects_a_bad_line(tmp_path):
+    run = read_guide_apart(tmp_path, "clock clk\nwindow 1 2 3\n")
     assert run.returncode == 1
     assert "cannot read 'window 1 2 3'" in run.stderr
 
@@ -89,11 +94,7 @@ def test_guide_blocks_a_layer_alone(tmp_path):
 
 
 def test_guide_rejects_a_layer_block_on_an_unknown_layer(tmp_path):
-    guide = tmp_path / "guide.txt"
-    guide.write_text("block_layer Via2 0 0 1000 2000\n")
-    script = Path(__file__).resolve().parent.parent / "scripts" / "fill.py"
-    run = subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {str(script.parent)!r}); "
-                          f"import fill; fill.read_guide({str(guide)!r})"], capture_output=True, text=True)
+    run = read_guide_apart(tmp_path, "block_layer Via2 0 0 1000 2000\n")
     assert run.returncode == 1
     assert "cannot read 'block_layer Via2 0 0 1000 2000'" in run.stderr
 
