@@ -10,6 +10,8 @@ FAST_MEMORIES := $(SRAM_DIR)/lib/$(SRAM_64)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/
 PART_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_64).lef --lef $(SRAM_DIR)/lef/$(SRAM_256).lef
 TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_DIR)/lef/$(SRAM_256).lef --lef $(PART_VIEWS)/trf_part.lef
 FLAT_CHECKS := check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast
+FILLED_FLAT_CHECKS := check-flat-fill-func-slow check-flat-fill-func-fast check-flat-fill-shift-slow \
+  check-flat-fill-shift-fast
 need_sim = $(if $(SIM_BENCH),,$(error SIM_BENCH is not set; tools/tools.mk names the simulator runner))
 
 .PHONY: own-checks own-checks-fast test-checks check-flat-timing $(FLAT_CHECKS) check-hold check-ir \
@@ -81,8 +83,7 @@ check-clock-transition:
 # without fill and once with it, printed side by side. Setup, transition, insertion and skew are judged
 # with fill, and hold both with and without it, because fill slows the launching wires of short paths
 # only in part. Either run failing fails the check.
-FILLED_FLAT_CHECKS := check-flat-fill-func-slow check-flat-fill-func-fast check-flat-fill-shift-slow \
-  check-flat-fill-shift-fast
+# FILLED_FLAT_CHECKS is set at the head of this file, before the own-check list reads it.
 OWN_PARASITICS = $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef $(PARASITICS)/$(level)/bare/slow.spef)
 
 # $(call flat_with_fill,mode,corner)

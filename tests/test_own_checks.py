@@ -675,3 +675,39 @@ def test_fill_overlap_fails_on_missing_lef(tmp_path):
                                        (TECH_LEF, tmp_path / "cells.lef"))
     assert (code, verdict) == (1, "FAIL"), out
     assert "missing_inputs" in out
+
+
+def make_values(makefile, names):
+    """The values that make gives the named variables once it has read the whole file."""
+    rules = "".join(f"\t@echo '{name}=$({name})'\n" for name in names)
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", str(makefile), "-f", "-", "print-values"],
+                            input=f"print-values:\n{rules}", cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    values = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+    assert set(values) == set(names), result.stdout
+    return {name: value.split() for name, value in values.items()}
+
+
+def own_check_lists_in_full(makefile):
+    """Every list that the own-check list names is in it, as make reads the file to its end."""
+    text = Path(makefile).read_text()
+    definition = re.search(r"^OWN_CHECKS\s*:?=((?:.*\\\n)*.*)$", text, re.M)
+    assert definition, "no OWN_CHECKS definition"
+    lists = re.findall(r"\$\((\w+)\)", definition.group(1))
+    assert lists, "OWN_CHECKS names no list"
+    values = make_values(makefile, ["OWN_CHECKS", *lists])
+    missing = {name: [check for check in values[name] if check not in values["OWN_CHECKS"]] for name in lists}
+    return {name: checks for name, checks in missing.items() if checks or not values[name]}
+
+
+def test_own_checks_hold_every_list():
+    assert own_check_lists_in_full(ROOT / "mk" / "checks.mk") == {}
+
+
+def test_own_checks_list_fails_on_a_list_set_after_it(tmp_path):
+    text = (ROOT / "mk" / "checks.mk").read_text()
+    head = re.search(r"^FILLED_FLAT_CHECKS :=.*\\\n.*\n", text, re.M).group(0)
+    late = tmp_path / "checks.mk"
+    late.write_text(text.replace(head, "") + "\n" + head)
+    assert own_check_lists_in_full(late) == {"FILLED_FLAT_CHECKS": ["check-flat-fill-func-slow", "check-flat-fill-func-fast",
+                                                                     "check-flat-fill-shift-slow", "check-flat-fill-shift-fast"]}
