@@ -25,17 +25,17 @@ trf_top,bench_road_latency_spread_cycles,0
 trf_top,bench_roads_tested_per_bin,512
 trf_top,bench_traffic_end_ns,335823
 trf_top,bench_traffic_start_ns,332738
-trf_top,cell_area_um2,517759
+trf_top,cell_area_um2,525461
 trf_top,core_area_um2,6.37455e+06
 trf_top,die_area_um2,6.43555e+06
 trf_top,excepted_endpoints,2344
 trf_top,exceptions,12
-trf_top,hold_slack_ns,0.075855
+trf_top,hold_slack_ns,0.053261
 trf_top,max_delays_ns,27.14
 trf_top,multicycles,3
 trf_top,period_ns,7.14
-trf_top,power_mw,35.9527
-trf_top,setup_slack_ns,0.097689
+trf_top,power_mw,35.6994
+trf_top,setup_slack_ns,0.15869
 trf_top,synth_cells,9488
 trf_top,timed_endpoints,23507
-trf_top,wire_length_um,2.99151e+06
+trf_top,wire_length_um,2.97355e+06
