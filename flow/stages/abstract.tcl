@@ -21,7 +21,12 @@ if {$corner eq "slow"} {
     odb::dbFill_destroy $fill
   }
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
-  obstruct_topmetal2_lanes [file join $views $design.lef]
+  # Only a partition keeps TopMetal2 lanes between the top's straps. The top holds the partitions and
+  # its straps cross its whole outline, so its abstract obstructs TopMetal2 in full, and its session
+  # has no outline of a partition to place lanes by.
+  if {![info exists ::partition_master]} {
+    obstruct_topmetal2_lanes [file join $views $design.lef]
+  }
 }
 
 # CLOCK ARRIVALS
