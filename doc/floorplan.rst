@@ -239,7 +239,8 @@ Results
 
 The kit's density rules on each level's final GDS as sign-off's DRC reads them: without fill (the
 rebuild of release 1.0), with bars on fixed grids (``part-11`` and ``top-20``) and with gap fill
-(``part-13`` and ``top-25``). Windows counts the 800 um windows under 25% on Metal1 to Metal5, and
+(``part-13`` and ``top-25``), and the release 1.1 run, with fill kept off the SRAMs on Metal1 to
+Metal4 and the wider east strip (``part-14`` and ``top-28``). Windows counts the 800 um windows under 25% on Metal1 to Metal5, and
 no maximum is exceeded in any case.
 
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
@@ -249,9 +250,11 @@ Minimum                 35%    15%      35%    35%    35%    35%    35%    25%  
 trf_part, no fill       34.5%  22.6%    28.4%  10.6%  15.5%  10.7%  13.9%  8.5%       0.0%       0
 trf_part, bars          36.6%  22.7%    37.7%  29.6%  29.7%  35.0%  36.2%  27.0%      25.5%      0
 trf_part, gap fill      36.6%  22.8%    39.9%  38.2%  36.7%  44.8%  47.2%  27.0%      25.5%      0
+trf_part, release 1.1   36.6%  22.8%    39.8%  38.0%  36.3%  44.4%  47.2%  27.0%      25.5%      0
 trf_top, no fill        33.1%  22.0%    27.2%  11.6%  15.0%  12.2%  13.1%  8.2%       16.0%      148
 trf_top, bars           36.4%  22.1%    37.9%  31.8%  30.8%  36.1%  37.0%  26.3%      40.3%      2
 trf_top, gap fill       36.3%  22.1%    40.2%  39.9%  37.9%  45.3%  48.0%  26.4%      40.3%      0
+trf_top, release 1.1    36.3%  22.1%    40.2%  39.6%  37.6%  44.8%  47.8%  26.4%      40.3%      0
 ======================  =====  =======  =====  =====  =====  =====  =====  =========  =========  =======
 
 Activ reaches 35% at both levels from fill in the free room alone, in the SRAM halos, the channels
@@ -263,7 +266,7 @@ Layouts
 -------
 
 ``make pictures`` draws both levels from their final DEF. The pictures below are of the runs
-``part-13`` and ``top-25``, with fill and spare cells.
+``part-14`` and ``top-28``, drawn from the build of the release 1.1 run, with fill and spare cells.
 
 .. image:: images/trf_part.png
    :width: 800
