@@ -4,9 +4,9 @@ Integration notes
 Semois-TRF is handed to chip integration as one hard block, ``trf_top``,
 with the four ``trf_part`` partitions already placed inside it. These notes
 say what the block needs from the chip and what comes with it. The figures
-are read from the layouts of ``part-8`` and ``top-16`` as the release run of
-release 1.0 built them (the same layouts as the closure run, DEF for DEF),
-unless another run is named.
+are read from the layouts of ``part-14`` and ``top-28`` as the release run of
+release 1.1 built them (*Semois-TRF release 1.1*), unless another run is
+named.
 
 Outline
 -------
@@ -80,7 +80,7 @@ timed with a 20 fF load on ``road_*`` and 10 fF on the others.
      - 1534.68
    * - ``rst_n``
      - Metal3
-     - 1559.88
+     - 1553.16
 
 Each partition's 96 ``hit_data`` bits enter on the west edge beside it.
 Partition ``p`` takes ``hit_data[128*l + w]`` for lanes ``l`` = 0 to 2 and
@@ -96,20 +96,20 @@ The hit inputs have a budget of 3.2 ns outside the block.
      - y (um)
    * - ``hit_data`` of wires 0 to 31
      - ``u_part0``, y 196.56 to 884.52
-     - 49 Metal3, 47 Metal5
-     - 404.04 to 884.52
+     - 51 Metal3, 45 Metal5
+     - 404.04 to 882.84
    * - ``hit_data`` of wires 32 to 63
      - ``u_part1``, y 922.32 to 1610.28
-     - 54 Metal3, 42 Metal5
-     - 924.00 to 1609.44
+     - 48 Metal3, 48 Metal5
+     - 924.00 to 1610.28
    * - ``hit_data`` of wires 64 to 95
      - ``u_part2``, y 1648.08 to 2336.04
-     - 50 Metal3, 46 Metal5
-     - 1650.60 to 2333.52
+     - 53 Metal3, 43 Metal5
+     - 1648.92 to 2335.20
    * - ``hit_data`` of wires 96 to 127
      - ``u_part3``, y 2373.84 to 3061.80
-     - 47 Metal3, 49 Metal5
-     - 2374.68 to 2906.40
+     - 50 Metal3, 46 Metal5
+     - 2374.68 to 2953.44
    * - ``hit_valid``, ``hit_sob``
      - middle of the edge
      - Metal3, Metal5
@@ -125,17 +125,17 @@ fields enter at the south end of the east edge, near the tables.
      - Layers
      - y (um)
    * - ``mask_data[31:0]`` (hodoscope)
-     - 15 Metal3, 17 Metal5
-     - 1972.32 to 2159.64
-   * - ``mask_data[63:32]`` (inner calorimeter)
-     - 19 Metal3, 13 Metal5
-     - 158.76 to 426.72
-   * - ``mask_data[95:64]`` (outer calorimeter)
      - 17 Metal3, 15 Metal5
-     - 161.28 to 427.56
+     - 1692.60 to 1816.92
+   * - ``mask_data[63:32]`` (inner calorimeter)
+     - 15 Metal3, 17 Metal5
+     - 158.76 to 414.12
+   * - ``mask_data[95:64]`` (outer calorimeter)
+     - 16 Metal3, 16 Metal5
+     - 161.28 to 419.16
    * - ``mask_valid``
      - Metal3
-     - 1441.44
+     - 1294.44
 
 The road output has a budget of 4.65 ns outside the block.
 
@@ -146,14 +146,14 @@ The road output has a budget of 4.65 ns outside the block.
      - Layers
      - y (um)
    * - ``road_data[127:0]``
-     - 59 Metal3, 69 Metal5
-     - 1491.00 to 1878.24
+     - 56 Metal3, 72 Metal5
+     - 1313.76 to 1690.08
    * - ``road_first``
      - Metal5
-     - 1806.84
+     - 1642.20
    * - ``road_valid``
-     - Metal5
-     - 1887.48
+     - Metal3
+     - 1647.24
 
 The APB pins lie at the south edge just west of the calorimeter tables, with
 a budget of 8 ns in and out against ``pclk``. ``paddr[1:0]`` and
@@ -168,28 +168,28 @@ the south-west corner, and the chip can drive them or tie them.
      - x (um)
    * - ``pclk``
      - Metal2
-     - 1158.72
+     - 1157.76
    * - ``presetn``
      - Metal2
-     - 1139.52
+     - 1138.56
    * - ``psel``, ``penable``, ``pwrite``
      - Metal2
-     - 1152.00, 1152.96, 1202.88
+     - 1149.12, 1150.08, 1185.60
    * - ``paddr[15:2]``
-     - 7 Metal2, 7 Metal4
-     - 1149.12 to 1202.88
+     - 5 Metal2, 9 Metal4
+     - 1159.68 to 1184.64
    * - ``pwdata[31:0]``
-     - 18 Metal2, 14 Metal4
-     - 1149.12 to 1201.92
+     - 20 Metal2, 12 Metal4
+     - 1158.72 to 1199.04
    * - ``pstrb[3:0]``
      - 2 Metal2, 2 Metal4
-     - 1133.76 to 1134.72
+     - 1134.72 to 1135.68
    * - ``prdata[31:0]``
-     - 16 Metal2, 16 Metal4
-     - 1164.48 to 1198.08
+     - 11 Metal2, 21 Metal4
+     - 1163.52 to 1202.88
    * - ``pready``, ``pslverr``
-     - Metal2
-     - 1162.56, 1167.36
+     - Metal4, Metal2
+     - 1162.56, 1172.16
    * - ``paddr[1:0]``, ``pprot[2:0]`` (unread)
      - 3 Metal2, 2 Metal4
      - 15.36 to 17.28
@@ -197,7 +197,7 @@ the south-west corner, and the chip can drive them or tie them.
 In the functional mode the scan ports have a budget of 40% of the clock
 period of their chain, and in the shift mode every port has 40% of the 50 ns
 shift period. The partitions' 128 scan pins fill every position of both
-layers between x 101.76 and 162.24. The top's chain inputs sit at the two
+layers between x 81.60 and 142.08. The top's chain inputs sit at the two
 north corners, within 7 um of the corner.
 
 .. list-table:: Scan and test controls, north edge
@@ -208,7 +208,7 @@ north corners, within 7 um of the corner.
      - x (um)
    * - ``scan_in[63:0]``, ``scan_out[63:0]`` (partitions)
      - 64 Metal2, 64 Metal4
-     - 101.76 to 162.24
+     - 81.60 to 142.08
    * - ``scan_in[67:64]``
      - 2 Metal2, 2 Metal4
      - 2065.92 to 2066.88
@@ -216,20 +216,20 @@ north corners, within 7 um of the corner.
      - 6 Metal2, 6 Metal4
      - 1.92 to 6.72
    * - ``scan_out[79:64]``
-     - Metal2
-     - 1022.40 to 1039.68
+     - 15 Metal2, 1 Metal4
+     - 1028.16 to 1047.36
    * - ``test_mode``
      - Metal2
-     - 270.72
+     - 252.48
    * - ``scan_en``
      - Metal2
-     - 1508.16
+     - 1501.44
 
 Routing over the block
 ----------------------
 
-The top's signals route on Metal1 to Metal5 only (Metal1 118 mm, Metal2
-850 mm, Metal3 737 mm, Metal4 934 mm, Metal5 384 mm, none on TopMetal1 or
+The top's signals route on Metal1 to Metal5 only (Metal1 101 mm, Metal2
+858 mm, Metal3 700 mm, Metal4 983 mm, Metal5 332 mm, none on TopMetal1 or
 TopMetal2). Each partition's abstract blocks Metal1 to TopMetal1 over its
 whole outline, and on TopMetal2 the lanes between the top's straps, which
 hold the partition's TopMetal2 fill. The top's grid uses TopMetal1 outside
@@ -237,7 +237,7 @@ the partitions and TopMetal2 everywhere, over the partitions too, so the
 TopMetal2 straps over the partitions are the top's grid.
 
 The top's abstract is written from the routed layout with every used layer
-blocked in full. The one written in that way from ``top-16`` has an
+blocked in full. The one of the release 1.1 run (``top-28``) has an
 obstruction over the whole outline on every layer from Metal1 to TopMetal2,
 and the DEF has no routing blockage besides. The chip therefore routes
 nothing over the block. On TopMetal2 the straps leave gaps of 21.92 um
@@ -268,7 +268,7 @@ same holds for Activ and GatPoly fill. The chip's density check reads the
 block's GDS with its fill in it, so the block counts towards the chip's
 global and window densities with the figures below.
 
-Densities of the block (``trf_top`` with its partitions, ``top-25``)
+Densities of the block (``trf_top`` with its partitions, ``top-28``)
 against the kit's minimums, as sign-off's DRC reads them:
 
 .. list-table::
@@ -287,7 +287,7 @@ against the kit's minimums, as sign-off's DRC reads them:
      - 40.2%
      - 35%
    * - Metal2 to Metal5
-     - 39.9%, 37.9%, 45.3%, 48.0%
+     - 39.6%, 37.6%, 44.8%, 47.8%
      - 35%
    * - TopMetal1
      - 26.4%
@@ -350,9 +350,9 @@ The chip connects to ``VDD`` and ``VSS`` on the TopMetal2 straps. The block
 uses TopMetal1 and has no layer above TopMetal2, so the chip's TopMetal2
 straps must meet the block's straps in line at the west and east edges, at
 the same y and width, and reach the pin shapes, which end 4.8 um inside the
-edge. The static IR drop is 0.087% (1.04 mV) at the top and
-0.032% in the partition (sign-off of ``top-16`` and ``part-8``), and the
-shared check of the closure run gives 0.117% on ``VDD`` for both levels
+edge. The static IR drop is 0.134% (1.61 mV) at the top and
+0.035% in the partition (sign-off of ``top-28`` and ``part-14``), and the
+shared check of the release run gives 0.160% on ``VSS`` for both levels
 together. The limit is 1% for each level and 2% in all. Sign-off held each
 pin shape at the supply along its whole length, so the chip's analysis must
 include the straps from the edge inwards.
@@ -365,8 +365,8 @@ on the south edge, asynchronous to ``clk``. Every port budget counts from
 the mean clock arrival at the block's registers, so the chip's clock must
 reach the ``clk`` pin ahead of the chip's own registers by the block's
 insertion delay. Flat, over every flip-flop of both levels, the block clocks
-its flip-flops 2.93 to 3.48 ns after the ``clk`` pin at the slow corner and
-1.18 to 1.61 ns after it at the fast corner (``top-16``). The table gives
+its flip-flops 2.65 to 3.14 ns after the ``clk`` pin at the slow corner and
+1.03 to 1.42 ns after it at the fast corner (``top-28``). The table gives
 the figures by corner.
 
 .. list-table:: Clock insertion after the pin
@@ -376,22 +376,22 @@ the figures by corner.
      - Slow
      - Fast
      - Run
-   * - ``clk``, flat, 25,760 flip-flops of both levels
-     - 2.933 to 3.475 ns, skew 0.543 ns
-     - 1.184 to 1.614 ns, skew 0.431 ns
-     - ``top-16``, flat check of the closure run
+   * - ``clk``, flat, 25,872 flip-flops of both levels, spares included
+     - 2.647 to 3.139 ns, skew 0.492 ns
+     - 1.025 to 1.420 ns, skew 0.395 ns
+     - ``top-28``, flat check of the release run
    * - ``clk``, the top's registers, latency (mean arrival) and skew
-     - 2.860 ns, 0.515 ns
-     - 1.205 ns latency
-     - ``top-16``, sign-off
+     - 2.584 ns, 0.462 ns
+     - 1.073 ns latency
+     - ``top-28``, sign-off
    * - ``clk``, SRAM clock pins
-     - 2.805 to 2.940 ns in the partitions, 3.025 to 3.080 ns at the top
-     - 
-     - ``top-16``, closure run
+     - 2.436 to 2.614 ns in the partitions, 2.719 to 2.743 ns at the top
+     - 1.036 to 1.167 ns in the partitions, 1.106 to 1.133 ns at the top
+     - ``top-28``, flat check of the release run
    * - ``pclk``, flat, 89 flip-flops
-     - 0.833 to 0.844 ns
-     - 0.333 to 0.351 ns
-     - ``top-16``, flat check of the closure run
+     - 0.809 to 0.824 ns
+     - 0.326 to 0.344 ns
+     - ``top-28``, flat check of the release run
 
 The limits are 0.6 ns of skew and 5.1 ns of insertion over every flip-flop
 of the block (*Semois-TRF specification*, Clocks, clock gating and scan).
@@ -456,20 +456,20 @@ are not on the chains.
      - ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]`` for partition ``p``
      - ``clk``
      - 332 or 333
-     - ``part-8``
+     - ``part-14``
    * - 64 to 78
      - ``scan_in[78:64]``, ``scan_out[78:64]``
      - ``clk``
      - 299 or 300
-     - ``top-16``
+     - ``top-28``
    * - 79
      - ``scan_in[79]``, ``scan_out[79]``
      - ``pclk``
      - 89
-     - ``top-16``
+     - ``top-28``
 
 The longest chain holds 333 flip-flops against the limit of 450, and all 80
-chains shifted intact through the final netlist (closure run).
+chains shifted intact through the final netlist (release run of 1.1).
 
 - In the functional mode ``test_mode`` and ``scan_en`` are held at 0 and do
   not change.
@@ -493,7 +493,8 @@ their halos. Each group holds two inverters, two NAND2, two NOR2, one
 ``a21oi``, one 2:1 multiplexer, one buffer, one scan flip-flop with reset and
 one clock gate, with their own tie cells. The mix, the tie values and the
 names are given in *Semois-TRF specification*, Spare cells.
-The figures are those of runs ``part-9`` and ``top-17``.
+The figures are those of runs ``part-14`` and ``top-28``, counted in the
+final netlists without filler and decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -507,12 +508,12 @@ The figures are those of runs ``part-9`` and ``top-17``.
      - 24
      - 264
      - 96
-     - 1.3% of 28,168
+     - 1.3% of 28,158
    * - ``trf_top``, own logic
      - 16
      - 176
      - 64
-     - 0.8% of 28,977
+     - 0.9% of 28,057
 
 The final netlists list the spares like any other cell. Their outputs drive
 no net, and a spare is free while that holds. The spare flip-flops are
@@ -598,9 +599,10 @@ views back.
 
 ``make handoff`` writes ``SHA256SUMS`` over every other file of the
 collection, and ``make handoff-readback`` checks the collection against it
-before it reads the views back. The checksums of release 1.0 are listed in
-*Semois-TRF release 1.0*, Views, and in ``doc/handoff-1.0.sha256``, both
-copied from the release collection.
+before it reads the views back. The checksums of release 1.1 are listed in
+*Semois-TRF release 1.1*, Views, and in ``doc/handoff-1.1.sha256``, and
+those of release 1.0 in *Semois-TRF release 1.0* and
+``doc/handoff-1.0.sha256``, each copied from its release collection.
 
 The merged GDS files are written without time stamps, so a build of the
 same layout gives the same checksums.
@@ -680,8 +682,10 @@ The model writer times the wire behind an input at one delay, whatever the
 slew at the port, where the layout's late delay of a long wire grows with
 that slew. The view step therefore raises each setup table, column by
 column, to the setup that the layout asks at the column's data slew. At the
-top this raised the tables of the long inputs (``mask_data``,
-``mask_valid``, ``scan_in``) by up to 44 ps at slow (``mask_data[77]``), and
+top of release 1.1 this raised 104 tables of the long inputs
+(``mask_data``, ``mask_valid``, ``scan_in``) by up to 37.7 ps at slow
+(``mask_data[45]``), and two of the partition's by up to 1.3 ps
+(``scan_in[3]``); on ``top-16`` it had raised the top's by up to 44 ps and
 no partition table. A timer that, like the model writer, keeps such a wire
 at one delay reads these inputs up to that much pessimistic.
 
@@ -697,7 +701,8 @@ the writer's arcs are, before the derates are applied. A table's load
 counts the pin's own capacitance, so the session's port load is the table's
 load less that capacitance. On ``top-16`` this changed the top's tables by
 up to 11.3 ps at slow and 3.0 ps at fast, and the partition's by up to
-4.6 ps and 2.0 ps.
+4.6 ps and 2.0 ps; in the release 1.1 run by up to 11.1 ps and 2.9 ps at
+the top and 5.3 ps and 2.0 ps in the partition.
 
 The tolerance is 10 ps. On the partition (``part-8``) the view and the
 layout agree within 0.8 ps on setup and hold at table points and within
@@ -735,25 +740,19 @@ cells out, or their arcs are derated twice.
 Open items
 ----------
 
-Release 1.0 gives SIGNOFF PASS at both levels and passes ``signoff run
---release`` at both, under the limits of that release. The layouts of
-release 1.1, with fill and spare cells (``part-13``, ``top-25``,
-``runs/gap-fill-part-12-top-24.rst``), have had a whole recording sign-off
-run of each level but no release run yet, and these items remain open:
+Release 1.1 gives SIGNOFF PASS at both levels with the kit's density rules
+judged, passes ``signoff run --release`` at both, and passes every own
+check, the flat checks with fill among them (*Semois-TRF release 1.1*).
+These items remain open:
 
-- With fill, one data pin of the top reaches 0.902 ns against the 0.9 ns
-  limit at the slow corner (``max_length9765/A``), so the flat checks with
-  fill miss on transition by 0.002 ns. Sign-off, which does not count the
-  fill, and the flat checks without fill pass it.
-- The hand-off views of release 1.1 have not been written. The views and
-  checksums in *Semois-TRF release 1.0* are those of release 1.0, without
-  fill and spare cells.
-- The equivalence check of the placed partition (``part-8``) passes with
+- The equivalence check of the placed partition passes with
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
 - Timing at the pads of a chip was not run.
-- The kit's own deck, run on the GDS of ``top-16`` outside sign-off, marks
-  3,072 off-grid shapes, all on Metal1 pin shapes inside the kit's SRAM
-  macros (``runs/closure-part-8-top-16.rst``). Sign-off takes the kit's
-  macros as black boxes and does not count them.
+- A metal-only change inside a partition needs the top's layout kept and its
+  GDS merged again, which the flow does not do yet (see Spare cells).
+- The kit's own deck was not run outside sign-off on the release GDS. On the
+  GDS of ``top-16`` it marked 3,072 off-grid shapes, all on Metal1 pin
+  shapes inside the kit's SRAM macros (``runs/closure-part-8-top-16.rst``).
+  Sign-off takes the kit's macros as black boxes and does not count them.
