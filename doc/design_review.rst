@@ -219,7 +219,11 @@ Review of the fill and spare-cell plan
 A review of the plan for release 1.1, fill at both levels and spare cells
 for metal-only ECOs, gave five cases. Each is covered by a stage of the
 flow, a sign-off check or an own check on the runs ``part-11`` and
-``top-20``.
+``top-20``, and again in the release 1.1 run (``part-14`` and ``top-28``).
+Until the release commit, ``make own-checks`` left out the four
+``check-flat-fill-*`` checks, since their list was set after the own-check
+list read it; they had been run by name on the runs that name them, and the
+release run ran them within ``make own-checks``.
 
 .. list-table::
    :header-rows: 1

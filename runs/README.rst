@@ -98,7 +98,9 @@ slew and load on the filled wires; its DRC count is the router's after that repa
 the SRAMs. ``part-14`` keeps fill off the SRAMs. ``top-27`` was stopped in its ECO stage; its DRC
 count is the route stage's. ``top-28`` and ``top-29`` are trials of a wider east strip, by 20.16 and
 10.08 um, and ``top-28``'s outline is the derivation's since. Overflow was not read for these runs
-(--).
+(--). ``part-14`` and ``top-28`` were built again from a clean checkout for the release 1.1 run, on
+a machine that had replaced the one of the earlier builds; the flow's figures and sign-off's came
+out the same to the digit, and the DEF files were not compared, since the earlier builds were gone.
 
 Records
 -------
@@ -128,3 +130,4 @@ Records
 - ``fill-spares-part-11-top-20.rst``: part-11 and top-20, fill, spare cells, decap cells and the extraction with fill in one flow, with a whole sign-off of each level.
 - ``fill-off-srams-top-26-top-29.rst``: top-26 to top-29 and part-14, slew and load on the filled wires, fill kept off the SRAMs, the own fill-overlap check reading cells, and the east strip widened for its wires.
 - ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-25, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.
+- ``release-1.1.rst``: the release 1.1 run, sign-off with density, own checks with fill, hand-off views and release bars from a clean checkout.
