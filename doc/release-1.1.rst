@@ -38,7 +38,8 @@ both levels changed:
 - **Fill before the last ECO.** Fill is drawn after detailed routing, the ECO
   stages start from the filled layout, and after each change only the fill
   round the changed nets is drawn again. The top's ECO ends with a repair on
-  routes and a check of slew and load on the filled extraction.
+  routes where setup is short (``top-28`` needed none) and a check of slew
+  and load on the filled extraction.
 - **Spare cells.** Both levels hold groups of spare cells for metal-only ECOs
   (*Semois-TRF specification*, Spare cells), and ``make spares-near`` lists
   the free spares of a kind nearest to a point.
