@@ -357,7 +357,8 @@ Address map
      - ``HODO_WINDOW``
      - RW, idle
      - 0
-     - [1:0] paddles on each side
+     - [1:0] ``WINDOW``, paddles on each side, [2] ``HODO_ONLY``, keep only
+       candidates with a hodoscope hit among the best four (release 1.2)
    * - 0x280
      - ``ROADS_TESTED``
      - R
@@ -387,6 +388,15 @@ Address map
 Unlisted bits read 0 and are not stored. SRAM contents are not reset. The
 top byte address of a partition register is ``0x1000 * (p + 1) + 4 *
 local``. Counters are 32 bits, count up from 0 after a core reset and wrap.
+
+Release 1.2 differs from release 1.1 only in ``HODO_WINDOW.HODO_ONLY``. On
+release 1.1 that bit is not stored and reads 0, as any unlisted bit. ``ID``
+is 0x54524601 in both, because software compares the whole word. To tell them
+apart, software writes 4 to ``HODO_WINDOW`` of a partition while the block is
+idle and reads it back: release 1.2 returns 4 and release 1.1 returns 0.
+Software written for release 1.1 that writes only bits [1:0] sees release 1.1
+behavior on release 1.2. The partitions' ``HODO_ONLY`` bits are independent,
+as are their windows.
 
 Transfers
 ---------

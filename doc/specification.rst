@@ -323,6 +323,18 @@ read first on a tie, and leave on ``cand_valid`` and ``cand_data`` in cycle
 34. The bin's overflow flag is set when it dropped anchors or refused
 matches.
 
+With ``HODO_ONLY`` set (``HODO_WINDOW`` bit 2, from release 1.2), a candidate
+whose hodoscope bit is 0 is not entered among the best four. It was still
+admitted to the queue and read, so the queue, ``MATCHES``,
+``MATCHES_REFUSED`` and the overflow flag are the same as with the bit clear,
+and no counter is added. The best four then hold the highest-scoring
+hodoscope-confirmed candidates, where in a busy bin candidates of higher count
+without a hodoscope hit would otherwise fill them and be rejected by every
+trigger bit with ``NEED_HODO``. A bin whose hodoscope field was missing (taken
+as 0) keeps no candidate while ``HODO_ONLY`` is set, and its road word still
+flags the missing field. With ``HODO_ONLY`` clear the block behaves as release
+1.1, bit for bit.
+
 .. list-table:: Candidate record (40 bits, record ``j`` at ``cand_data[40j+39:40j]``, best first)
    :header-rows: 1
 
