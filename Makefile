@@ -87,7 +87,7 @@ doc/images/$1.png: $(BUILD)/$1/final/$1.gds
 	  || { tail -20 $(BUILD)/$1/logs/picture.log; exit 1; }
 endef
 
-.PHONY: all part top synth floorplan place stitch dplace cts route fill eco final views pictures signoff ci-flow \
+.PHONY: all part top synth floorplan place stitch dplace cts route fill eco final views pictures signoff signoff-1.1 ci-flow \
   check-floorplan equivalence early test tool-versions clean-part clean-top longlife-sdc FORCE
 all: part top
 
@@ -224,9 +224,16 @@ top-fill: $(TOP)/5_3_fill.odb
 top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/final/trf_top.gds
 
-# Every level from the committed files to GDS, then sign-off, one level after the other.
-# SIGNOFF_ARGS=--record writes the figures of a closing run to runs/signoff.csv.
-signoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds
+# Every level from the committed files to GDS: the release 1.1 base, then the release 1.2 ECO on it
+# (mk/eco.mk). Sign-off runs on the ECO's configurations, one level after the other, and the own checks
+# on its layout. The base is not signed off again, since the ECO stops unless its GDS files are the
+# released ones. SIGNOFF_ARGS=--record writes the figures of a closing run to runs/signoff.csv.
+signoff: eco-build
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
+
+# The release 1.1 sign-off of the base, for comparison.
+signoff-1.1: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds
 	signoff run signoff/trf_part.toml $(SIGNOFF_ARGS)
 	signoff run signoff/trf_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
@@ -281,5 +288,6 @@ clean-top:
 
 include mk/parasitics.mk
 include mk/checks.mk
-include mk/ci.mk
 include mk/handoff.mk
+include mk/eco.mk
+include mk/ci.mk

@@ -7,7 +7,7 @@ PART_VIEW_FILES = $(PART_VIEWS)/trf_part.lef $(foreach corner,$(VIEW_CORNERS),$(
 PART_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/handoff/trf_part_$(corner).lib)
 TOP_HANDOFF_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/handoff/trf_top_$(corner).lib)
 
-.PHONY: handoff top-views handoff-views handoff-readback handoff-checksums
+.PHONY: handoff handoff-1.1 top-views handoff-views handoff-readback handoff-checksums
 
 # TOP VIEWS
 # One session a corner, from the constraints without port drivers, as for the partition.
@@ -81,7 +81,8 @@ handoff_sdc = TRF_CORNER=$3 $(if $(filter shift,$2),SIGNOFF_MODE=shift) HANDOFF_
 # would give only without fill. The partition's flow views go with the top's netlist and constraints,
 # which derate them. The derated views (*_derated.lib) stand for a level as one cell, and carry the
 # derates in their arcs.
-handoff: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef \
+# The release 1.1 collection. make handoff collects release 1.2 (mk/eco.mk) in the same folder.
+handoff-1.1: $(PART)/final/trf_part.gds $(PART)/views/trf_part.lef $(TOP)/final/trf_top.gds $(TOP_VIEWS)/trf_top.lef \
   $(PART_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS) $(foreach level,trf_part trf_top,$(PARASITICS)/$(level)/filled/slow.spef)
 	rm -rf $(HANDOFF) $(BUILD)/handoff_logs
 	mkdir -p $(HANDOFF) $(BUILD)/handoff_logs
@@ -147,7 +148,7 @@ handoff-readback:
 # RELEASE CHECKSUMS
 # The collection's checksum list, copied into the documents of a release with a line that says where it
 # came from. Run on the release build after 'make handoff'.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 handoff-checksums:
 	@test -s $(HANDOFF)/SHA256SUMS || { echo "handoff-checksums: run 'make handoff' first"; exit 1; }
 	{ echo "# build/handoff/SHA256SUMS of the release $(RELEASE) run, copied by make handoff-checksums"; \
