@@ -85,6 +85,10 @@ def popcount(value):
     return bin(value).count("1")
 
 
+def hodo_only_stored(scn):
+    return scn.release != m.RELEASE_11
+
+
 # WORKLOAD
 
 def anchor_counts(recent):
@@ -145,8 +149,10 @@ def workload(scn):
         plan.calo[0][region] = bits(rng, 32, 3)
         plan.calo[1][region] = bits(rng, 32, 3)
     scn.load(plan)
+    # With HODO_ONLY the window is closed to 0, so that candidates without a hit reach the road words often.
+    window = m.HODO_ONLY if hodo_only_stored(scn) else 1
     for p in range(m.PARTS):
-        scn.write(m.part_address(p, m.HODO_WINDOW), 1, asap=True)
+        scn.write(m.part_address(p, m.HODO_WINDOW), window, asap=True)
     scn.write(m.MASK_SKEW, 0x21, asap=True)
     write_triggers(scn, random_triggers(rng))
 
@@ -168,6 +174,29 @@ def check_workload(scn):
                 raise m.ModelError(f"workload bin {result.number} partition {p}: {popcount(part.anchors)} anchors")
     if not all(any(part.admitted for part in r.parts) for r in scn.result.bins):
         raise m.ModelError("workload: a bin without matches")
+    if hodo_only_stored(scn):
+        parts = [part for r in scn.result.bins for part in r.parts]
+        kept = sum(len(part.best) for part in parts)
+        left_out = sum(1 for part in parts for c in ranked(part.candidates) if not c.hodo)
+        shown = sum(1 for r in scn.result.bins if rule_shows(r))
+        if not kept or not left_out or 2 * shown < len(scn.result.bins):
+            raise m.ModelError(f"workload: HODO_ONLY keeps {kept} and leaves out {left_out} candidates, "
+                               f"{shown} bins show it")
+
+
+def rule_shows(result):
+    # a candidate that HODO_ONLY left out would have found a place among the merged records
+    lowest = min((c.score for c in result.merged), default=-1)
+    for part in result.parts:
+        for c in ranked(part.candidates):
+            if not c.hodo and (len(result.merged) < m.MERGED or c.score > lowest):
+                return True
+    return False
+
+
+def ranked(candidates):
+    # best four of a partition with HODO_ONLY clear
+    return sorted(candidates, key=lambda c: -c.score)[:m.BEST]
 
 
 # BOUNDARY
@@ -296,7 +325,8 @@ def check_boundary(scn):
     m.edge_lo = m.edge_hi = lambda masks: 0
     try:
         cut, _ = m.simulate(sorted(scn.beats, key=lambda b: b.cycle), sorted(scn.masks, key=lambda w: w.cycle),
-                            scn.resets, [op.access for op in scn.ops], scn.depth, FillingTables("cut", m.Tables()))
+                            scn.resets, [op.access for op in scn.ops], scn.depth, FillingTables("cut", m.Tables()),
+                            scn.release)
     finally:
         m.edge_lo, m.edge_hi = saved
     changed = [a != b.word for a, b in zip(words, cut.bins)]
@@ -1282,6 +1312,8 @@ def registers(scn):
     scn.read(m.BEATS_IGNORED)
     scn.read(m.ID | 3)
     scn.op(0, m.STATUS, strb=0xF)
+    if hodo_only_stored(scn):
+        hodo_only_registers(scn)
 
     # writable bits, and no aliasing between registers
     scn.write(m.CONTROL | 2, 0xFFFFFFFF)
@@ -1366,12 +1398,19 @@ def registers(scn):
         scn.read(address, asap=True)
 
     # tables and thresholds refused while run enable is set, counters and control still answer
+    if hodo_only_stored(scn):
+        for p, value in enumerate(BUSY_BEFORE):
+            scn.write(m.part_address(p, m.HODO_WINDOW), value, asap=True)
     scn.write(m.CONTROL, 1)
     scn.wait(20)
     for address in (m.attr_address(0, 0), m.dict_address(1, 0, 0, 1), m.calo_address(1, 0), m.MASK_SKEW,
                     m.trigger_address(5), m.part_address(2, m.MATCH_THRESHOLD), m.part_address(3, m.HODO_WINDOW)):
         scn.read(address)
         scn.write(address, 0x0F0F0F0F)
+    if hodo_only_stored(scn):
+        for p in range(m.PARTS - 1):
+            scn.read(m.part_address(p, m.HODO_WINDOW))
+            scn.write(m.part_address(p, m.HODO_WINDOW), BUSY_BEFORE[p] ^ 7)
     for address in (m.ID, m.CONTROL, m.STATUS, m.BINS, m.part_address(1, m.ROADS_TESTED)):
         scn.read(address)
     scn.write(m.CONTROL, 0)
@@ -1379,6 +1418,13 @@ def registers(scn):
     for address in (m.attr_address(0, 0), m.dict_address(1, 0, 0, 1), m.calo_address(1, 0), m.MASK_SKEW,
                     m.trigger_address(5), m.part_address(2, m.MATCH_THRESHOLD), m.part_address(3, m.HODO_WINDOW)):
         scn.read(address)
+    if hodo_only_stored(scn):
+        for p in range(m.PARTS - 1):
+            scn.read(m.part_address(p, m.HODO_WINDOW))
+        # every HODO_ONLY set ahead of the core reset, which must clear them
+        for p in range(m.PARTS):
+            scn.write(m.part_address(p, m.HODO_WINDOW), m.HODO_ONLY | p, asap=True)
+            scn.read(m.part_address(p, m.HODO_WINDOW), asap=True)
 
     # the core held in reset: every transfer fails, and the first one after it too
     scn.wait(20)
@@ -1393,6 +1439,27 @@ def registers(scn):
     scn.wait(20)
     reset_values(scn)
     scn.read(m.attr_address(0, 0))
+
+
+BUSY_BEFORE = (6, 1, 5, 2)     # HODO_WINDOW ahead of the busy writes, which flip bit 2 and bits 1:0
+
+
+def hodo_only_registers(scn):
+    # the release probe of the interface, then bit 2 beside every window in each partition
+    probe = m.part_address(0, m.HODO_WINDOW)
+    scn.write(probe, m.HODO_ONLY)
+    scn.read(probe)
+    for p in range(m.PARTS):
+        address = m.part_address(p, m.HODO_WINDOW)
+        for value in (5, 6, 7, 3, 4, 0):
+            scn.write(address, value, asap=True)
+            scn.read(address, asap=True)
+    # neighbours hold the opposite HODO_ONLY, so a bit shared between partitions shows
+    for pattern in ((5, 2, 7, 0), (1, 6, 3, 4)):
+        for p, value in enumerate(pattern):
+            scn.write(m.part_address(p, m.HODO_WINDOW), value, asap=True)
+        for p in range(m.PARTS):
+            scn.read(m.part_address(p, m.HODO_WINDOW), asap=True)
 
 
 # MASKS
@@ -1595,7 +1662,7 @@ def random_run(scn):
     for phase in range(3):
         for p in range(m.PARTS):
             scn.write(m.part_address(p, m.MATCH_THRESHOLD), rng.randint(3, 6), asap=True)
-            scn.write(m.part_address(p, m.HODO_WINDOW), rng.randint(0, 3), asap=True)
+            scn.write(m.part_address(p, m.HODO_WINDOW), rng.randint(0, 7 if hodo_only_stored(scn) else 3), asap=True)
         scn.write(m.MASK_SKEW, rng.randint(0, 3) | (rng.randint(0, 3) << 4), asap=True)
         write_triggers(scn, random_triggers(rng))
         t0 = start_run(scn)
@@ -1741,6 +1808,131 @@ def thresholds(scn):
         scn.at(lasts[-1] + DRAIN)
         read_counters(scn)
 
+    if hodo_only_stored(scn):
+        hodo_only_bins(scn)
+
+
+# HODO_ONLY: busy bins whose best four would hold no hodoscope hit without the rule
+
+HODO_PADDLES = (8, 24)          # the hodoscope field of every window
+FAR_PADDLES = tuple(b for b in range(32) if min(abs(b - h) for h in HODO_PADDLES) > 3)
+ONLY_THRESHOLD = 3
+# Anchors of a partition: local wire, superlayers missing from its straight track, and roads as (middle, outer,
+# paddle offset from the partition's hit, None for a far paddle). Roads of count 6 without a hit fill the best
+# four unless HODO_ONLY leaves them out. The hits have counts 4 and 5, and offsets 2 and 3 need a wider window.
+# The first four anchors give twelve matches, so the last one is cut to four and refuses four.
+ONLY_ANCHORS = (
+    (4, (), ((0, 4, 0), (0, 0, None), (1, 1, None), (4, 4, None))),
+    (10, (), ((0, 0, None), (-4, 0, 3), (4, 4, None), (0, -4, None))),
+    (16, (1,), ((0, 0, 0), (1, 0, 2), (0, 0, None), (4, 0, None))),
+    (22, (), ((0, 0, None), (0, 4, 0))),
+    (28, (), tuple((middle, outer, None) for middle, outer in NEAR)),
+)
+ONLY_PHASES = ((0, 0, 0, 0), (4, 4, 4, 4), (7, 7, 7, 7), (3, 3, 3, 3), (7, 0, 4, 3))   # HODO_WINDOW of each partition
+
+
+def only_hits(hits, p):
+    for w, missing, _ in ONLY_ANCHORS:
+        for s in range(m.SUPERLAYERS):
+            if s not in missing:
+                segment(hits, s, 32 * p + w, 0)
+
+
+def hodo_only_bins(scn):
+    rng = scn.rng
+    plan = m.Tables()
+    regions = rng.sample(range(256), 6)
+    for p in range(m.PARTS):
+        hit = HODO_PADDLES[p % 2]
+        classes = rng.sample(range(1, 256), 24)
+        for w, _, roads in ONLY_ANCHORS:
+            for r in range(8):
+                if r >= len(roads):
+                    set_road(plan, p, w, 0, r, 0, 0, 0)
+                    continue
+                middle, outer, offset = roads[r]
+                road_class = classes.pop()
+                paddle = rng.choice(FAR_PADDLES) if offset is None else hit + offset
+                set_road(plan, p, w, 0, r, middle, outer, road_class)
+                plan.attr[p][road_class] = m.attr_word(rng.randint(0, 31), rng.randint(0, 1), paddle,
+                                                       rng.choice(regions), rng.getrandbits(13))
+    for region in regions:
+        plan.calo[0][region] = bits(rng, 32, 6)
+        plan.calo[1][region] = bits(rng, 32, 6)
+    scn.load(plan)
+    for p in range(m.PARTS):
+        scn.write(m.part_address(p, m.MATCH_THRESHOLD), ONLY_THRESHOLD)
+
+    # each partition busy alone, then all four in a bin whose hodoscope field is missing
+    sequence, present = [], []
+    for p in range(m.PARTS):
+        hits = empty_hits()
+        only_hits(hits, p)
+        sequence += repeated(hits, scn.depth)
+        present += [True] * scn.depth
+    hits = empty_hits()
+    for p in range(m.PARTS):
+        only_hits(hits, p)
+    sequence += repeated(hits, scn.depth)
+    present += [False] + [True] * (scn.depth - 1)
+    field = sum(1 << b for b in HODO_PADDLES)
+
+    scn.only_phases = []
+    for windows_set in ONLY_PHASES:
+        for p, value in enumerate(windows_set):
+            scn.write(m.part_address(p, m.HODO_WINDOW), value)
+        first_bin = sum(beat.sob for beat in scn.beats)
+        t0 = start_run(scn)
+        sobs = [t0 + 16 * n for n in range(len(sequence))]
+        lasts = [scn.bin(sob, hits) for sob, hits in zip(sobs, sequence)]
+        for (begin, end), has_word in zip(windows(sobs, lasts), present):
+            if has_word:
+                scn.mask(rng.randint(begin, end), field, bits(rng, 32, 12), bits(rng, 32, 12))
+        stop_run(scn, lasts[-1] + 60)
+        scn.at(lasts[-1] + DRAIN)
+        first_op = len(scn.ops)
+        read_counters(scn)
+        scn.only_phases.append((windows_set, first_bin, len(sequence), first_op))
+
+
+def check_hodo_only(scn):
+    bins = scn.result.bins
+    kept = {}
+    for windows_set, first_bin, count, _ in scn.only_phases:
+        phase = bins[first_bin:first_bin + count]
+        for n, result in enumerate(phase):
+            missing = n == m.PARTS * scn.depth
+            busy = range(m.PARTS) if n >= m.PARTS * scn.depth else [n // scn.depth]
+            if result.hodo_missing != int(missing) or not result.overflow:
+                raise m.ModelError(f"thresholds: HODO_ONLY bin {result.number} has the wrong field or no overflow")
+            for p in busy:
+                part = result.parts[p]
+                if len(part.admitted) != 16 or part.refused != 4:
+                    raise m.ModelError(f"thresholds: HODO_ONLY bin {result.number} partition {p} is not busy")
+                if not windows_set[p] & m.HODO_ONLY:
+                    continue
+                left_out = [c for c in ranked(part.candidates) if not c.hodo]
+                if len(left_out) != m.BEST or any(not c.hodo for c in part.best):
+                    raise m.ModelError(f"thresholds: HODO_ONLY bin {result.number} partition {p} keeps a hodoscope miss")
+                if missing:
+                    if part.best:
+                        raise m.ModelError(f"thresholds: bin {result.number} keeps a candidate without its field")
+                    continue
+                if max(c.count for c in part.best) >= left_out[0].count:
+                    raise m.ModelError(f"thresholds: HODO_ONLY bin {result.number} partition {p} keeps no lower count")
+                kept.setdefault((p, windows_set[p] & 3), set()).add(len(part.best))
+    if any(kept[(p, 3)] == kept[(p, 0)] for p in range(m.PARTS)):
+        raise m.ModelError(f"thresholds: the window does not change what HODO_ONLY keeps: {kept}")
+    # counters of the same bins with HODO_ONLY set and clear
+    totals = []
+    for _, _, _, first_op in scn.only_phases:
+        reads = scn.ops[first_op:first_op + 3 + len(m.PART_COUNTERS) * m.PARTS]
+        totals.append({op.address: op.low for op in reads})
+    for address in [m.part_address(p, local) for p in range(m.PARTS) for local in (m.MATCHES, m.MATCHES_REFUSED)]:
+        steps = {after[address] - before[address] for before, after in zip(totals, totals[1:])}
+        if len(steps) != 1 or 0 in steps:
+            raise m.ModelError(f"thresholds: counter {address:#06x} moves by {sorted(steps)} across HODO_ONLY phases")
+
 
 BUILDERS = {
     "workload": (workload, check_workload, 11),
@@ -1754,12 +1946,12 @@ BUILDERS = {
     "masks": (masks, check_masks, 19),
     "random": (random_run, lambda scn: None, 20),
     "bins": (bins_run, check_bins, 21),
-    "thresholds": (thresholds, lambda scn: None, 22),
+    "thresholds": (thresholds, lambda scn: check_hodo_only(scn) if hodo_only_stored(scn) else None, 22),
 }
 
 
-def build(name, depth):
+def build(name, depth, release=m.RELEASE_11):
     builder, check, seed = BUILDERS[name]
-    scn = make(name, seed, builder, depth)
+    scn = make(name, seed, builder, depth, release=release)
     check(scn)
     return scn

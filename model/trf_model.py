@@ -21,6 +21,12 @@ IDLE_CYCLES = 64
 BLOCK_ID = 0x54524601
 MATCH_THRESHOLD_RESET = 5
 
+# RELEASES
+RELEASE_11 = "1.1"
+RELEASE_12 = "1.2"      # adds HODO_WINDOW.HODO_ONLY
+RELEASES = (RELEASE_11, RELEASE_12)
+HODO_ONLY = 1 << 2      # HODO_WINDOW bit, stored from release 1.2
+
 SLOPE_OFFSETS = (
     (0, 0, 0, 0, 0, 0),
     (0, 0, 1, 1, 2, 2),
@@ -252,6 +258,7 @@ class PartitionBin:
     best: list
     overflow: int
     rule_differs: bool
+    candidates: list = field(default_factory=list)
 
 
 def partition_bin(p, anchors, masks_ext, tables, regs, hodo_mask):
@@ -286,10 +293,12 @@ def partition_bin(p, anchors, masks_ext, tables, regs, hodo_mask):
         hodo = int(any((hodo_mask >> b) & 1 for b in range(paddle - window, paddle + window + 1) if 0 <= b < 32))
         candidates.append(Candidate(p, match.road_class, match.anchor, match.slope, match.count, hodo,
                                     attr & 31, (attr >> 5) & 1, paddle, (attr >> 11) & 0xFF))
-    best = sorted(candidates, key=lambda c: -c.score)[:BEST]
+    # With HODO_ONLY a candidate without a hodoscope hit is still admitted and read, but never ranked.
+    ranked = [c for c in candidates if c.hodo or not regs.hodo_only[p]]
+    best = sorted(ranked, key=lambda c: -c.score)[:BEST]
     overflow = int(dropped > 0 or refused > 0)
     return PartitionBin(anchors, masks_ext, issued, dropped, matches_per_anchor, admitted, refused, best,
-                        overflow, rule_differs)
+                        overflow, rule_differs, candidates)
 
 
 def cand_data(part):
@@ -402,6 +411,7 @@ class Registers:
         self.trigger = [0] * TRIGGERS
         self.match_threshold = [MATCH_THRESHOLD_RESET] * PARTS
         self.hodo_window = [0] * PARTS
+        self.hodo_only = [0] * PARTS
 
 
 def decode(address):
@@ -503,7 +513,10 @@ class Result:
 
 
 class Block:
-    def __init__(self, depth=None, tables=None):
+    def __init__(self, depth=None, tables=None, release=RELEASE_11):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.depth = history_depth() if depth is None else depth
         self.tables = tables if tables is not None else Tables()
         self.result = Result()
@@ -752,6 +765,8 @@ class Block:
             regs.match_threshold[target] = data & 7
         elif kind == "hodo_window":
             regs.hodo_window[target] = data & 3
+            if self.release != RELEASE_11:
+                regs.hodo_only[target] = int(bool(data & HODO_ONLY))
         elif kind == "dict":
             p, bank, word, half = target
             self.tables.dict_halves[p][bank][word][half] = data & 0xFFFFFFFF
@@ -773,7 +788,7 @@ class Block:
         if kind == "threshold":
             return regs.match_threshold[target]
         if kind == "hodo_window":
-            return regs.hodo_window[target]
+            return regs.hodo_window[target] | (HODO_ONLY if regs.hodo_only[target] else 0)
         if kind == "dict":
             p, bank, word, half = target
             value = self.tables.dict_halves[p][bank][word][half]
@@ -939,6 +954,6 @@ class Block:
                 self.hazard(result.last_cycle, "mask copy during a run enable change")
 
 
-def simulate(beats=(), masks=(), resets=(), accesses=(), depth=None, tables=None):
-    block = Block(depth, tables)
+def simulate(beats=(), masks=(), resets=(), accesses=(), depth=None, tables=None, release=RELEASE_11):
+    block = Block(depth, tables, release)
     return block.run(beats, masks, resets, accesses), block

@@ -145,3 +145,106 @@ def test_open_bin_completes_before_idle():
     result, _ = open_bin(60)
     assert [r.number for r in result.bins] == [0] and result.idle_abandoned == []
     assert [h[1] for h in open_bin(66)[0].hazards] == ["hit beat at the idle rise of an open bin"]
+
+
+# HODO_ONLY (release 1.2)
+
+ONLY_WIRES = (8, 16, 24)
+ONLY_CLASSES = ((0, 0, 1), (0, 0, 2), (0, 0, 3), (0, 0, 4), (0, 0, 5), (4, 0, 6), (0, 4, 7), (0, 0, 0))
+ONLY_PADDLES = {1: 20, 2: 21, 3: 22, 4: 23, 5: 24, 6: 3, 7: 5}
+ONLY_HIT = 3
+
+
+def only_tables():
+    # three anchors of the same word: five count-6 roads without a hit, a count-4 road on the hit paddle and
+    # a count-4 road two paddles off it
+    tables = m.Tables()
+    for w in ONLY_WIRES:
+        for bank in range(2):
+            word = 0
+            for slot in range(4):
+                middle, outer, road_class = ONLY_CLASSES[4 * bank + slot]
+                word |= m.road_field(middle, outer, road_class) << (16 * slot)
+            tables.dict_halves[0][bank][w >> 1] = [word & 0xFFFFFFFF, word >> 32]
+    for road_class, paddle in ONLY_PADDLES.items():
+        tables.attr[0][road_class] = m.attr_word(road_class, 0, paddle, 0)
+    tables.calo[0][0] = tables.calo[1][0] = 0
+    return tables
+
+
+def only_bin(hodo_only, window=0):
+    regs = m.Registers()
+    regs.match_threshold[0] = 4
+    regs.hodo_window[0] = window
+    regs.hodo_only[0] = hodo_only
+    own = [sum(1 << w for w in ONLY_WIRES)] * 5
+    anchors = sum(1 << (4 * w) for w in ONLY_WIRES)
+    return m.partition_bin(0, anchors, m.extended_masks(own, 0, 0), only_tables(), regs, 1 << ONLY_HIT)
+
+
+def test_hodo_only_keeps_hits_of_lower_count():
+    clear, only, wide = only_bin(0), only_bin(1), only_bin(1, window=2)
+    assert [(c.road_class, c.count, c.hodo) for c in clear.best] == [(1, 6, 0), (2, 6, 0), (3, 6, 0), (4, 6, 0)]
+    assert [(c.road_class, c.anchor) for c in only.best] == [(6, 8), (6, 16)]
+    assert [(c.road_class, c.anchor) for c in wide.best] == [(6, 8), (7, 8), (6, 16), (7, 16)]
+    # the third anchor is cut after two count-6 roads, with or without the rule
+    for part in (clear, only, wide):
+        assert (len(part.admitted), part.refused, part.overflow) == (16, 5, 1)
+        assert part.admitted == clear.admitted and len(part.candidates) == 16
+
+
+def window_accesses(value, p=1):
+    address = m.part_address(p, m.HODO_WINDOW)
+    return [m.Access(20, 0, address), m.Access(60, 1, address, value), m.Access(100, 0, address)]
+
+
+def test_hodo_only_is_stored_from_release_12():
+    for release, written in ((m.RELEASE_11, 3), (m.RELEASE_12, 7)):
+        accesses = window_accesses(0xFFFFFFFF)
+        _, block = m.simulate((), (), (), accesses, depth=2, release=release)
+        assert [a.data for a in accesses] == [0, 0, written]
+        assert block.regs.hodo_only == [0, int(written > 3), 0, 0]
+    # the interface's probe, and the default release
+    accesses = window_accesses(m.HODO_ONLY)
+    m.simulate((), (), (), accesses, depth=2)
+    assert accesses[2].data == 0
+    accesses = window_accesses(m.HODO_ONLY)
+    m.simulate((), (), (), accesses, depth=2, release=m.RELEASE_12)
+    assert accesses[2].data == m.HODO_ONLY
+
+
+def only_run(window_value, field):
+    # one bin through the block, its hodoscope field given or missing
+    import scenario
+    hits = scenario.empty_hits()
+    for w in ONLY_WIRES:
+        scenario.segment(hits, 0, w, 0)
+        for s in range(1, m.SUPERLAYERS):
+            scenario.segment(hits, s, w, 0)
+    beats = [m.Beat(200 + b, int(b == 0), data) for b, data in enumerate(scenario.beats_of(hits))]
+    masks = [m.MaskWord(205, 1 << ONLY_HIT)] if field else []
+    accesses = [m.Access(20, 1, m.part_address(0, m.MATCH_THRESHOLD), 4),
+                m.Access(60, 1, m.part_address(0, m.HODO_WINDOW), window_value), m.Access(100, 1, m.CONTROL, 1)]
+    result, _ = m.simulate(beats, masks, (), accesses, depth=2, tables=only_tables(), release=m.RELEASE_12)
+    counted = sorted((c[1], c[2], c[3]) for c in result.counters if c[1] in ("matches", "matches_refused"))
+    return result.bins[0], counted
+
+
+def test_missing_hodoscope_field_keeps_nothing():
+    only, only_counted = only_run(m.HODO_ONLY, field=False)
+    clear, clear_counted = only_run(0, field=False)
+    assert only.merged == [] and only.parts[0].best == [] and (only.word >> 24) & 15 == 0
+    assert (only.word >> 29) & 3 == 3 and (only.word >> 28) & 1 == 1
+    assert [c.road_class for c in clear.merged] == [1, 2, 3, 4]
+    assert only_counted == clear_counted == [("matches", 0, 16), ("matches_refused", 0, 5)]
+    kept, kept_counted = only_run(m.HODO_ONLY, field=True)
+    assert [c.road_class for c in kept.merged] == [6, 6] and (kept.word >> 29) & 3 == 0
+    assert kept_counted == clear_counted
+
+
+def test_unknown_release_is_refused():
+    try:
+        m.Block(depth=2, release="1.3")
+    except ValueError:
+        return
+    raise AssertionError("release 1.3 accepted")
