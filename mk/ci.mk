@@ -3,20 +3,26 @@
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CORES ?= 6
 
-.PHONY: ci ci-tests ci-function ci-layout ci-equivalence ci-early
+.PHONY: ci ci-tests ci-function ci-layout ci-equivalence ci-early ci-base-bench
 
 # The function checks and the partition's layout run side by side, each on part of the cores.
 ci: check-longlife ci-tests
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
-ci-layout: ci-flow ci-equivalence ci-early
+ci-layout: ci-flow ci-equivalence ci-early ci-base-bench
 
 ci-tests:
 	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-ci-function:
-	signoff run signoff/trf_part.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part-function
-	signoff run signoff/trf_top.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top-function
+# The function checks run on release 1.2, the release 1.1 RTL with the ECO's patches, whose cases hold
+# release 1.1's behaviour with HODO_ONLY clear. The release 1.1 RTL keeps its own bench run.
+ci-function: $(ECO_SRC)/applied
+	signoff run signoff/trf_part_eco.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part_eco-function
+	signoff run signoff/trf_top_eco.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top_eco-function
+
+ci-base-bench:
+	signoff run signoff/trf_part.toml -j 2 --only lock,design,bench --out $(CI_OUT)/trf_part-bench
+	signoff run signoff/trf_top.toml -j 2 --only lock,design,bench --out $(CI_OUT)/trf_top-bench
 
 # The last netlist of the CI flow (global placement, scan flops in) against the RTL.
 ci-equivalence: $(PART)/3_1_place.odb
