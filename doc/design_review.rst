@@ -278,3 +278,51 @@ release run ran them within ``make own-checks``.
        corners.
      - ``make handoff`` and ``make check-liberty``, which compares the
        hand-off Liberty with the routed netlist on that extraction.
+   * - Release 1.2 drawn over a base that make rebuilt from changed
+       inputs. A change to a flow library, constraint or fill script that a
+       release 1.1 stage hashes rebuilds the partition, and the ECO's metal
+       then lands on a layout whose base masks were never made.
+     - Serious
+     - The ECO's scripts, patches and fill steps live in ``eco/`` and
+       ``mk/eco.mk``, which no release 1.1 stage reads. Every ECO step
+       depends on a gate that stops unless both rebuilt release 1.1 GDS files
+       have the checksums of the release 1.1 hand-off list.
+     - ``scripts/base_gate.py``, which its tests show failing on a file with
+       one byte changed, a missing file and a name absent from the list; the
+       gate's line in the release 1.2 run.
+   * - The fill redraw after the ECO changes layers that the ECO did not
+       route on. The flow's fill step clears and redraws all seven metals
+       round a changed net, so Metal4 to TopMetal2 would change too.
+     - Serious
+     - The ECO's layer set (Metal1 to Metal3 with Via1 and Via2) is chosen
+       first. Only nets that release 1.1 routes on those layers are touched,
+       and fill is taken out and drawn again only on them, in windows along
+       the new wires.
+     - ``make check-masks`` (changed masks exactly the layer set) and
+       sign-off's ``frozen`` check, which keeps Via3 to TopMetal2 of the
+       partition.
+   * - A metal-only claim that no check of the masks supports. Sign-off's
+       ``frozen`` check reads the database, where Activ fill does not exist
+       and the partition is a black box at the top.
+     - Serious
+     - An own check compares the ECO's partition GDS and the merged top GDS
+       with the release 1.1 GDS layer by layer and datatype by datatype.
+     - ``make check-masks``; its tests fail on an added Activ shape and a
+       moved cell.
+   * - An all-layer fallback released under a metal-only name, when the
+       spares or the router cannot reach part of the change.
+     - Moderate
+     - The README and the release note call release 1.2 metal-only only
+       while the mask comparison passes. A fallback would drop
+       ``base_layers`` from the ECO's ``[frozen]`` table with its reason and
+       list the base masks that change.
+     - ``make check-masks`` and the ``frozen`` item ``base_layers`` in the
+       release 1.2 run.
+   * - A revision bump to tell release 1.2 from 1.1. A new ``ID`` value changes
+       the top's read-back multiplexer, which is on the top's critical path,
+       and the top's RTL and layout would no longer be frozen.
+     - Serious
+     - ``ID`` stays 0x54524601. Software writes 4 to ``HODO_WINDOW`` while
+       idle and reads it back (4 on release 1.2, 0 on 1.1).
+     - The release 1.2 bench's ``registers`` run, and the top's ``frozen``
+       check, which keeps its netlist and logic.
