@@ -211,7 +211,7 @@ ECO_OWN_CHECKS := $(filter-out check-xprop check-sram-pins,$(OWN_CHECKS))
 
 eco-checks: eco-build
 	$(ECO_MAKE) parasitics parasitics-bare
-	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-masks eco-xprop eco-sram-pins
+	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-masks check-top-kept eco-xprop eco-sram-pins
 
 .PHONY: eco-xprop eco-sram-pins
 eco-xprop: $(ECO_SRC)/applied
@@ -240,6 +240,16 @@ check-masks:
 	  --top trf_part --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_part.txt; part=$$?; \
 	$(PYTHON_EXE) scripts/mask_compare.py --before $(TOP)/final/trf_top.gds --after $(ECO_TOP)/final/trf_top.gds \
 	  --top trf_top --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_top.txt; exit $$(( part || $$? ))
+
+# THE TOP KEPT
+# The top's DEF, netlist and database of release 1.2 are those of release 1.1, byte for byte.
+.PHONY: check-top-kept
+check-top-kept:
+	@status=0; for file in final/trf_top.def final/trf_top.v 6_1_eco.odb; do \
+	  cmp -s $(TOP)/$$file $(ECO_TOP)/$$file || { echo "FAIL: $(ECO_TOP)/$$file differs from $(TOP)/$$file"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "CHECK top_kept PASS DEF,netlist,database same_as_release_1.1"; \
+	else echo "CHECK top_kept FAIL see_above same_as_release_1.1"; fi; exit $$status
 
 # PICTURES
 eco-pictures: $(ECO_PART)/final/trf_part.gds

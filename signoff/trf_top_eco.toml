@@ -79,11 +79,13 @@ to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
 
 # RELEASE 1.2
-# The top keeps its release 1.1 layout; only the partition inside it changed.
+# The top keeps its release 1.1 layout: its DEF, database and netlist are copied and only its GDS is
+# merged again with the ECO partition's. Sign-off refuses a start DEF equal to the final one, so the
+# table starts from the release netlist, and the own check check-top-kept holds the DEF to the
+# release's byte for byte.
 [frozen]
-start = "build/trf_top/final/trf_top.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+start = "build/trf_top/final/trf_top.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top keeps its release 1.1 layout and database; its GDS is merged again with the ECO partition's"
 
 [[goal]]
@@ -95,9 +97,5 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
