@@ -444,6 +444,11 @@ boundary. Every flip-flop is a scan flip-flop, and every clock gate is
 enabled by ``scan_en``. The SRAMs and the spare flip-flops (see Spare cells)
 are not on the chains.
 
+In release 1.2 the ``HODO_ONLY`` register of each partition is a spare
+flip-flop off the chains, so the register and the five gates round it are
+logic that scan does not test (*Semois-TRF specification*, Clocks, clock gating and
+scan). The chains and their lengths are those of release 1.1.
+
 .. list-table::
    :header-rows: 1
 
@@ -520,29 +525,29 @@ no net, and a spare is free while that holds. The spare flip-flops are
 clocked from ``clk`` through the tree and have no reset unless an ECO
 connects one. A spare flip-flop that an ECO uses stays off the scan chains.
 
-A metal-only ECO reaches the spares in three steps:
+Release 1.2 used six spares of each partition: in group 19 the flip-flop,
+an inverter, a NAND2 and the multiplexer, and in group 17 an inverter and the
+``a21oi`` (*Semois-TRF release 1.2*). A metal-only ECO inside a partition
+runs as that one does (``mk/eco.mk``, ``eco/``):
 
 1. ``make spares-near LEVEL=trf_part KIND=nand2 AT="120.5 340.0" COUNT=4``
    reads the level's last database (``6_1_eco.odb``) and lists the free
    spares of that kind nearest to the point, with cell, centre and
    Manhattan distance in um. It fails on an unknown level or kind, a point
    that is not two numbers, or a count below 1.
-2. The change is a script in the level's ECO file (``flow/trf_part/eco.tcl``
-   or ``flow/trf_top/eco.tcl``), which the ECO stage runs on the routed
-   database. It takes the chosen spare's inputs off their tie net, connects
-   them and its output to the logic, and routes the touched nets
-   incrementally between ``global_route -start_incremental`` and
-   ``-end_incremental`` and with ``detailed_route``, as the stage does for
-   its own repairs. The stage's repair, placement and filler steps move and
-   add cells, so they must not run in a metal-only change.
-3. Sign-off's frozen check, with the routed database before the change as
-   its start and the base layers kept, shows that only metal and vias
-   changed.
-
-Note that the make rules rebuild the top from its floorplan whenever the
-partition's views change. A metal-only change inside a partition therefore
-needs the top's layout kept as it is and its GDS merged again with the new
-partition, which the flow does not do yet.
+2. A gate stops unless the rebuilt release GDS files have the checksums of
+   the release's hand-off list.
+3. A script on the routed, filled database takes the spares' inputs off
+   their tie nets and connects them. Every net that gains or loses a pin is
+   routed again whole, alone, in a scratch layout where every other net is
+   special wiring, and the routes go into the patched DEF. No repair,
+   placement or filler step runs.
+4. Fill is taken out and drawn again only on the ECO's layers, along the
+   new wires.
+5. The partition's views come from its extraction with fill. The top keeps
+   its layout, and its GDS is merged again with the new partition GDS.
+6. Sign-off's frozen check and the own mask comparison (``make
+   check-masks``) show that only the ECO's metal and via layers changed.
 
 Memories
 --------
@@ -750,8 +755,6 @@ These items remain open:
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
 - Timing at the pads of a chip was not run.
-- A metal-only change inside a partition needs the top's layout kept and its
-  GDS merged again, which the flow does not do yet (see Spare cells).
 - The kit's own deck was not run outside sign-off on the release GDS. On the
   GDS of ``top-16`` it marked 3,072 off-grid shapes, all on Metal1 pin
   shapes inside the kit's SRAM macros (``runs/closure-part-8-top-16.rst``).

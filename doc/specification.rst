@@ -667,6 +667,15 @@ chains (15 on ``clk``, one on ``pclk``) use ports 64 to 79. Scan is inserted
 after synthesis. The RTL declares the scan ports and ties the scan outputs
 low.
 
+From release 1.2 each partition's ``HODO_ONLY`` register is the spare
+flip-flop ``spare_g19_flop_0``, which the ECO connected but could not put
+on a chain. Scan therefore does not test it, nor the gates around it: its
+write enable and data (``spare_g19_inv_0``), its read-back
+(``spare_g19_nand2_0``, ``spare_g19_mux2_0``) and the entry condition of
+the best four (``spare_g17_inv_0``, ``spare_g17_a21oi_0``). Their fan-in
+flip-flops and the best-four and answer registers that they feed stay on
+their chains.
+
 The skew limit of 0.6 ns and the insertion limit of 5.1 ns hold over every
 flip-flop of the block, flat, at the slow and the fast corner. The SRAM clock
 pins are reported beside them. A partition's flip-flops lie 1.36 to 1.58 ns
