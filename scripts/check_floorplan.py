@@ -60,7 +60,7 @@ TARGETS = {
     },
 }
 
-FLOP_PINS = {"scan_in": "SCD", "out": "Q", "clock": "CLK"}
+FLOP_PINS = {"scan_in": "SCD", "scan_enable": "SCE", "out": "Q", "clock": "CLK"}
 
 
 def read_lef(paths):
@@ -390,6 +390,28 @@ class Checker:
                         found.append((inst, pin))
             return found
 
+        # A flip-flop is a chain member only if its scan enable comes from scan_en. An ECO may use a spare
+        # flip-flop's scan inputs as a write enable and data, and its scan data pin can then hang on a
+        # chain's net.
+        enable_nets = set()
+        if ("PIN", "scan_en") in net_of:
+            pending = [net_of[("PIN", "scan_en")]]
+            while pending:
+                current = pending.pop()
+                if current in enable_nets:
+                    continue
+                enable_nets.add(current)
+                for inst, pin in loads.get(current, []):
+                    master = self.masters.get(self.design["components"].get(inst, {}).get("master"), {})
+                    pins = set(master.get("pins", {})) - {"VDD", "VSS"}
+                    if inst != "PIN" and pin == "A" and pins in ({"A", "X"}, {"A", "Y"}):
+                        output = net_of.get((inst, (pins - {"A"}).pop()))
+                        if output:
+                            pending.append(output)
+
+        def chain_member(inst):
+            return not enable_nets or net_of.get((inst, FLOP_PINS["scan_enable"])) in enable_nets
+
         limit = self.targets["chain_limit"]
         setting = flow_setting(self.level, "setup.tcl", "scan_limit", self.targets)
         if setting is not None and int(setting) > limit:
@@ -403,7 +425,7 @@ class Checker:
             net = net_of.get(("PIN", name))
             flops, clocks = [], set()
             while net:
-                nexts = [end for end in reached(net) if end[1] == FLOP_PINS["scan_in"]]
+                nexts = [end for end in reached(net) if end[1] == FLOP_PINS["scan_in"] and chain_member(end[0])]
                 if len(nexts) != 1:
                     break
                 inst = nexts[0][0]

@@ -96,3 +96,28 @@ def test_wide_channel_fails(tmp_path):
     code, out = run_check(tmp_path, GOOD, targets=targets)
     assert code == 1
     assert "channel of 60.00 um between partitions is wider than 50.0" in out
+
+
+# A spare flip-flop whose scan inputs an ECO uses as write enable and data, with its scan data on a chain's net
+SPARE = GOOD.replace("    - chain_second case_flop + PLACED ( 60000 40000 ) N ;",
+                     "    - chain_second case_flop + PLACED ( 60000 40000 ) N ;\n    - spare_flop case_flop + PLACED ( 80000 40000 ) N ;")
+SPARE = SPARE.replace("( chain_first Q ) ( chain_second SCD ) ( chain_second D ) + USE SIGNAL ;",
+                      "( chain_first Q ) ( chain_second SCD ) ( chain_second D ) ( spare_flop SCD ) + USE SIGNAL ;\n"
+                      "    - write_enable ( spare_flop SCE ) + USE SIGNAL ;")
+
+
+def test_spare_on_chain_net_is_not_a_chain_member(tmp_path):
+    assert SPARE != GOOD and "spare_flop SCD" in SPARE
+    code, out = run_check(tmp_path, SPARE.replace("COMPONENTS 6 ;", "COMPONENTS 7 ;"))
+    assert code == 0, out
+    assert "chains clk: 1" in out
+
+
+def test_spare_on_scan_enable_breaks_the_chain(tmp_path):
+    broken = SPARE.replace("COMPONENTS 6 ;", "COMPONENTS 7 ;").replace(
+        "- scan_en ( PIN scan_en ) ( chain_first SCE ) ( chain_second SCE )",
+        "- scan_en ( PIN scan_en ) ( chain_first SCE ) ( chain_second SCE ) ( spare_flop SCE )").replace(
+        "    - write_enable ( spare_flop SCE ) + USE SIGNAL ;\n", "")
+    code, out = run_check(tmp_path, broken)
+    assert code == 1
+    assert "chain [0] does not end on scan_out[0]" in out
