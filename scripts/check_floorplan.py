@@ -371,8 +371,9 @@ class Checker:
                 inst = driver[0]
             return None
 
-        def reached(net):
-            """Loads reached from a net through buffers and inverters, which port and repair steps put into chains."""
+        def through_buffers(net):
+            """Nets and loads reached from a net through buffers and inverters, which port and repair steps put into
+            chains and scan-enable trees."""
             found, pending, seen = [], [net], set()
             while pending:
                 current = pending.pop()
@@ -388,26 +389,15 @@ class Checker:
                             pending.append(output)
                     else:
                         found.append((inst, pin))
-            return found
+            return seen, found
+
+        def reached(net):
+            return through_buffers(net)[1]
 
         # A flip-flop is a chain member only if its scan enable comes from scan_en. An ECO may use a spare
         # flip-flop's scan inputs as a write enable and data, and its scan data pin can then hang on a
         # chain's net.
-        enable_nets = set()
-        if ("PIN", "scan_en") in net_of:
-            pending = [net_of[("PIN", "scan_en")]]
-            while pending:
-                current = pending.pop()
-                if current in enable_nets:
-                    continue
-                enable_nets.add(current)
-                for inst, pin in loads.get(current, []):
-                    master = self.masters.get(self.design["components"].get(inst, {}).get("master"), {})
-                    pins = set(master.get("pins", {})) - {"VDD", "VSS"}
-                    if inst != "PIN" and pin == "A" and pins in ({"A", "X"}, {"A", "Y"}):
-                        output = net_of.get((inst, (pins - {"A"}).pop()))
-                        if output:
-                            pending.append(output)
+        enable_nets = through_buffers(net_of[("PIN", "scan_en")])[0] if ("PIN", "scan_en") in net_of else set()
 
         def chain_member(inst):
             return not enable_nets or net_of.get((inst, FLOP_PINS["scan_enable"])) in enable_nets
