@@ -6,7 +6,10 @@ with the four ``trf_part`` partitions already placed inside it. These notes
 say what the block needs from the chip and what comes with it. The figures
 are read from the layouts of ``part-14`` and ``top-28`` as the release run of
 release 1.1 built them (*Semois-TRF release 1.1*), unless another run is
-named.
+named. Release 1.2 keeps those layouts and adds a metal-only ECO inside the
+partitions on Metal1 to Metal3 (*Semois-TRF release 1.2*). Its pins,
+outline, abstracts, placement, power grid, clock tree and every base layer
+are those of release 1.1; its GDS, netlist, views and parasitics are new.
 
 Outline
 -------
@@ -604,8 +607,9 @@ views back.
 
 ``make handoff`` writes ``SHA256SUMS`` over every other file of the
 collection, and ``make handoff-readback`` checks the collection against it
-before it reads the views back. The checksums of release 1.1 are listed in
-*Semois-TRF release 1.1*, Views, and in ``doc/handoff-1.1.sha256``, and
+before it reads the views back. The checksums of release 1.2 are listed in
+*Semois-TRF release 1.2*, Views, and in ``doc/handoff-1.2.sha256``, those of
+release 1.1 in *Semois-TRF release 1.1* and ``doc/handoff-1.1.sha256``, and
 those of release 1.0 in *Semois-TRF release 1.0* and
 ``doc/handoff-1.0.sha256``, each copied from its release collection.
 
