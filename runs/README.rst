@@ -6,7 +6,9 @@ the others are listed here only. Timing is the flow's own at the last stage reac
 TNS at the slow corner, hold WNS at the fast corner, on extracted wires where the run reached the
 ECO stage and on global routes otherwise. Overflow is the global router's count of tracks over
 capacity at the end (at the first routes in brackets). DRC is the router's marker count after
-detailed routing. Cell area excludes fill and macros.
+detailed routing. Cell area excludes fill and macros. ``eco-1`` is ``part-14`` with the release 1.2 ECO;
+its timing is the flow's reading on the project's extraction with fill, and its DRC the router's
+markers on the nets that the ECO routed.
 
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 Run      Level  Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow           DRC    Cell area
@@ -54,6 +56,7 @@ part-14  part   GDS               +1.066     0           +0.087     --          
 top-27   top    ECO (stopped)     --         --          --         --                 2,786  --
 top-28   top    GDS               +0.106     0           +0.053     --                 0      525,461
 top-29   top    GDS               +0.081     0           +0.077     --                 0      513,350
+eco-1    part   metal-only ECO    +1.066     0           +0.087     --                 0      555,183
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -131,3 +134,6 @@ Records
 - ``fill-off-srams-top-26-top-29.rst``: top-26 to top-29 and part-14, slew and load on the filled wires, fill kept off the SRAMs, the own fill-overlap check reading cells, and the east strip widened for its wires.
 - ``gap-fill-part-12-top-24.rst``: part-12 to part-13 and top-21 to top-25, fill to the edges of the gaps between wires, the reset trees kept as built, and the repair on routes at the end of the top's ECO, with a whole sign-off of each level.
 - ``release-1.1.rst``: the release 1.1 run, sign-off with density, own checks with fill, hand-off views and release bars from a clean checkout.
+- ``top-shift-scene.rst``: why the flow's shift scene at the top reads setup about -30 ns where sign-off passes, and what the repairs of release 1.1 did there.
+- ``eco-1.rst``: eco-1, the release 1.2 metal-only ECO on part-14 with top-28 kept: spares, nets on Metal1 to Metal3, routes with every other net held, masks, port timing, sign-off and own checks.
+- ``release-1.2.rst``: the release 1.2 run, the ECO built on the rebuilt release 1.1 base, sign-off, own checks, hand-off views and release bars.
