@@ -32,7 +32,7 @@ eco-sources: $(ECO_SRC)/applied
 # RESYNTHESIS OF THE PATCHED RTL
 # The reference of the equivalence checks, by the same rule as the release synthesis, in the ECO's folders.
 eco-synth: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory PART=$(ECO_PART) TOP=$(ECO_TOP) RTL_DIR=$(ECO_SRC)/rtl \
+	$(MAKE) --no-print-directory ECO_CHECKING=1 PART=$(ECO_PART) TOP=$(ECO_TOP) RTL_DIR=$(ECO_SRC)/rtl \
 	  $(ECO_PART)/synth/trf_part.v $(ECO_TOP)/synth/trf_top.v
 
 ECO_CHECK_VARIABLES = ECO_CHECKING=1 PART_FINAL=$(ECO_PART)/final TOP_FINAL=$(ECO_TOP)/final PART_VIEWS=$(ECO_PART)/views \
@@ -40,8 +40,8 @@ ECO_CHECK_VARIABLES = ECO_CHECKING=1 PART_FINAL=$(ECO_PART)/final TOP_FINAL=$(EC
   trf_part_PARASITICS_DEF=$(ECO_PART)/final/trf_part.def trf_top_PARASITICS_DEF=$(ECO_TOP)/final/trf_top.def
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES)
 
-# The rules below are left out of the own checks' own make calls, which read the ECO's files as they are,
-# so that those calls never reach the release's rules with the ECO's variables.
+# The rules below are left out of the make calls of the resynthesis and the own checks, which read the
+# ECO's files as they are, so that those calls never reach the release's rules with the ECO's variables.
 ifndef ECO_CHECKING
 
 # BASE
