@@ -15,7 +15,7 @@ ECO_LAYERS := Metal1 Metal2 Metal3
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 
 .PHONY: eco-sources eco-base eco-synth eco-part eco-top eco-build eco-views eco-signoff eco-checks eco-handoff \
-  check-masks eco-pictures
+  check-masks
 
 # PATCHED SOURCES
 $(ECO)/stamps/sources.inputs: FORCE
@@ -251,8 +251,3 @@ check-top-kept:
 	if [ $$status = 0 ]; then echo "CHECK top_kept PASS DEF,netlist,database same_as_release_1.1"; \
 	else echo "CHECK top_kept FAIL see_above same_as_release_1.1"; fi; exit $$status
 
-# PICTURES
-eco-pictures: $(ECO_PART)/final/trf_part.gds
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_PART)/final/trf_part.def FLOW_LEFS="$(TECH_LEF) $(CELL_LEF) $(trf_part_LEFS)" \
-	  FLOW_IMAGE=doc/images/trf_part_eco.png openroad -no_init -no_splash -exit scripts/picture.tcl \
-	  > $(ECO_PART)/logs/picture.log 2>&1 || { tail -20 $(ECO_PART)/logs/picture.log; exit 1; }
