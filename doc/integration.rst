@@ -749,16 +749,18 @@ cells out, or their arcs are derated twice.
 Open items
 ----------
 
-Release 1.1 gives SIGNOFF PASS at both levels with the kit's density rules
-judged, passes ``signoff run --release`` at both, and passes every own
-check, the flat checks with fill among them (*Semois-TRF release 1.1*).
-These items remain open:
+Release 1.2 gives SIGNOFF PASS at both levels on its ECO configurations
+with the kit's density rules judged, passes ``signoff run --release`` at
+both, and passes every own check on the ECO layout, the mask comparison
+among them (*Semois-TRF release 1.2*). These items remain open:
 
 - The equivalence check of the placed partition passes with
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
   without an answer, so a pulse on the clears while ``test_mode`` changes is
   not checked (*Team tools*, Equivalence).
 - Timing at the pads of a chip was not run.
+- Scan does not test each partition's ``HODO_ONLY`` register or its five
+  gates (see Test).
 - The kit's own deck was not run outside sign-off on the release GDS. On the
   GDS of ``top-16`` it marked 3,072 off-grid shapes, all on Metal1 pin
   shapes inside the kit's SRAM macros (``runs/closure-part-8-top-16.rst``).
