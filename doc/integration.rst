@@ -419,15 +419,15 @@ interface*, Where requests meet).
        road beat may still leave in the two cycles after the fall.
      - On the second ``clk`` edge after the rise the SRAMs may run again, and
        on the third the registers leave reset. APB transfers end with
-       ``pslverr`` for at most 5 ``clk`` cycles plus 3 ``pclk`` cycles after
-       the rise.
+       ``pslverr`` until core ready is seen high again (*Semois-TRF
+       interface*, Where requests meet).
      - ``clk`` must run for at least three cycles while ``rst_n`` is low.
        Outside ``test_mode`` the pin has no effect without ``clk``.
    * - ``presetn``
      - Clears the APB slave and the handshake at once.
      - The slave leaves reset on the second rising ``pclk`` edge after the
-       rise and its synchronizers need two more. A transfer whose setup phase
-       is in the first cycle after the rise takes three more cycles.
+       rise and its synchronizers need two more, so the first transfers take
+       longer (*Semois-TRF interface*, Transfers).
      - ``pclk`` must run for the release.
 
 At power-up, hold both pins low with both clocks running, ``rst_n`` for at

@@ -137,7 +137,7 @@ Top ports
      - 1
      - ``pclk``
      - south
-     - Transfer failed, no effect
+     - Transfer failed (see Transfers)
    * - ``scan_en``
      - in
      - 1
@@ -295,7 +295,8 @@ Address map
      - ``STATUS``
      - R
      - 1
-     - [0] ``IDLE``, [1] ``ACTIVE`` (a bin is in progress or in the pipeline)
+     - [0] ``IDLE``, [1] ``ACTIVE``, from an accepted ``hit_sob`` until the bin is
+       abandoned or gives its first road beat
    * - 0x00C
      - ``MASK_SKEW``
      - RW, idle
@@ -413,7 +414,8 @@ ends with ``pslverr`` high, ``prdata`` 0 and no effect when any of these holds:
 - core ready is low when the transfer starts, or falls before the
   acknowledge.
 
-Otherwise a write takes effect and a read returns the value. Counters, ``ID``,
+A transfer cut by a core reset is never performed after it, but a table write
+that the core performed before the reset keeps its effect. Otherwise a write takes effect and a read returns the value. Counters, ``ID``,
 ``STATUS`` and ``CONTROL`` can be accessed at any time.
 
 At the nominal clocks the access phase of a transfer, from the first cycle
@@ -439,12 +441,14 @@ Two cases take longer. A transfer whose setup phase directly follows the
 cycle in which the previous transfer had ``pready`` can take one more cycle,
 while the previous acknowledge drops. After an APB reset the slave leaves
 reset on the second rising edge of ``pclk`` after ``presetn`` rises, and its
-synchronizers need two more edges, so a transfer whose setup phase is in the
-first cycle after ``presetn`` rises takes three more cycles.
+synchronizers need two more edges, so a transfer whose setup phase starts at
+the first rising ``pclk`` edge after ``presetn`` rises takes two more cycles,
+and one that starts at the second edge takes one more.
 
 These counts assume that every synchronizer takes a new level at the first
-edge of its clock. One that takes it an edge later adds a cycle, and other
-clock periods give other counts, so a master must wait for ``pready``.
+edge of its clock. One that takes it an edge later adds a cycle. The two clocks
+may have any ratio. The counts above hold at the nominal clocks only, so a
+master must wait for ``pready``.
 
 Where requests meet
 -------------------
@@ -476,13 +480,14 @@ Where requests meet
      - The read returns the value before or after the update. Either is
        correct.
    * - Core reset against an APB transfer in flight
-     - The transfer ends with ``pslverr`` and is not performed, before or
-       after the reset, unless it had already been acknowledged.
+     - The transfer ends with ``pslverr`` and is not performed after the
+       reset. A table write may already have been performed whole (next
+       row).
    * - Core reset against bins in flight
-     - The bins give no road output after the second ``clk`` edge that
-       follows the fall of ``rst_n``. SRAM contents are kept, because the
-       SRAM enables are held off from that edge, one cycle before the
-       registers that drive the macros are cleared.
+     - The bins give no road output from the third ``clk`` edge after the
+       fall of ``rst_n``. SRAM contents are kept, because the SRAM enables
+       are held off from the second edge, one cycle before the registers
+       that drive the macros are cleared.
    * - Core reset against a table write in flight
      - The write is performed whole at its own address, before the second
        ``clk`` edge after the fall of ``rst_n``, or not at all. No other word

@@ -78,9 +78,9 @@ A time bin is 12 beats of 384 bits on ``hit_data``. Beat ``b`` (0 to 11)
 carries superlayer ``b/2``, layers ``3*(b%2)`` to ``3*(b%2)+2``. Within a
 beat, bit ``128*l + w`` is wire ``w`` (0 to 127) of the beat's layer ``l``
 (0 to 2). ``hit_sob`` marks beat 0. A beat is any cycle with ``hit_valid``
-high. The beats of a bin may have gaps, but the last beats of two bins are at
-least 16 cycles apart. The block relies on that spacing and does not check
-it.
+high. The beats of a bin may have gaps, but the twelfth beats of two completed
+bins are at least 16 cycles apart, whatever abandoned bins lie between them.
+The block relies on that spacing and does not check it.
 
 Bin acceptance
 ~~~~~~~~~~~~~~
@@ -96,8 +96,8 @@ boundaries:
   This covers beats while run enable is clear, beats before the first
   ``hit_sob``, and beats after the twelfth of a bin.
 - A ``hit_sob`` before the twelfth beat of the current bin abandons that bin.
-  The superlayers already sent to the partitions are overwritten by the next
-  bin, and the abandoned bin gives no road output.
+  The slices already sent to the partitions enter their hit history as those
+  of any bin, and the abandoned bin gives no road output.
 - Accepted bins, abandoned ones included, are numbered from 0 after a core
   reset and counted in ``BINS``. The low 8 bits of that number are the bin
   tag in the road output.
@@ -149,8 +149,8 @@ A partition keeps ``HISTORY_DEPTH-1`` earlier slices of each superlayer.
 When slice ``s`` of a bin arrives, a layer fires at a wire if that wire was
 hit in this slice or in any of the stored slices of superlayer ``s``. The
 slice is then stored as the newest and the oldest is dropped. The start
-marker clears every stored slice. ``HISTORY_DEPTH`` is set by the cell count
-at the first synthesis (see Sizes and margins).
+marker clears every stored slice. ``HISTORY_DEPTH`` is 3, so a partition
+keeps two earlier slices of each superlayer.
 
 Segments
 --------
@@ -383,7 +383,8 @@ bins) in a four-entry ring.
   ``(n - CALO) mod 4``. Here ``n`` counts the completed bins of the run from
   0, so an abandoned bin neither opens a window nor takes a copy. A word at the
   pins in the cycle of the starting beat belongs to window 0, and words before
-  it are cleared by the start. A field whose entry
+  it are cleared by the start. A bin whose cycle 1 or 2 holds the
+  ``hit_sob`` of a start finds both fields missing. A field whose entry
   holds no word of its window is taken as 0 and counted
   (``MASK_MISSING``, once for the hodoscope field and once for the
   calorimeter fields) and flagged in the road output.
@@ -603,7 +604,9 @@ The bus carries one access at a time: ``cfg_req`` is high for one cycle with
 cycles later. ``cfg_idle`` tells the partition that the block is idle.
 
 The block is idle when run enable is clear and no beat has been accepted for
-64 cycles, which is longer than the pipeline. Tables and thresholds can be
+64 cycles, which is longer than the pipeline. A beat 65 cycles after the last
+accepted beat is still accepted. From 66 cycles on, with run enable clear, the
+open bin is abandoned. Tables and thresholds can be
 read and written only while the block is idle, and the SRAM wrappers switch to
 the configuration port only then. A bin that is still open when the block
 turns idle (run enable cleared in mid-bin and a pause of 64 cycles on the
