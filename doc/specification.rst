@@ -392,8 +392,9 @@ bins) in a four-entry ring.
   ``hodo_mask`` in cycle 4. The calorimeter fields travel with the bin to the
   calorimeter check.
 - Entry ``n+1 mod 4`` is emptied when window ``n+1`` begins, after the copy of
-  bin ``n``. The ring is held empty while run enable is clear, so a bin
-  that completes after run enable was cleared finds its fields missing.
+  bin ``n``. The ring is held empty while run enable is clear. Bin ``n``
+  takes its fields only if run enable is still set in its cycle 2, the last
+  cycle of its window.
 
 Merge, calorimeter check and trigger bits
 -----------------------------------------

@@ -10,7 +10,7 @@ import runs  # noqa: E402
 
 ROOT = HERE.parent
 CASES = ROOT / "tests" / "cases"
-SET_FOLDERS = {m.RELEASE_11: ".", m.RELEASE_12: "eco"}    # below the case root
+SET_FOLDERS = {m.RELEASE_11: ".", m.RELEASE_13: "eco"}    # below the case root
 
 
 def case_folder(release, root=CASES):
@@ -24,9 +24,9 @@ def generate(depth=None, release=m.RELEASE_11):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's case files from the reference model.")
-    parser.add_argument("--out", type=Path, default=CASES, help="case root; the release 1.2 set goes to its eco/")
+    parser.add_argument("--out", type=Path, default=CASES, help="case root; the release 1.3 set goes to its eco/")
     parser.add_argument("--only", nargs="*", default=None)
-    parser.add_argument("--release", nargs="*", choices=m.RELEASES, default=list(m.RELEASES))
+    parser.add_argument("--release", nargs="*", choices=list(SET_FOLDERS), default=list(SET_FOLDERS))
     args = parser.parse_args()
     depth = m.history_depth()
     for release in args.release:

@@ -2,7 +2,8 @@ import copy
 
 import trf_model as m
 from scenario import (FillingTables, F_BINS, F_CHAIN, F_CUT, F_DEPENDS, F_PRESET, F_PROMPT, F_PULSE, F_RACY, F_ROADS,
-                      F_SETTLE, OP_CYCLES, PULSE_CYCLES, SLIP, EFFECT, empty_hits, make, merge_hits, road_track, segment, set_road, get_road)
+                      F_SETTLE, OP_CYCLES, PROMPT_EARLY, PROMPT_LATE, PULSE_CYCLES, SLIP, EFFECT, empty_hits, make,
+                      merge_hits, road_track, segment, set_road, get_road)
 
 RUNS = ["workload", "boundary", "overload", "idle", "runenable", "corereset", "apbreset", "registers", "masks",
         "random", "bins", "thresholds"]
@@ -1509,6 +1510,8 @@ def masks(scn):
 
     multiplicities(scn)
     mask_ring(scn, roads)
+    if m.ring_rule(scn.release):
+        ring_sweep(scn)
 
 
 # MASK RING AT SKEW 0: a window without a word, a word after the next bin's hit_sob, and a word before a start
@@ -1620,8 +1623,97 @@ def multiplicities(scn):
     read_counters(scn)
 
 
+# MASK RING AGAINST A CLEAR OF RUN ENABLE: each run of a sweep moves its bin one cycle against a prompt clear
+
+SWEEP_WIRES = (6, 22)           # local anchors of the two tracks of each partition, in different anchor zones
+SWEEP_CLASS = 240               # road classes 240 to 247, candidate i on paddle i
+SWEEP_REGION = 0xA0             # calorimeter regions 0xA0 to 0xA7
+SWEEP_CALO = ((0x03, 0xC0), (0x0C, 0x30), (0x30, 0x0C), (0xC0, 0x03))    # inner and outer field of cycles 0 to 3
+SWEEP_EARLIER = (0x10, 0x81, 0x18)     # word of the previous bin at HODO skew 1
+SWEEP_GAP = 20                  # last beats of the previous bin and the swept one
+SWEEP_SPACING = 1000            # due cycles of the clears, 357 pclk cycles at the nominal clocks
+SWEEP_SKEWS = (0x00, 0x01)
+WINDOW_END = m.COPY_CYCLE - 1   # cycle 2 of a bin
+
+
+def sweep_tables():
+    plan = m.Tables()
+    hits = empty_hits()
+    for p in range(m.PARTS):
+        for n, w in enumerate(SWEEP_WIRES):
+            i = 2 * p + n
+            address = w >> 1
+            plan.dict_halves[p][0][address] = [m.road_field(0, 0, SWEEP_CLASS + i), 0]
+            plan.dict_halves[p][1][address] = [0, 0]
+            plan.attr[p][SWEEP_CLASS + i] = m.attr_word(3 + i, i & 1, i, SWEEP_REGION + i)
+            plan.calo[0][SWEEP_REGION + i] = plan.calo[1][SWEEP_REGION + i] = 1 << i
+            road_track(hits, 32 * p + w, 0, 0, 0)
+    return plan, hits
+
+
+def ring_sweep(scn):
+    plan, hits = sweep_tables()
+    scn.load(plan)
+    for p in range(m.PARTS):
+        scn.write(m.part_address(p, m.HODO_WINDOW), 0, asap=True)
+    scn.ring_sweeps = []
+    for skew in SWEEP_SKEWS:
+        scn.write(m.MASK_SKEW, skew)
+        # Where a clear lands in its window depends on the phase of pclk at its due cycle. Due cycles a whole number
+        # of pclk cycles apart give every clear of the sweep the same landing, which is then cycle 2 of one bin.
+        first_due = scn.cursor + SETTLE + SWEEP_GAP + m.BEATS_PER_BIN
+        swept = []
+        for position in range(PROMPT_LATE - PROMPT_EARLY + 1):
+            due = first_due + SWEEP_SPACING * position
+            last = due + PROMPT_EARLY - WINDOW_END + position
+            first_sob = last - m.BEATS_PER_BIN + 1 - (SWEEP_GAP if skew else 0)
+            scn.at(first_sob - SETTLE)
+            scn.write(m.CONTROL, 1)
+            if skew:
+                earlier = scn.bin(first_sob, hits)
+                scn.mask(earlier + 1, *SWEEP_EARLIER)
+            scn.bin(last - m.BEATS_PER_BIN + 1, hits)
+            for cycle, (inner, outer) in enumerate(SWEEP_CALO):
+                scn.mask(last + cycle, 1 << cycle, inner, outer)
+            scn.at(due)
+            swept.append((last, scn.prompt(1, m.CONTROL, 0, sweep=True)))
+        scn.ring_sweeps.append((skew, swept))
+        scn.at(last + DRAIN)
+        scn.read(m.MASK_MISSING)
+        scn.read(m.BINS)
+
+
+def check_ring_sweep(scn):
+    bins = {r.last_cycle: r for r in scn.result.bins}
+    tables, regs = scn.block.tables, scn.block.regs
+    for skew, swept in scn.ring_sweeps:
+        offsets = []
+        for last, op in swept:
+            r = bins[last]
+            lo, hi = op.access.window
+            offsets.append(last + WINDOW_END - lo)
+            late_hodo = SWEEP_EARLIER[0] if skew else 1 << 2
+            outcomes = {(o.hodo_mask, o.calo_inner, o.calo_outer, o.hodo_missing, o.calo_missing): o.word
+                        for o in (r, r.alternative) if o is not None}
+            cleared = (0, 0, 0, 1, 1)
+            taken = (late_hodo, *SWEEP_CALO[2], 0, 0)
+            allowed = {cleared, taken} if last + WINDOW_END < hi else {cleared}
+            if set(outcomes) != allowed or len(r.merged) != 8:
+                raise m.ModelError(f"masks: swept bin at cycle {last} allows {sorted(outcomes)}")
+            # releases 1.1 and 1.2 take the word of cycle 1 when the clear lands in cycle 2
+            early_hodo = SWEEP_EARLIER[0] if skew else 1 << 1
+            stale = m.evaluate_bin(r.fired, tables, regs, r.number, r.sob_cycle, r.last_cycle, r.first, early_hodo,
+                                   SWEEP_CALO[1], (0, 0))
+            if stale.word in outcomes.values():
+                raise m.ModelError(f"masks: swept bin at cycle {last} cannot tell the word of cycle 1 apart")
+        if sorted(offsets) != list(range(PROMPT_LATE - PROMPT_EARLY + 1)):
+            raise m.ModelError(f"masks: sweep at skew {skew:#x} puts cycle 2 at {offsets} in the clear's window")
+
+
 def check_masks(scn):
     check_mask_ring(scn)
+    if m.ring_rule(scn.release):
+        check_ring_sweep(scn)
     bins = scn.result.bins
     counted = bins[scn.count_first:scn.count_first + scn.count_bins]
     seen = {len(r.merged) for r in counted}

@@ -13,6 +13,8 @@ REC_END = 6
 REC_FIGURE = 7
 REC_OPTION = 8
 
+ROAD_HAS_OTHER = 320     # road record bit: bits 319:192 hold the beat of the bin's other allowed outcome
+
 # APB OPERATION FLAGS
 F_WRITE = 1 << 0
 F_TIMED = 1 << 1
@@ -177,11 +179,11 @@ class Scenario:
         self.cursor += OP_CYCLES
         return op
 
-    def prompt(self, write, address, wdata=0, span=OP_CYCLES):
+    def prompt(self, write, address, wdata=0, span=OP_CYCLES, sweep=False):
         # starts within a few cycles of the cursor, so its core effect is known to a few cycles
         op = Op(self.cursor, F_PROMPT | (F_WRITE if write else 0), address, wdata, 0xF if write else 0)
         op.access = m.Access(self.cursor + (PROMPT_EARLY + PROMPT_LATE) // 2, write, address, wdata, op.strb,
-                             window=(self.cursor + PROMPT_EARLY, self.cursor + PROMPT_LATE))
+                             window=(self.cursor + PROMPT_EARLY, self.cursor + PROMPT_LATE), ring_sweep=sweep)
         self.ops.append(op)
         self.last_timed = self.cursor
         self.cursor += span
@@ -287,7 +289,11 @@ class Scenario:
                        | (shortest << 288) | (longest << 296))
             rec(REC_APB, op.cycle, payload)
         for cycle, first, data, _, result in self.result.road_beats:
-            rec(REC_ROAD, cycle, data | (first << 128) | (result.number << 136) | (result.last_cycle << 160))
+            payload = data | (first << 128) | (result.number << 136) | (result.last_cycle << 160)
+            if result.alternative is not None:
+                other = result.alternative.word
+                payload |= (1 << ROAD_HAS_OTHER) | (((other if first else other >> 128) & ((1 << 128) - 1)) << 192)
+            rec(REC_ROAD, cycle, payload)
         if self.figure:
             start, end, bins = self.figure
             rec(REC_FIGURE, 0, bins | (start << 32) | (end << 64))

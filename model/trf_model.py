@@ -24,7 +24,8 @@ MATCH_THRESHOLD_RESET = 5
 # RELEASES
 RELEASE_11 = "1.1"
 RELEASE_12 = "1.2"      # adds HODO_WINDOW.HODO_ONLY
-RELEASES = (RELEASE_11, RELEASE_12)
+RELEASE_13 = "1.3"      # adds the mask ring's check of run enable in cycle 2
+RELEASES = (RELEASE_11, RELEASE_12, RELEASE_13)
 HODO_ONLY = 1 << 2      # HODO_WINDOW bit, stored from release 1.2
 
 SLOPE_OFFSETS = (
@@ -47,6 +48,9 @@ RESET_DELAY = 3         # edges from a change of rst_n to the registers' reset o
 IDLE_ABANDON = IDLE_CYCLES + 2   # first beat after the last accepted one that finds an idle-closed bin
 IDLE_MARGIN = 3
 CONTROL_SPREAD = 90     # a timed run enable write lands somewhere in this many cycles
+RING_EMPTY_DELAY = 2    # cycles from a clear of run enable to the first copy that finds the ring emptied
+BOTH_MISSING = ((0, 1), (0, 1))     # hodoscope and calorimeter words of a copy, with their missing flags
+UNBOUNDED = 10**9
 
 # TOP REGISTERS
 ID = 0x000
@@ -98,6 +102,10 @@ def calo_address(outer, entry):
 
 def trigger_address(j):
     return TRIGGER_BASE + 4 * j
+
+
+def ring_rule(release):
+    return RELEASES.index(release) >= RELEASES.index(RELEASE_13)
 
 
 def history_depth(pkg=None):
@@ -345,6 +353,8 @@ class BinResult:
     overflow: int
     word: int
     ring_differs: bool = False
+    fired: list = None
+    alternative: object = None      # the other outcome of a copy that a swept clear of run enable may precede
 
 
 def evaluate_bin(fired, tables, regs, number, sob_cycle, last_cycle, first, hodo_field, calo_fields, missing):
@@ -489,6 +499,7 @@ class Access:
     window: tuple = None    # earliest and latest core cycle of the access
     not_ready: bool = False  # core ready is low: the access must fail
     uncertain: bool = False  # cut by a reset: its effect is unknown
+    ring_sweep: bool = False  # a clear of run enable whose landing against nearby copies gives two outcomes
     err: int = 0
     data: int = 0
     low: int = 0
@@ -517,6 +528,8 @@ class Block:
         if release not in RELEASES:
             raise ValueError(f"unknown release {release}")
         self.release = release
+        self.ring_rule = ring_rule(release)
+        self.sweeps = []
         self.depth = history_depth() if depth is None else depth
         self.tables = tables if tables is not None else Tables()
         self.result = Result()
@@ -539,6 +552,7 @@ class Block:
         self.ring = [None] * 4
         self.ring_kept = [None] * 4
         self.window = 0
+        self.run_start = None
         self.in_reset_until = -10**9
         self.held_until = -10**9
         if cycle is not None:
@@ -576,7 +590,8 @@ class Block:
         self.run_changes.append((cycle, value))
         if not value:
             self.run_was_clear = True
-            self.ring = [None] * 4
+            # The entries clear at the end of the cycle after the clear, so a copy in that cycle still finds them.
+            self.push(cycle + RING_EMPTY_DELAY, 0, ("empty", None))
 
     def mask(self, word):
         if word.cycle <= self.in_reset_until:
@@ -656,6 +671,7 @@ class Block:
             self.ring = [None] * 4
             self.ring_kept = [None] * 4
             self.window = 0
+            self.run_start = t
         number = self.bins_accepted
         self.bins_accepted += 1
         self.count("bins", None, 1, t, t + 6)
@@ -695,19 +711,26 @@ class Block:
 
     def finish(self, t, current):
         n = self.window
-        hodo_word, hodo_missing = self.take(self.ring, n, self.regs.skew_hodo)
-        calo_word, calo_missing = self.take(self.ring, n, self.regs.skew_calo)
+        taken = (self.take(self.ring, n, self.regs.skew_hodo), self.take(self.ring, n, self.regs.skew_calo))
         kept = (self.take(self.ring_kept, n, self.regs.skew_hodo), self.take(self.ring_kept, n, self.regs.skew_calo))
-        ring_differs = kept != ((hodo_word, hodo_missing), (calo_word, calo_missing))
+        ring_differs = kept != taken
+        if self.ring_rule and not self.run_at(t - 1):
+            taken = BOTH_MISSING    # run enable clear in cycle 2
         self.window += 1
         self.ring[self.window % 4] = None
         self.ring_kept[self.window % 4] = None
-        self.count("mask_missing", None, hodo_missing + calo_missing, t - 1, t + 8)
-        hodo = hodo_word & 0xFFFFFFFF
-        calo = ((calo_word >> 32) & 0xFFFFFFFF, (calo_word >> 64) & 0xFFFFFFFF)
-        result = evaluate_bin(current["fired"], self.tables, self.regs, current["number"], current["sob"],
-                              current["last"], current["first"], hodo, calo, (hodo_missing, calo_missing))
+        result = self.copy_result(current, taken)
         result.ring_differs = ring_differs
+        other = self.swept_outcome(t, taken, kept)
+        missing = result.hodo_missing + result.calo_missing
+        if other is None:
+            self.count("mask_missing", None, missing, t - 1, t + 8)
+        else:
+            result.alternative = self.copy_result(current, other)
+            other_missing = result.alternative.hodo_missing + result.alternative.calo_missing
+            # the count of the other outcome may or may not be added, so it raises only the upper bound
+            self.count("mask_missing", None, min(missing, other_missing), t - 1, t + 8)
+            self.count("mask_missing", None, abs(missing - other_missing), t - 1, UNBOUNDED)
         self.result.bins.append(result)
         c0 = current["last"]
         for p, part in enumerate(result.parts):
@@ -718,6 +741,32 @@ class Block:
             self.count("part_bins", p, 1, c0, c0 + 8)
         self.result.road_beats.append([c0 + ROAD_FIRST, 1, result.word & ((1 << 128) - 1), False, result])
         self.result.road_beats.append([c0 + ROAD_SECOND, 0, result.word >> 128, False, result])
+
+    def copy_result(self, current, fields):
+        (hodo_word, hodo_missing), (calo_word, calo_missing) = fields
+        hodo = hodo_word & 0xFFFFFFFF
+        calo = ((calo_word >> 32) & 0xFFFFFFFF, (calo_word >> 64) & 0xFFFFFFFF)
+        result = evaluate_bin(current["fired"], self.tables, self.regs, current["number"], current["sob"],
+                              current["last"], current["first"], hodo, calo, (hodo_missing, calo_missing))
+        result.fired = current["fired"]
+        return result
+
+    def swept_outcome(self, t, taken, kept):
+        # A swept clear that may land in cycle 2 of this bin or after it leaves two outcomes: both fields missing,
+        # or the fields of a ring that took every word up to cycle 2.
+        near = [(lo, hi) for lo, hi in self.sweeps if lo - 3 <= t - 1 <= hi + 1]
+        if not near:
+            return None
+        lo, hi = near[0]
+        if len(near) > 1 or any(self.run_start < c < lo for c, _ in self.run_changes):
+            self.hazard(t, "swept clear of run enable after another run enable change")
+            return None
+        if self.run_at(t - 1) and taken != kept:
+            self.hazard(t, "mask word dropped ahead of a swept clear of run enable")
+        if not lo <= t - 1 < hi:
+            return None
+        other = BOTH_MISSING if self.run_at(t - 1) else kept
+        return other if other != taken else None
 
     def access(self, event):
         event.epoch = self.epoch
@@ -844,6 +893,9 @@ class Block:
     def run(self, beats=(), masks=(), resets=(), accesses=()):
         self.pending = []
         self.sequence = 0
+        self.sweeps = [event.window or (event.cycle, event.cycle) for event in accesses
+                       if self.ring_rule and event.ring_sweep and event.write and event.address == CONTROL
+                       and not event.wdata & 1]
         for event in resets:
             self.push(event.cycle + RESET_DELAY, 0, ("reset", event))
         for event in accesses:
@@ -865,6 +917,8 @@ class Block:
                 self.beat(item)
             elif what == "finish":
                 self.finish(t, item)
+            elif what == "empty":
+                self.ring = [None] * 4
         if self.current is not None:
             rise = self.idle_rise(self.accepted_cycles[-1], 10**8)
             if rise is None:
@@ -942,10 +996,15 @@ class Block:
         after = self.run_at(hi + 1)
         if before == after:
             return
+        # With the ring rule a swept clear decides each nearby copy by itself (see swept_outcome), and a word's
+        # acceptance only matters to copies whose cycle 2 precedes the clear.
+        swept = event.ring_sweep and self.ring_rule and before and not after
         # only a hit_sob depends on run enable: a beat without one is ignored or accepted as its bin decides
         for beat in self.result.beats:
             if lo - 2 <= beat.cycle <= hi + 2 and beat.sob:
                 self.hazard(beat.cycle, "hit beat whose acceptance depends on the run enable write's timing")
+        if swept:
+            return
         for word in self.result.masks:
             if lo - 2 <= word.cycle <= hi + 2:
                 self.hazard(word.cycle, "mask word during a run enable change")

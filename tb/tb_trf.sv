@@ -26,6 +26,7 @@ module tb_trf;
   localparam int F_CHAIN = 10;
   localparam int F_PRESET = 11;
   localparam int F_SETTLE = 12;
+  localparam int ROAD_HAS_OTHER = 320;   // road record: bits 319:192 hold the beat of the bin's other outcome
 
   localparam int RELEASE_CYCLE = 12;
   localparam int PULSE_CYCLES = 3;
@@ -301,6 +302,16 @@ module tb_trf;
   int spacing_max = -1;
   int last_first_cycle = -1;
   logic [127:0] road_hold = '0;   // second beat of the last bin, 0 once a core reset has reached the registers
+  logic [1:0] road_open = 2'b11;  // outcomes of the bin that its first beat matched
+
+  function automatic string road_expected(input logic [511:0] expected, input logic [1:0] allowed);
+    string text;
+    text = "";
+    if (allowed[0]) text = $sformatf("%b %h", expected[128], expected[127:0]);
+    if (allowed[1] && expected[ROAD_HAS_OTHER])
+      text = {text, allowed[0] ? " or " : "", $sformatf("%b %h", expected[128], expected[319:192])};
+    return text;
+  endfunction
 
   always @(negedge clk) begin
     if (loaded && cycle > RELEASE_CYCLE + 4) begin
@@ -333,11 +344,18 @@ module tb_trf;
         end
         if (road_next < road_list.size() && rec_cycle(road_list[road_next]) == cycle) begin
           logic [511:0] expected;
+          logic [1:0] allowed;
+          logic [1:0] matched;
+          // a bin with two outcomes must give both beats of the same one
           expected = records[road_list[road_next]];
-          if (road_first !== expected[128] || road_data !== expected[127:0])
-            fail($sformatf("bin %0d beat %0d: road_first %b road_data %h, expected %b %h",
+          allowed = expected[128] ? 2'b11 : road_open;
+          matched = allowed & {expected[ROAD_HAS_OTHER] && road_data === expected[319:192],
+                               road_data === expected[127:0]};
+          if (road_first !== expected[128] || matched == 2'b00)
+            fail($sformatf("bin %0d beat %0d: road_first %b road_data %h, expected %s",
                            int'(expected[159:136]), expected[128] ? 0 : 1, road_first, road_data,
-                           expected[128], expected[127:0]));
+                           road_expected(expected, allowed)));
+          road_open = (road_first === expected[128] && matched != 2'b00) ? matched : 2'b11;
           road_next++;
         end else begin
           fail($sformatf("extra road beat: road_first %b road_data %h", road_first, road_data));

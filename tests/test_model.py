@@ -244,7 +244,78 @@ def test_missing_hodoscope_field_keeps_nothing():
 
 def test_unknown_release_is_refused():
     try:
-        m.Block(depth=2, release="1.3")
+        m.Block(depth=2, release="1.4")
     except ValueError:
         return
-    raise AssertionError("release 1.3 accepted")
+    raise AssertionError("release 1.4 accepted")
+
+
+# MASK RING AGAINST A CLEAR OF RUN ENABLE (release 1.3)
+
+RING_LAST = 100
+
+
+def ring_run(release, clear, window=None, sweep=False, skew=0):
+    # one bin ending in cycle 100 (and one ending in 80 at skew 1), a word in each of its cycles 0 to 3, and a clear
+    # of run enable in cycle `clear`
+    beats = [m.Beat(RING_LAST - 11 + b, int(b == 0), 0) for b in range(12)]
+    masks = [m.MaskWord(RING_LAST + c, (1 << c) | (0x10 << c) << 32) for c in range(4)]
+    if skew:
+        beats = [m.Beat(RING_LAST - 31 + b, int(b == 0), 0) for b in range(12)] + beats
+        masks.insert(0, m.MaskWord(RING_LAST - 19, 0x80 | 0x800 << 32))
+    accesses = [m.Access(10, 1, m.MASK_SKEW, skew), m.Access(20, 1, m.CONTROL, 1),
+                m.Access(clear, 1, m.CONTROL, 0, window=window, ring_sweep=sweep), m.Access(400, 0, m.MASK_MISSING)]
+    result, _ = m.simulate(beats, masks, (), accesses, depth=2, release=release)
+    return result, accesses[-1]
+
+
+def fields(r):
+    return (r.hodo_mask, r.calo_inner, r.hodo_missing, r.calo_missing)
+
+
+def test_clear_in_cycle_2_leaves_the_fields_missing():
+    # release 1.3 takes the fields only if run enable is still set in cycle 2
+    seen = {c: fields(ring_run(m.RELEASE_13, RING_LAST + c)[0].bins[0]) for c in (0, 1, 2, 3)}
+    assert seen == {0: (0, 0, 1, 1), 1: (0, 0, 1, 1), 2: (0, 0, 1, 1), 3: (0x4, 0x40, 0, 0)}
+    # releases 1.1 and 1.2 empty the ring only at the end of the cycle after the clear, so cycle 2 takes cycle 1's word
+    for release in (m.RELEASE_11, m.RELEASE_12):
+        seen = {c: fields(ring_run(release, RING_LAST + c)[0].bins[0]) for c in (1, 2, 3)}
+        assert seen == {1: (0, 0, 1, 1), 2: (0x2, 0x20, 0, 0), 3: (0x4, 0x40, 0, 0)}
+
+
+def test_clear_in_cycle_2_at_hodo_skew_1():
+    result, _ = ring_run(m.RELEASE_13, RING_LAST + 2, skew=1)
+    assert fields(result.bins[1]) == (0, 0, 1, 1)
+    result, _ = ring_run(m.RELEASE_12, RING_LAST + 2, skew=1)
+    assert fields(result.bins[1]) == (0x80, 0x20, 0, 0)
+    result, _ = ring_run(m.RELEASE_13, RING_LAST + 3, skew=1)
+    assert fields(result.bins[1]) == (0x80, 0x40, 0, 0)
+
+
+def test_clear_near_a_copy_is_a_hazard_unless_swept():
+    for release in m.RELEASES:
+        result, _ = ring_run(release, RING_LAST + 2, window=(RING_LAST - 1, RING_LAST + 6))
+        assert "mask copy during a run enable change" in [h[1] for h in result.hazards]
+        assert result.bins[0].alternative is None
+    result, _ = ring_run(m.RELEASE_12, RING_LAST + 2, window=(RING_LAST - 1, RING_LAST + 6), sweep=True)
+    assert "mask copy during a run enable change" in [h[1] for h in result.hazards]
+
+
+def test_swept_clear_gives_both_outcomes():
+    # landing in cycles -1 to 6 of the bin: cycle 2 or earlier leaves both fields missing, later takes cycle 2's word
+    for clear, nominal in ((RING_LAST + 2, (0, 0, 1, 1)), (RING_LAST + 3, (0x4, 0x40, 0, 0))):
+        result, read = ring_run(m.RELEASE_13, clear, window=(RING_LAST - 1, RING_LAST + 6), sweep=True)
+        r = result.bins[0]
+        assert result.hazards == []
+        assert {fields(r), fields(r.alternative)} == {(0, 0, 1, 1), (0x4, 0x40, 0, 0)} and fields(r) == nominal
+        assert (read.low, read.high) == (0, 2)
+
+
+def test_swept_clear_outside_cycle_2_has_one_outcome():
+    # the window ends in cycle 2, or starts in cycle 3
+    result, read = ring_run(m.RELEASE_13, RING_LAST, window=(RING_LAST - 5, RING_LAST + 2), sweep=True)
+    assert fields(result.bins[0]) == (0, 0, 1, 1) and result.bins[0].alternative is None
+    assert (read.low, read.high) == (2, 2) and result.hazards == []
+    result, read = ring_run(m.RELEASE_13, RING_LAST + 5, window=(RING_LAST + 3, RING_LAST + 10), sweep=True)
+    assert fields(result.bins[0]) == (0x4, 0x40, 0, 0) and result.bins[0].alternative is None
+    assert (read.low, read.high) == (0, 0) and result.hazards == []
