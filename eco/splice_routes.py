@@ -31,12 +31,35 @@ def layers(entry):
     return set(re.findall(r"(?:ROUTED|NEW) (\w+)", "\n".join(entry)))
 
 
+def markers_on(report, names):
+    """Router markers of the scratch layout that name a changed net; every other marker lies between held
+    wiring and pins, which the router cannot move."""
+    found, marker = [], None
+    for number, line in enumerate(open(report).read().splitlines(), 1):
+        text = line.strip()
+        if not text:
+            continue
+        if text.startswith("violation type:"):
+            marker = [text.split(":", 1)[1].strip(), []]
+        elif text.startswith("srcs:") and marker is not None:
+            marker[1] = [token[4:].replace("\\", "") for token in text.split()[1:] if token.startswith("net:")]
+        elif text.startswith("bbox =") and marker is not None:
+            hit = sorted(set(marker[1]) & names)
+            if hit:
+                found.append(f"{marker[0]} on {' '.join(hit)} at {text[len('bbox = '):]}")
+            marker = None
+        else:
+            raise ValueError(f"{report}:{number}: cannot read '{text}'")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True, help="DEF with the changed nets unrouted")
     parser.add_argument("--routed", required=True, help="the router's scratch DEF")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--layers", nargs="+", required=True, help="the ECO's metal layers")
+    parser.add_argument("--drc", required=True, help="the router's marker report of the scratch layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -63,6 +86,10 @@ def main():
         if outside:
             failures.append(f"{name}: routed on {' '.join(sorted(outside))}, outside the ECO's layers")
         patched_entries[key] = new
+    try:
+        failures += [f"router marker {marker}" for marker in markers_on(args.drc, set(names))]
+    except (OSError, ValueError) as error:
+        failures.append(str(error))
     if failures:
         for failure in failures:
             print(f"FAIL: {failure}")

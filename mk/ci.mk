@@ -14,11 +14,11 @@ ci-layout: ci-flow ci-equivalence ci-early ci-base-bench
 ci-tests:
 	SIM_BENCH=$(SIM_BENCH) THREADS=$(THREADS) $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-# The function checks run on release 1.2, the release 1.1 RTL with the ECO's patches, whose cases hold
-# release 1.1's behaviour with HODO_ONLY clear. The release 1.1 RTL keeps its own bench run.
+# The function checks run on release 1.3, the release 1.1 RTL with the ECOs' patches. The release 1.1 RTL
+# keeps its own bench run.
 ci-function: $(ECO_SRC)/applied
 	signoff run signoff/trf_part_eco.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_part_eco-function
-	signoff run signoff/trf_top_eco.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top_eco-function
+	signoff run signoff/trf_top_ring.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trf_top_ring-function
 
 ci-base-bench:
 	signoff run signoff/trf_part.toml -j 2 --only lock,design,bench --out $(CI_OUT)/trf_part-bench

@@ -1,12 +1,15 @@
-# RELEASE 1.2: METAL-ONLY ECO ON THE RELEASE 1.1 LAYOUT
+# RELEASE 1.3: METAL-ONLY ECOS ON THE RELEASE 1.1 LAYOUT
 # The frozen design's sources and scripts stay as they are, so that the rules above rebuild the release
-# 1.1 database. The ECO starts from that database and writes only under build/eco. Its RTL and bench are
-# the committed sources with the patches of eco/ applied, in a copy under build/eco/src.
+# 1.1 database. Release 1.2 changed the partition's metal and kept the top's layout; release 1.3 keeps that
+# partition and changes the top's metal. Both ECOs start from the release 1.1 databases and write only
+# under build/eco. Their RTL is the committed sources with the patches of eco/ applied, in a copy under
+# build/eco/src.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_PART := $(ECO)/trf_part
 ECO_TOP := $(ECO)/trf_top
+ECO_BASE_12 := $(ECO)/base-1.2
 ECO_PARASITICS := $(ECO)/parasitics
 ECO_SIGNOFF := $(ECO)/signoff
 ECO_CHECKS := $(ECO)/checks
@@ -46,7 +49,8 @@ ifndef ECO_CHECKING
 
 # BASE
 # The metal is drawn only over the released masks: every ECO step stops unless both rebuilt release 1.1
-# GDS files have the checksums of the release 1.1 list.
+# GDS files have the checksums of the release 1.1 list, and the top's ECO also stops unless the rebuilt
+# release 1.2 partition and top have those of the release 1.2 list.
 $(ECO)/stamps/base.inputs: $(PART)/final/trf_part.gds $(TOP)/final/trf_top.gds FORCE
 	$(call hash_inputs,$@,$(PART)/final/trf_part.gds $(TOP)/final/trf_top.gds doc/handoff-1.1.sha256 scripts/base_gate.py,)
 
@@ -57,34 +61,42 @@ $(ECO)/base.pass: $(ECO)/stamps/base.inputs
 
 eco-base: $(ECO)/base.pass
 
-# PARTITION
+# METAL-ONLY ECO OF A LEVEL
 # Spares connected on the routed, filled release database, the changed nets routed alone on the ECO's
 # layers with every other net held, their routes put into the patched DEF, and fill redrawn along them.
-eco_run = mkdir -p $(ECO_PART)/logs && FLOW_BLOCK=trf_part FLOW_DIR=$(ECO_PART) ECO_DIR=$(ECO_PART) \
-  ECO_BASE=$(PART)/6_1_eco.odb ECO_LAYERS="$(ECO_LAYERS)" FLOW_OUTLINE=$(OUTLINE) FLOW_SDC=constraints/trf_part.func.sdc \
-  $(PNR_RUN) -log $(ECO_PART)/logs/$1.log eco/trf_part_$1.tcl > /dev/null || { tail -20 $(ECO_PART)/logs/$1.log; exit 1; }
+# $(call eco_run,level,step,script)
+eco_run = mkdir -p $(ECO)/$1/logs && FLOW_BLOCK=$1 FLOW_DIR=$(ECO)/$1 ECO_DIR=$(ECO)/$1 \
+  ECO_BASE=$(BUILD)/$1/6_1_eco.odb ECO_LAYERS="$(ECO_LAYERS)" FLOW_OUTLINE=$(OUTLINE) FLOW_SDC=constraints/$1.func.sdc \
+  PART_VIEWS=$(ECO_PART)/views $(PNR_RUN) -log $(ECO)/$1/logs/$2.log $3 > /dev/null || { tail -20 $(ECO)/$1/logs/$2.log; exit 1; }
 
-$(ECO_PART)/stamps/patch.inputs: $(ECO)/base.pass FORCE
-	$(call hash_inputs,$@,$(ECO)/base.pass $(PART)/6_1_eco.odb eco/trf_part_patch.tcl $(FLOW_SCRIPTS) $(trf_part_BLOCK),$(TOOLS_SEEN))
+# $(call eco_level_rules,level,gate,lefs)
+define eco_level_rules
+$(ECO)/$1/stamps/patch.inputs: $2 FORCE
+	$$(call hash_inputs,$$@,$2 $(BUILD)/$1/6_1_eco.odb eco/$1_patch.tcl eco/patch_lib.tcl $$(FLOW_SCRIPTS) $$($1_BLOCK),$$(TOOLS_SEEN))
 
-$(ECO_PART)/scratch.def: $(ECO_PART)/stamps/patch.inputs
-	$(call eco_run,patch)
+$(ECO)/$1/scratch.def: $(ECO)/$1/stamps/patch.inputs
+	$$(call eco_run,$1,patch,eco/$1_patch.tcl)
 
-$(ECO_PART)/stamps/route.inputs: $(ECO_PART)/scratch.def FORCE
-	$(call hash_inputs,$@,$(ECO_PART)/scratch.def eco/trf_part_route.tcl,$(ECO_LAYERS) $(TOOLS_SEEN))
+$(ECO)/$1/stamps/route.inputs: $(ECO)/$1/scratch.def FORCE
+	$$(call hash_inputs,$$@,$(ECO)/$1/scratch.def eco/route.tcl $3 $$(FLOW_SCRIPTS) $$($1_BLOCK),$$(ECO_LAYERS) $$(TOOLS_SEEN))
 
-$(ECO_PART)/routed.def: $(ECO_PART)/stamps/route.inputs
-	$(call eco_run,route)
+$(ECO)/$1/routed.def: $(ECO)/$1/stamps/route.inputs
+	$$(call eco_run,$1,route,eco/route.tcl)
 
-$(ECO_PART)/eco.def: $(ECO_PART)/routed.def eco/splice_routes.py
-	$(PYTHON) eco/splice_routes.py --patched $(ECO_PART)/patch.def --routed $(ECO_PART)/routed.def \
-	  --nets $(ECO_PART)/changed_nets.txt --layers $(ECO_LAYERS) --out $@
+$(ECO)/$1/eco.def: $(ECO)/$1/routed.def eco/splice_routes.py
+	$$(PYTHON) eco/splice_routes.py --patched $(ECO)/$1/patch.def --routed $(ECO)/$1/routed.def \
+	  --nets $(ECO)/$1/changed_nets.txt --layers $$(ECO_LAYERS) --drc $(ECO)/$1/route_drc.rpt --out $$@
 
-$(ECO_PART)/stamps/fill.inputs: $(ECO_PART)/eco.def FORCE
-	$(call hash_inputs,$@,$(ECO_PART)/eco.def eco/trf_part_fill.tcl $(FILL_INPUTS) $(FLOW_SCRIPTS) $(trf_part_BLOCK),$(ECO_LAYERS) $(TOOLS_SEEN))
+$(ECO)/$1/stamps/fill.inputs: $(ECO)/$1/eco.def FORCE
+	$$(call hash_inputs,$$@,$(ECO)/$1/eco.def eco/fill.tcl $3 $$(FILL_INPUTS) $$(FLOW_SCRIPTS) $$($1_BLOCK),$$(ECO_LAYERS) $$(TOOLS_SEEN))
 
-$(ECO_PART)/final/trf_part.def: $(ECO_PART)/stamps/fill.inputs
-	$(call eco_run,fill)
+$(ECO)/$1/final/$1.def: $(ECO)/$1/stamps/fill.inputs
+	$$(call eco_run,$1,fill,eco/fill.tcl)
+endef
+
+# PARTITION
+# The change of release 1.2.
+$(eval $(call eco_level_rules,trf_part,$(ECO)/base.pass,))
 
 $(ECO_PART)/final/trf_part.gds: $(ECO_PART)/final/trf_part.def scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$< \
@@ -114,27 +126,40 @@ $(ECO_PART)/views/trf_part.lef: $(ECO_PART)/stamps/views.inputs
 
 eco-views: $(ECO_PART)/views/trf_part.lef
 
+# RELEASE 1.2 TOP
+# Release 1.2 kept the top's release 1.1 layout and merged its GDS again with the ECO partition's. That
+# GDS is rebuilt here only to gate the top's ECO and to compare its masks with.
+# $(call merge_top_gds,def,out,log)
+merge_top_gds = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$1 \
+  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(ECO_PART)/views/trf_part.lef" \
+  -rd gds="$(CELL_GDS) $(SRAM_DIR)/gds/$(SRAM_256).gds $(ECO_PART)/final/trf_part.gds" \
+  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd out=$2 > $3 2>&1 || { tail -20 $3; exit 1; }
+
+$(ECO_BASE_12)/trf_top.gds: $(TOP)/final/trf_top.def $(ECO_PART)/final/trf_part.gds $(ECO_PART)/views/trf_part.lef
+	mkdir -p $(ECO_BASE_12)
+	$(call merge_top_gds,$<,$@,$(ECO_BASE_12)/gds.log)
+
+$(ECO)/stamps/base-1.2.inputs: $(ECO_BASE_12)/trf_top.gds FORCE
+	$(call hash_inputs,$@,$(ECO_PART)/final/trf_part.gds $(ECO_BASE_12)/trf_top.gds doc/handoff-1.2.sha256 scripts/base_gate.py,)
+
+$(ECO)/base-1.2.pass: $(ECO)/stamps/base-1.2.inputs
+	$(PYTHON) scripts/base_gate.py --list doc/handoff-1.2.sha256 \
+	  --file trf_part.gds=$(ECO_PART)/final/trf_part.gds --file trf_top.gds=$(ECO_BASE_12)/trf_top.gds
+	touch $@
+
 # TOP
-# The release's layout kept as it is: its database, DEF and netlist are copied, and its GDS is merged
-# again with the ECO partition's GDS.
-$(ECO_TOP)/final/trf_top.def: $(ECO)/base.pass $(TOP)/final/trf_top.def $(TOP)/final/trf_top.v $(TOP)/6_1_eco.odb
-	mkdir -p $(ECO_TOP)/final $(ECO_TOP)/logs
-	cp $(TOP)/6_1_eco.odb $(ECO_TOP)/6_1_eco.odb
-	cp $(TOP)/final/trf_top.v $(ECO_TOP)/final/trf_top.v
-	cp $(TOP)/final/trf_top.def $@
+# The change of release 1.3, on the release 1.1 top database, which release 1.2 kept, with the release 1.2
+# partition's views.
+$(eval $(call eco_level_rules,trf_top,$(ECO)/base-1.2.pass,$(ECO_PART)/views/trf_part.lef))
 
 $(ECO_TOP)/final/trf_top.gds: $(ECO_TOP)/final/trf_top.def $(ECO_PART)/final/trf_part.gds $(ECO_PART)/views/trf_part.lef
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$< \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_256).lef $(ECO_PART)/views/trf_part.lef" \
-	  -rd gds="$(CELL_GDS) $(SRAM_DIR)/gds/$(SRAM_256).gds $(ECO_PART)/final/trf_part.gds" \
-	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd out=$@ > $(ECO_TOP)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
+	$(call merge_top_gds,$<,$@,$(ECO_TOP)/logs/gds.log)
 
 eco-top: $(ECO_TOP)/final/trf_top.gds
 
 eco-build: eco-part eco-views eco-top eco-synth
 
-# HAND-OFF OF RELEASE 1.2
+# HAND-OFF OF RELEASE 1.3
 # The collection of make handoff, from the ECO's layouts: the top's views again with the new partition
 # views, the derated views of both levels, the constraints as the timer writes them back and the
 # parasitics, each on the ECO's own extraction with fill.
@@ -192,7 +217,7 @@ eco-handoff: $(ECO_TOP)/views/trf_top.lef $(ECO_HANDOFF_LIBS)
 	  || echo "handoff: the clock-trunk report shows a miss, which signoff/pending lists"
 	cat $(HANDOFF)/clock_trunks.txt
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files of release 1.2 in $(HANDOFF)"
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files of release 1.3 in $(HANDOFF)"
 
 handoff: eco-handoff
 
@@ -200,7 +225,7 @@ handoff: eco-handoff
 # Each level's ECO configuration, the partition first, since the top's levels check reads its report.
 eco-signoff: eco-build
 	signoff run signoff/trf_part_eco.toml --out $(ECO_SIGNOFF)/trf_part $(SIGNOFF_ARGS)
-	signoff run signoff/trf_top_eco.toml --out $(ECO_SIGNOFF)/trf_top $(SIGNOFF_ARGS)
+	signoff run signoff/trf_top_ring.toml --out $(ECO_SIGNOFF)/trf_top $(SIGNOFF_ARGS)
 
 endif
 
@@ -211,7 +236,7 @@ ECO_OWN_CHECKS := $(filter-out check-xprop check-sram-pins,$(OWN_CHECKS))
 
 eco-checks: eco-build
 	$(ECO_MAKE) parasitics parasitics-bare
-	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-masks check-top-kept eco-xprop eco-sram-pins
+	@$(ECO_MAKE) -k $(ECO_OWN_CHECKS) check-masks eco-xprop eco-sram-pins
 
 .PHONY: eco-xprop eco-sram-pins
 eco-xprop: $(ECO_SRC)/applied
@@ -231,23 +256,17 @@ eco-sram-pins: $(ECO_SRC)/applied
 	@$(PYTHON) scripts/sram_pins.py --run "$(SIM_BENCH)" --name eco_sram_pins --work $(ECO_CHECKS)/sram_pins \
 	  --rtl $(ECO_SRC)/rtl --cases tests/cases/eco --test corereset --test registers
 
-# MASKS AGAINST THE RELEASE
+# MASKS AGAINST THE RELEASES
 # Layer by layer and datatype by datatype: every base layer unchanged, and the metal and via layers that
-# differ are the changed masks, all within the ECO's layer set.
+# differ are the changed masks, all within the ECO's layer set. Each level is compared with release 1.1,
+# and the top also with release 1.2.
 check-masks:
 	@mkdir -p $(ECO_CHECKS)
-	@$(PYTHON_EXE) scripts/mask_compare.py --before $(PART)/final/trf_part.gds --after $(ECO_PART)/final/trf_part.gds \
-	  --top trf_part --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_part.txt; part=$$?; \
+	@status=0; \
+	$(PYTHON_EXE) scripts/mask_compare.py --before $(PART)/final/trf_part.gds --after $(ECO_PART)/final/trf_part.gds \
+	  --top trf_part --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_part.txt || status=1; \
 	$(PYTHON_EXE) scripts/mask_compare.py --before $(TOP)/final/trf_top.gds --after $(ECO_TOP)/final/trf_top.gds \
-	  --top trf_top --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_top.txt; exit $$(( part || $$? ))
-
-# THE TOP KEPT
-# The top's DEF, netlist and database of release 1.2 are those of release 1.1, byte for byte.
-.PHONY: check-top-kept
-check-top-kept:
-	@status=0; for file in final/trf_top.def final/trf_top.v 6_1_eco.odb; do \
-	  cmp -s $(TOP)/$$file $(ECO_TOP)/$$file || { echo "FAIL: $(ECO_TOP)/$$file differs from $(TOP)/$$file"; status=1; }; \
-	done; \
-	if [ $$status = 0 ]; then echo "CHECK top_kept PASS DEF,netlist,database same_as_release_1.1"; \
-	else echo "CHECK top_kept FAIL see_above same_as_release_1.1"; fi; exit $$status
-
+	  --top trf_top --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_top.txt || status=1; \
+	$(PYTHON_EXE) scripts/mask_compare.py --before $(ECO_BASE_12)/trf_top.gds --after $(ECO_TOP)/final/trf_top.gds \
+	  --top trf_top --allow $(ECO_MASKS) --report $(ECO_CHECKS)/masks_trf_top_1.2.txt || status=1; \
+	exit $$status

@@ -1,7 +1,9 @@
 # ROUTING OF THE CHANGED NETS
 # The scratch layout holds every other net as special wiring and has no fill, so the router places
 # only the changed nets, on the ECO's layers.
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) [glob $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef]] {
+source flow/stages/start.tcl
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $macro_lefs] {
   read_lef $lef
 }
 read_def [file join $::env(ECO_DIR) scratch.def]

@@ -78,15 +78,11 @@ from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
 
-# RELEASE 1.2
-# The top keeps its release 1.1 layout: its DEF, database and netlist are copied and only its GDS is
-# merged again with the ECO partition's. Sign-off refuses a start DEF equal to the final one, so the
-# table starts from the release netlist, and the own check check-top-kept holds the DEF to the
-# release's byte for byte.
 [frozen]
-start = "build/trf_top/final/trf_top.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the top keeps its release 1.1 layout and database; its GDS is merged again with the ECO partition's"
+start = "build/trf_top/final/trf_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is the release 1.2 masks with new wires to spare cells at the top; release 1.2 kept the top's release 1.1 layout, every net that the change touches runs on Metal1 to Metal3 there, so the new wires and the fill redrawn along them stay on Metal1 to Metal3 with Via1 and Via2, and every layer above is kept"
 
 [[goal]]
 figure = "cells_added"
@@ -97,5 +93,20 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "cells_resized"
 max = 0
+
+# Mutants of the lines that the ECO changed, planted in its RTL patch
+[[fault]]
+patch = "tests/faults/eco_ring_calo_ungated.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_ring_hodo_ungated.patch"
+build = "make eco-sources"
+fails = "bench"
