@@ -17,7 +17,7 @@ ECO_CHECKS := $(ECO)/checks
 ECO_LAYERS := Metal1 Metal2 Metal3
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 
-.PHONY: eco-sources eco-base eco-synth eco-part eco-top eco-build eco-views eco-signoff eco-checks eco-handoff \
+.PHONY: eco-sources eco-base eco-synth eco-part eco-top eco-build eco-views eco-signoff eco-checks eco-handoff eco-picture \
   check-masks
 
 # PATCHED SOURCES
@@ -156,6 +156,15 @@ $(ECO_TOP)/final/trf_top.gds: $(ECO_TOP)/final/trf_top.def $(ECO_PART)/final/trf
 	$(call merge_top_gds,$<,$@,$(ECO_TOP)/logs/gds.log)
 
 eco-top: $(ECO_TOP)/final/trf_top.gds
+
+# PICTURE OF THE TOP'S ECO
+# The new wires of the top, from its final DEF, with the changed nets highlighted.
+doc/images/trf_top_eco.png: $(ECO_TOP)/final/trf_top.def scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_LEFS="$(ECO_TOP_LEFS)" ECO_NETS=$(ECO_TOP)/changed_nets.txt \
+	  FLOW_IMAGE=$@ openroad -no_init -no_splash -gui -exit scripts/eco_picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/picture.log; exit 1; }
+
+eco-picture: doc/images/trf_top_eco.png
 
 eco-build: eco-part eco-views eco-top eco-synth
 
