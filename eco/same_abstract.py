@@ -7,7 +7,8 @@ def blocks(path):
     text = open(path).read()
     macro = text[text.index("\nMACRO "):]
     pins = {}
-    for match in re.finditer(r"\n  PIN (\S+)\n(.*?)\n  END \1\n", macro, re.S):
+    # The newline after each END is left to the next PIN, so that pins written back to back all match.
+    for match in re.finditer(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)", macro, re.S):
         lines = [line.strip() for line in match.group(2).split("\n")]
         # A supply pin read back from DEF carries its direction, which the database left unset.
         if re.search(r"USE (POWER|GROUND)", match.group(2)):

@@ -179,13 +179,15 @@ $(ECO)/stamps/parasitics.inputs: $(ECO_TOP)/final/trf_top.gds FORCE
 	$(ECO_MAKE) parasitics
 	$(call hash_inputs,$@,$(foreach level,trf_part trf_top,$(foreach corner,$(VIEW_CORNERS),$(ECO_PARASITICS)/$(level)/filled/$(corner).spef)),)
 
-$(ECO_TOP)/views/trf_top.lef: $(ECO)/stamps/parasitics.inputs
+# The top's abstract must equal release 1.1's, since the ECO moves no pin, cell or block.
+$(ECO_TOP)/views/trf_top.lef: $(ECO)/stamps/parasitics.inputs $(TOP_VIEWS)/trf_top.lef
 	for corner in $(VIEW_CORNERS); do \
 	  TRF_CORNER=$$corner VIEW_SPEF=$(ECO_PARASITICS)/trf_top/filled/$$corner.spef $(ECO_VIEW_VARIABLES) \
 	  FLOW_BLOCK=trf_top FLOW_DIR=$(ECO_TOP) FLOW_SDC=constraints/trf_top.func.sdc \
 	  $(PNR_RUN) -log $(ECO_TOP)/logs/abstract_$$corner.log flow/stages/abstract.tcl > /dev/null \
 	  || { tail -20 $(ECO_TOP)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) eco/same_abstract.py $@ $(TOP_VIEWS)/trf_top.lef || { rm -f $@; exit 1; }
 
 # $(call eco_handoff_view_rules,level,folder,corner)
 define eco_handoff_view_rules
