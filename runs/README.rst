@@ -6,9 +6,10 @@ the others are listed here only. Timing is the flow's own at the last stage reac
 TNS at the slow corner, hold WNS at the fast corner, on extracted wires where the run reached the
 ECO stage and on global routes otherwise. Overflow is the global router's count of tracks over
 capacity at the end (at the first routes in brackets). DRC is the router's marker count after
-detailed routing. Cell area excludes fill and macros. ``eco-1`` is ``part-14`` with the release 1.2 ECO;
-its timing is the flow's reading on the project's extraction with fill, and its DRC the router's
-markers on the nets that the ECO routed.
+detailed routing. Cell area excludes fill and macros. ``eco-1`` is ``part-14`` with the release 1.2 ECO
+and ``eco-2`` is ``top-28`` with the release 1.3 ECO. Their timing is the flow's reading on the
+project's extraction with fill (``eco-2``'s the flat reading of both levels), and their DRC the
+router's markers on the nets that the ECO routed.
 
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 Run      Level  Stage reached     WNS (ns)   TNS (ns)    Hold (ns)  Overflow           DRC    Cell area
@@ -57,6 +58,7 @@ top-27   top    ECO (stopped)     --         --          --         --          
 top-28   top    GDS               +0.106     0           +0.053     --                 0      525,461
 top-29   top    GDS               +0.081     0           +0.077     --                 0      513,350
 eco-1    part   metal-only ECO    +1.066     0           +0.087     --                 0      555,183
+eco-2    top    metal-only ECO    +0.164     0           +0.032     --                 0      525,461
 =======  =====  ================  =========  ==========  =========  =================  =====  ===========
 
 After ``top-8`` the top went back to the settings of ``top-7`` and was built again; every report
@@ -137,3 +139,4 @@ Records
 - ``top-shift-scene.rst``: why the flow's shift scene at the top reads setup about -30 ns where sign-off passes, and what the repairs of release 1.1 did there.
 - ``eco-1.rst``: eco-1, the release 1.2 metal-only ECO on part-14 with top-28 kept: spares, nets on Metal1 to Metal3, routes with every other net held, masks, port timing, sign-off and own checks.
 - ``release-1.2.rst``: the release 1.2 run, the ECO built on the rebuilt release 1.1 base, sign-off, own checks, hand-off views and release bars.
+- ``eco-2.rst``: eco-2, the release 1.3 metal-only ECO of top-28 on the release 1.2 masks: the release 1.2 gate, the netlist change, the spare choices and their router markers, a copy of run_sampled, timing, sign-off and own checks.

@@ -79,3 +79,24 @@ trf_top_eco,setup_slack_ns,0.15869
 trf_top_eco,synth_cells,9488
 trf_top_eco,timed_endpoints,23507
 trf_top_eco,wire_length_um,2.97355e+06
+trf_top_ring,bench_cycles,48418
+trf_top_ring,bench_cycles_per_bin,16
+trf_top_ring,bench_road_latency_cycles,53
+trf_top_ring,bench_road_latency_spread_cycles,0
+trf_top_ring,bench_roads_tested_per_bin,512
+trf_top_ring,bench_traffic_end_ns,335823
+trf_top_ring,bench_traffic_start_ns,332738
+trf_top_ring,cell_area_um2,525461
+trf_top_ring,core_area_um2,6.37455e+06
+trf_top_ring,die_area_um2,6.43555e+06
+trf_top_ring,excepted_endpoints,2346
+trf_top_ring,exceptions,12
+trf_top_ring,hold_slack_ns,0.053263
+trf_top_ring,max_delays_ns,27.14
+trf_top_ring,multicycles,3
+trf_top_ring,period_ns,7.14
+trf_top_ring,power_mw,35.6966
+trf_top_ring,setup_slack_ns,0.15869
+trf_top_ring,synth_cells,9495
+trf_top_ring,timed_endpoints,23513
+trf_top_ring,wire_length_um,2.97496e+06
