@@ -326,3 +326,69 @@ release run ran them within ``make own-checks``.
        idle and reads it back (4 on release 1.2, 0 on 1.1).
      - The release 1.2 bench's ``registers`` run, and the top's ``frozen``
        check, which keeps its netlist and logic.
+
+Failing cases of the release 1.3 change
+---------------------------------------
+
+Release 1.3 mends the mask ring's read against a clear of run enable by a
+metal-only ECO of the top. Each case below is covered by a test, a gate of
+the ECO's make rules or a check of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 33 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A run-enable gate one cycle ahead of the state that it clears. The
+       ring refused the word of the first cycle with run enable clear, but
+       a copy in that cycle still read the entries, which cleared only at
+       its end.
+     - Serious
+     - Both present terms are qualified with ``run_sampled``. Bin
+       acceptance and the start flag read ``run_sampled`` in the same cycle
+       as the state that they change.
+     - The ring sweeps of the ``masks`` run, which fail on the release 1.2
+       RTL, and the faults ``eco_ring_hodo_ungated`` and
+       ``eco_ring_calo_ungated``.
+   * - A cycle-exact case whose input the bench times only within a window.
+       A sweep that moves the bin one cycle a run can still skip the one
+       cycle that shows the fault, since the write's landing moves with
+       the ``pclk`` phase, and then passes on the faulty RTL.
+     - Serious
+     - The writes of a sweep are due 1000 core cycles (357 ``pclk`` cycles)
+       apart, so all land alike, and the bins cover the whole landing
+       window. Each swept bin allows either outcome of the rule, the same
+       for both beats.
+     - The generator's check of each sweep, the short-sweep case of
+       ``tests/test_cases_current.py``, and the ``masks`` run failing on
+       the release 1.2 RTL.
+   * - The ECO's new load on the ring's critical paths. The path from
+       ``start`` through ``stale_copy`` had 0.23 ns of setup slack at the
+       slow corner, and ``run_sampled``, 500 um from the nearest spares,
+       drives bin, slice and counter paths with about 0.3 ns. A branch of
+       ``run_sampled`` to the spares gave -0.549 ns (flat, with fill).
+     - Serious
+     - The gates sit on the ``start_recent`` input of the same OR, whose
+       path had 1.46 ns, and a spare flip-flop beside them registers run
+       enable as ``run_sampled`` does, from a copy of ``run_enable`` with
+       3.3 ns of slack, so ``run_sampled`` takes no new load.
+     - Sign-off's ``slack``, ``rtl`` and ``equiv`` checks of
+       ``trf_top_ring`` and the own flat timing with fill (+0.164 ns, as in
+       release 1.2).
+   * - A change to the scripts that both levels' ECOs share moves the
+       release 1.2 partition's routes, so that release 1.3 no longer holds
+       the release 1.2 partition.
+     - Serious
+     - The top's ECO starts only if the rebuilt release 1.2 partition GDS
+       and top GDS have the release 1.2 list's checksums.
+     - ``scripts/base_gate.py`` on the release 1.2 list, which stopped the
+       build once, when every net of one pin was held as special wiring.
+   * - A router marker on a changed net among the tens of thousands that
+       the held wiring gives in the scratch layout.
+     - Serious
+     - The splice step fails on any marker that names a changed net.
+     - ``tests/test_splice_markers.py``, and the splice lines of both
+       levels in the release 1.3 build.

@@ -7,9 +7,11 @@ say what the block needs from the chip and what comes with it. The figures
 are read from the layouts of ``part-14`` and ``top-28`` as the release run of
 release 1.1 built them (*Semois-TRF release 1.1*), unless another run is
 named. Release 1.2 keeps those layouts and adds a metal-only ECO inside the
-partitions on Metal1 to Metal3 (*Semois-TRF release 1.2*). Its pins,
-outline, abstracts, placement, power grid, clock tree and every base layer
-are those of release 1.1; its GDS, netlist, views and parasitics are new.
+partitions on Metal1 to Metal3 (*Semois-TRF release 1.2*). Release 1.3 keeps
+release 1.2 and adds a metal-only ECO of the top's own logic on the same
+layers (*Semois-TRF release 1.3*). Its pins, outline, abstracts, placement,
+power grid, clock tree and every base layer are those of release 1.1; its
+GDS, netlists, views and parasitics are new.
 
 Outline
 -------
@@ -447,9 +449,10 @@ boundary. Every flip-flop is a scan flip-flop, and every clock gate is
 enabled by ``scan_en``. The SRAMs and the spare flip-flops (see Spare cells)
 are not on the chains.
 
-In release 1.2 the ``HODO_ONLY`` register of each partition is a spare
-flip-flop off the chains, so the register and the five gates round it are
-logic that scan does not test (*Semois-TRF specification*, Clocks, clock gating and
+The ``HODO_ONLY`` register of each partition (from release 1.2) and the
+top's copy of ``run_sampled`` for the mask ring (from release 1.3) are spare
+flip-flops off the chains, so they and the gates round them are logic that
+scan does not test (*Semois-TRF specification*, Clocks, clock gating and
 scan). The chains and their lengths are those of release 1.1.
 
 .. list-table::
@@ -530,8 +533,10 @@ connects one. A spare flip-flop that an ECO uses stays off the scan chains.
 
 Release 1.2 used six spares of each partition: in group 19 the flip-flop,
 an inverter, a NAND2 and the multiplexer, and in group 17 an inverter and the
-``a21oi`` (*Semois-TRF release 1.2*). A metal-only ECO inside a partition
-runs as that one does (``mk/eco.mk``, ``eco/``):
+``a21oi`` (*Semois-TRF release 1.2*). Release 1.3 used three spares of the
+top's group 10: the flip-flop, an inverter and a NAND2 (*Semois-TRF release
+1.3*). A metal-only ECO runs at either level as those do (``mk/eco.mk``,
+``eco/``):
 
 1. ``make spares-near LEVEL=trf_part KIND=nand2 AT="120.5 340.0" COUNT=4``
    reads the level's last database (``6_1_eco.odb``) and lists the free
@@ -543,12 +548,14 @@ runs as that one does (``mk/eco.mk``, ``eco/``):
 3. A script on the routed, filled database takes the spares' inputs off
    their tie nets and connects them. Every net that gains or loses a pin is
    routed again whole, alone, in a scratch layout where every other net is
-   special wiring, and the routes go into the patched DEF. No repair,
-   placement or filler step runs.
+   special wiring, and the routes go into the patched DEF, unless the
+   router left a marker on a changed net. No repair, placement or filler
+   step runs.
 4. Fill is taken out and drawn again only on the ECO's layers, along the
    new wires.
-5. The partition's views come from its extraction with fill. The top keeps
-   its layout, and its GDS is merged again with the new partition GDS.
+5. A partition's views come from its extraction with fill, and the top is
+   timed with them. The top's GDS is merged again with the new partition
+   GDS.
 6. Sign-off's frozen check and the own mask comparison (``make
    check-masks``) show that only the ECO's metal and via layers changed.
 
@@ -607,8 +614,9 @@ views back.
 
 ``make handoff`` writes ``SHA256SUMS`` over every other file of the
 collection, and ``make handoff-readback`` checks the collection against it
-before it reads the views back. The checksums of release 1.2 are listed in
-*Semois-TRF release 1.2*, Views, and in ``doc/handoff-1.2.sha256``, those of
+before it reads the views back. The checksums of release 1.3 are listed in
+*Semois-TRF release 1.3*, Views, and in ``doc/handoff-1.3.sha256``, those of
+release 1.2 in *Semois-TRF release 1.2* and ``doc/handoff-1.2.sha256``, those of
 release 1.1 in *Semois-TRF release 1.1* and ``doc/handoff-1.1.sha256``, and
 those of release 1.0 in *Semois-TRF release 1.0* and
 ``doc/handoff-1.0.sha256``, each copied from its release collection.
@@ -749,10 +757,14 @@ cells out, or their arcs are derated twice.
 Open items
 ----------
 
-Release 1.2 gives SIGNOFF PASS at both levels on its ECO configurations
-with the kit's density rules judged, passes ``signoff run --release`` at
-both, and passes every own check on the ECO layout, the mask comparison
-among them (*Semois-TRF release 1.2*). These items remain open:
+Release 1.3 gives SIGNOFF PASS at both levels on its ECO configurations
+with the kit's density rules judged, and passes every own check on the ECO
+layouts, the mask comparison among them (*Semois-TRF release 1.3*). These
+items remain open:
+
+- The release bars (``signoff run --release``) were not run on release 1.3,
+  and no release run from a clean checkout was made. Release 1.2 passed
+  them.
 
 - The equivalence check of the placed partition passes with
   ``test_mode`` held at 0 and held at 1. With ``test_mode`` free it ends
@@ -760,7 +772,7 @@ among them (*Semois-TRF release 1.2*). These items remain open:
   not checked (*Team tools*, Equivalence).
 - Timing at the pads of a chip was not run.
 - Scan does not test each partition's ``HODO_ONLY`` register or its five
-  gates (see Test).
+  gates, nor the top's copy of ``run_sampled`` or its two gates (see Test).
 - The kit's own deck was not run outside sign-off on the release GDS. On the
   GDS of ``top-16`` it marked 3,072 off-grid shapes, all on Metal1 pin
   shapes inside the kit's SRAM macros (``runs/closure-part-8-top-16.rst``).

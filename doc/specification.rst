@@ -680,6 +680,11 @@ the best four (``spare_g17_inv_0``, ``spare_g17_a21oi_0``). Their fan-in
 flip-flops and the best-four and answer registers that they feed stay on
 their chains.
 
+From release 1.3 the top's spare flip-flop ``spare_g10_flop_0`` holds a copy
+of ``run_sampled`` for the mask ring's read, and it is off the chains too.
+Scan does not test it, the branch of ``u_cfg.run_enable`` into it, or the
+two gates of the read (``spare_g10_inv_1``, ``spare_g10_nand2_1``).
+
 The skew limit of 0.6 ns and the insertion limit of 5.1 ns hold over every
 flip-flop of the block, flat, at the slow and the fast corner. The SRAM clock
 pins are reported beside them. A partition's flip-flops lie 1.36 to 1.58 ns

@@ -46,7 +46,7 @@ ACCESS_TOP = 6           # top register, or an error found in the decode
 ACCESS_CALO = 7
 ACCESS_PART = 8
 ACCESS_NOT_READY = 2
-PRESET_EXTRA = 3         # setup phase in the first cycle after presetn rises
+PRESET_EXTRA = 3         # setup phase driven with the rise of presetn, one cycle ahead of a master in reset
 CHAIN_EXTRA = 1          # previous acknowledge still dropping
 
 
